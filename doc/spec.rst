@@ -1,0 +1,317 @@
+.. ===========================================================================
+.. spec.rst : Mirandela-GTD block specification
+.. ===========================================================================
+
+=================================
+Mirandela-GTD block specification
+=================================
+
+1 Design
+========
+
+Mirandela-GTD inspects boards after reflow. It maps each pixel (u, v) of a
+golden raster into a live camera stripe by an affine transform that the CPU
+fits to fiducials, resamples the live stripe bilinearly at that point,
+normalizes each 32 x 16 region to the golden mean and deviation, and compares
+every pixel with a per-pixel minimum and maximum. Four warp lanes handle four
+adjacent golden pixels in each core cycle.
+
+The block is one flat level in IHP SG13G2 with eight SRAM macros, planned at
+about 31,000 standard cells and a 133 MHz core clock. Ports, beat formats,
+arithmetic and the behaviour at every shared resource are specified in the
+interface specification (doc/interface.rst). This document gives the
+architecture, clocking, floorplan and budgets.
+
+2 Clocks, resets and modes
+==========================
+
+The block has two asynchronous clocks. The table gives them as the
+constraints name them.
+
+========= ======== ========== =========== =========== ========================
+Clock     Port     Period     Setup unc.  Hold unc.   Domain
+========= ======== ========== =========== =========== ========================
+clk       clk      7.518 ns   250 ps      50 ps       everything but the FIFO
+                                                      write side
+isp_clk   isp_clk  6.666 ns   200 ps      50 ps       live input registers and
+                                                      FIFO write side
+========= ======== ========== =========== =========== ========================
+
+Two modes are timed. In func, scan_en and test_mode are 0. In shift, both are
+1 and both clocks run at 40 ns. Setup is signed off at the slow corner
+(1.08 V, 125 C) and hold at every corner, with extracted parasitics and 5%
+OCV.
+
+Each reset pin is asserted asynchronously and released through a two-flop
+synchronizer in its own domain (reset_sync). The AND of both reset pins is
+also synchronized into each domain and clears the live FIFO, so the FIFO is
+empty on both sides whenever either reset is active. The core sees an ISP
+reset through a two-flop synchronizer of isp_rst_n. Its falling edge, while
+the core is out of reset, is the abort: a one-cycle flush of every engine
+unit, the abort record and the resynchronization of section 7.3 of the
+interface specification. In test_mode the synchronizers are bypassed.
+
+The port budgets are given in the table below. They apply to every port of
+the interface in both directions and count from the mean clock arrival at
+the registers.
+
+========= ======== ============= ==========================================
+Interface Clock    Outside delay Reason
+========= ======== ============= ==========================================
+live\_    isp_clk  2.7 ns        the ISP is adjacent
+tol\_     clk      4.1 ns        the DMA is across the die
+res\_     clk      3.4 ns
+========= ======== ============= ==========================================
+
+3 Units and pipeline
+====================
+
+The engine is a pipeline of the units below, one module per file, in the
+order of the data flow.
+
+================ ================= ==========================================
+Unit             Module            Function
+================ ================= ==========================================
+Live input       live_fifo         16 x 34 bit asynchronous FIFO, Gray
+                                   pointers, input registers on isp_clk
+Ring writer      ring_writer       one live word a cycle into the ring,
+                                   written-row count, release rule
+Coordinates      coord_gen         stripe and region-row sequencer, lane and
+                                   row-start accumulators, release row
+Fetch arbiter    fetch_arbiter     one-cycle window check, grant, bank
+                                   addresses
+Bank crossbar    bank_crossbar     read capture at the SRAM pins, 16 byte
+                                   taps, per-lane tap registers
+Interpolators    bilinear_interp   horizontal then vertical, one per lane
+Statistics       region_stats      S and Q per region behind one clock gate
+                                   each, snapshot at the region-row end
+Gain solver      gain_solver       shared square root and divider, one
+                                   result set per ping-pong half
+Ping-pong        pingpong_ctrl     four single-port SRAMs in two halves,
+                                   in-field intervals, readout sequencing
+Normalize        norm_compare      gain and offset, clamp, compare, residual
+Tolerance input  tol_parser        configuration check and shadow register,
+                                   header file, tolerance FIFO
+Results          result_packer     beat assembly, records, output register
+Infrastructure   reset_sync,       synchronizers, clock gate and SRAM
+                 sync_2ff,         wrappers
+                 clock_gate,
+                 sram wrappers
+================ ================= ==========================================
+
+The warp pipeline has the stages C0 (coordinate registers), C1 (window check,
+grant and SRAM address), C2 (SRAM read, captured at the pins), C3 (crossbar
+and tap registers), C4 (horizontal interpolation), C5 (vertical
+interpolation) and C6 (statistics and ping-pong write). The readout pipeline
+has P0 (address), P1 (SRAM read and capture), P2 and P3 (normalize), P4
+(compare) and P5 (results). No stage is added inside the arbitration loop,
+which runs from the C0 registers through the bank indices, the window check
+and the grant to the SRAM address pins and to the hold of the coordinate
+accumulators. coord_gen computes the next group's coordinates ahead, so the
+loop holds only compares and multiplexers.
+
+3.1 Ring and fetch
+------------------
+
+The ring holds 16 live rows of 64 words. Bank b = 2 (row parity) + (word
+parity), and the bank address is {slot[3:1], word[5:1]}. The row slot
+follows the aligned-base circular addressing of *Design of high-performance
+special address generator for DSP*, section 4, with START = base & CODE,
+END = START | BK taken as exclusive and one conditional subtract of BK. The
+depth BK is the parameter RING_ROWS, fixed at 16, because an odd depth breaks
+the row-parity banking and a shallow one deadlocks the ring.
+
+The arbiter reads a row only once it is completely written, and the writer
+writes row r only when r < release + 16, where the release row is
+clamp(floor(min(y(0, v), y(255, v))), 0, live_rows - 1) of the golden row v
+in fetch. The release row therefore stays within the live stripe's own rows.
+Reads cover rows release to written - 1 and the write row is below
+release + 16, so a read and a write never meet on one address in one cycle,
+which matters because the kit's two-port SRAM has no conflict handling.
+
+At a start of stripe the writer holds the first word until the previous
+stripe's last golden row has left the fetch stage, and the written-row and
+release counters then restart together at slot 0. After the last golden row
+of a stripe has left the fetch stage the writer drops live words up to the
+next start of stripe, so live rows beyond the golden stripe never hold the
+ring.
+
+A lane group is served in one cycle when all its taps lie in two adjacent
+rows and two adjacent words. Otherwise the lanes that fit the window of the
+lowest-numbered unserved lane are served, the accumulators hold, and the
+rest follow in the next cycles. The crossbar keeps each lane's taps until the
+whole group is served, so a group leaves C3 complete.
+
+3.2 Statistics and solver
+-------------------------
+
+Each region's sum (17 bits) and sum of squares (25 bits) sit behind their
+own clock gate, whose enable is one net. At the end of a region row the eight
+pairs are copied into a snapshot (8 x 42 bits) and the accumulators restart,
+so the next region row needs no pause. The solver reads only the snapshot.
+It takes the regions in turn through one square root and one divider, each
+retiring two result bits a cycle, and overlaps the square root of one region
+with the division of the previous one, so that all eight gains are known
+within 100 cycles of the snapshot. Gains and offsets are kept in one set for
+each ping-pong half, with a ready bit for each region.
+
+3.3 Ping-pong and readout
+-------------------------
+
+Each half holds one region row of warped pixels in two 256 x 64 SRAMs
+(u_pp0 and u_pp2 for half 0, u_pp1 and u_pp3 for half 1). A half is free,
+being written, full, or being read. The warp writes one half while the
+readout reads the other, and a half is written again only after its readout
+has ended. Beside each half the first in-field column and the last in-field
+column plus one of every golden row are stored (16 x 2 x 9 bits), because the
+affine map makes the in-field pixels of a row one interval. The readout
+rebuilds each pixel's out-of-field flag from them.
+
+The readout of a region row starts when its half is full. It copies the
+header fields that the region records echo into the result packer and frees
+that header slot. Each pixel beat waits for a tolerance beat, for the gain
+of its region and for room in the result packer, which grants credits so
+that the readout pipeline never stalls.
+
+3.4 Stripes
+-----------
+
+coord_gen starts a stripe when the configuration is in the shadow register,
+the live start of stripe is held at the ring writer, and the previous
+stripe's warp has finished. A region row starts when a ping-pong half is free
+and all eight headers of the row are stored. A rejected configuration waits
+until the readout of every earlier region row has ended, so that its error
+record follows their results, and then consumes its live stripe.
+
+4 Memories
+==========
+
+Each SRAM sits behind a wrapper with its BIST inputs tied off and A_DLY and
+B_DLY tied to 1. Each read output is captured in a register at its pins with
+no logic in between.
+
+============= ================================== =============== ==========
+Instances     Macro                              Size (um)       Use
+============= ================================== =============== ==========
+u_ring0 to 3  RM_IHPSG13_2P_256x32_c2_bm_bist    702.83 x 136.97 ring banks
+u_pp0 to 3    RM_IHPSG13_1P_256x64_c2_bm_bist    784.48 x 118.78 ping-pong
+============= ================================== =============== ==========
+
+5 Budgets
+=========
+
+5.1 Rate
+--------
+
+A half is free again only after its region row has been warped (W cycles),
+solved (S cycles) and read out (R cycles). The two halves alternate, so a
+region row takes (W + S + R) / 2 cycles in steady state. Per region row of a
+256-wide stripe, W = 1,024 cycles at 0 degrees. At 1.5 degrees a group needs
+a third row with probability 3 sin(1.5 degrees) = 7.9%, so W = 1,104. S is
+at most 100 and R = 1,032 (1,024 pixel beats and 8 records). The table gives
+the resulting rates.
+
+============ ======== ==================== ============
+Rotation     W        (W + S + R) / 2      Rate
+============ ======== ==================== ============
+0 degrees    1,024    1,078                95.0%
+1.5 degrees  1,104    1,118                91.6%
+============ ======== ==================== ============
+
+The specification requires 87.5% at 1.5 degrees. Between stripes the next
+configuration and its first headers may precede the last tolerance group of
+the current stripe (interface specification, section 4.6), so the next warp
+waits only for the ring to refill, about 9 rows of 64 cycles at 1.5 degrees,
+and not for the last readout. The bench measures the rate from the first to
+the last pixel beat of a stripe.
+
+5.2 Timing
+----------
+
+Three paths set the timing. The SRAM read takes 5.25 to 5.40 ns at the slow
+corner, which leaves about 1.2 ns for wire and setup after derate and
+uncertainty, so the capture registers sit at the pins. The arbitration loop
+has about 6.2 ns for logic and wire after clock-to-output, setup,
+uncertainty, 5% derate and the scan multiplexer. At the slow corner the SRAM
+address pins need about 0.85 ns of hold and the data pins about 1.05 ns, so
+hold repair adds about two delay cells to each of the 384 data pins. These
+800 cells are budgeted outside the synthesized count and placed along the
+pin edges.
+
+5.3 Area and outline
+--------------------
+
+Starting utilization is the synthesized cell area plus the macro area over
+the core area, at 48%, with an aspect ratio of 1.5:1. The macros take
+0.758 mm2. The outline is derived from the first synthesis, and the figures
+of that run are recorded in the run table (runs/).
+
+5.4 Power
+---------
+
+Static IR drop is at most 3% of the supply on each rail, 36 mV at the
+typical corner. An estimate of 70 mW at 133 MHz gives about 58 mA.
+
+6 Floorplan
+===========
+
+Macros block Metal1 to Metal4 and Metal5 runs east to west over them, so no
+signal crosses a macro from north to south and the floorplan keeps a
+vertical channel. Two logic bands each lie between two rows of macros whose
+pin edges face the band. The table gives the plan from south to north, with
+the ring banks in the northern half and the ping-pong SRAMs in the southern
+half.
+
+================= ========================= =========================== =====================
+Row               Left macro column         Right macro column          East strip
+================= ========================= =========================== =====================
+north macro row   u_ring0, pins south       u_ring1, pins south         scan ports, parser
+band A            live FIFO (west), ring writer, capture, arbiter and    configuration link
+                  crossbar (centre), interpolators
+middle row        u_ring2, pins north       u_ring3, pins north
+middle row        u_pp0, pins south         u_pp1, pins south           tolerance parser,
+                                                                        results
+band B            ping-pong buses, statistics, normalize and compare,   tolerance and
+                  solver                                                results pins
+south macro row   u_pp2, pins north         u_pp3, pins north
+================= ========================= =========================== =====================
+
+The middle macro rows stand back to back with a 10 um gap for supply
+stripes. Live pins and isp_clk lie on the west edge inside band A. Tolerance
+and results pins lie on the east edge inside band B. Clock, resets and scan
+lie on the north edge over the channel and the east strip. The crossbar and
+the statistics adders, the two congestion risks, are in different bands.
+
+The power grid uses Metal1 rails, Metal5 stripes running east to west and
+TopMetal1 stripes running north to south, with the block's supply pins on
+TopMetal1. Metal5 stripes cross the Metal4 supply pins of every SRAM.
+Signals use Metal1 to Metal5, and nothing uses TopMetal2.
+
+7 Test
+======
+
+Full scan uses eight chains. Chain 7 holds the isp_clk flops and chains 0 to
+6 the clk flops, so that no chain crosses a clock. The chains are balanced to
+within 10%, and no chain ends on a synchronizer's first stage. Every clock
+gate has its test enable on scan_en.
+
+8 Late changes
+==============
+
+Both planned late changes must fit on the routed database within 250 cells
+each. The base design therefore keeps the vertical interpolator's fraction
+bits in registers, keeps the compare's bounds in the netlist, stores every
+header whole (the reserved field included) for both region rows in flight,
+echoes the reserved field in the region record, gives each region's
+accumulators a clock gate whose enable is one net, and leaves free area
+beside the interpolators, the statistics and the compare.
+
+9 Verification
+==============
+
+The reference model (tb/gtd_model_pkg.sv) computes the exact results stream
+of a stripe from its inputs, as the interface specification defines it. The
+top-level testbench drives all three streams, compares every result beat in
+order, and runs the cases listed in the review table (doc/design_review.rst).
+The workload run prints FIGURE rotated_rate_pct, the sustained results rate
+at 1.5 degrees.
