@@ -386,6 +386,10 @@ restart = 1 before it restarts the ISP, because live data that arrives
 earlier is dropped. A configuration with restart = 1 in normal operation is
 an ordinary configuration.
 
+An ISP reset that starts while rst_n is active, or before the third rising
+clk edge after rst_n is released, is taken as part of the core reset. It clears the live FIFO, and
+no abort record is sent, because no stripe has started.
+
 In test_mode the synchronizers are bypassed and the reset pins act directly.
 
 7.4 Rate

@@ -501,6 +501,14 @@ module mirandela_tb;
     while (tol_mark_done != mark) @(posedge clk);
   endtask
 
+  // An ISP reset that starts with rst_n low, or before the third clk edge after
+  // its release, belongs to the core reset and sends no abort record.
+  function automatic void assert_isp_reset();
+    isp_rst_n     = 1'b0;
+    abort_pending = rst_n && clk_since_reset >= 3;
+    flush_live();
+  endfunction
+
   function automatic gtd_job job_for(real angle, real scale_x, real scale_y, real tx, real ty,
                                      int region_rows, gtd_pattern_e pattern,
                                      gtd_headers_e style = HEADERS_MATCHED,
@@ -619,7 +627,8 @@ module mirandela_tb;
     end
   endtask
 
-  // rst_n alone mid-traffic, then rst_n with isp_rst_n
+  // rst_n alone mid-traffic, rst_n with isp_rst_n, then isp_rst_n at the end
+  // of the core reset
   task automatic test_reset_core();
     gtd_job jobs [$];
     gtd_job after [$];
@@ -657,10 +666,9 @@ module mirandela_tb;
     #(rng.uniform(0.3, 7.0));
     rst_n = 1'b0;
     #(rng.uniform(0.3, 3.0));
-    isp_rst_n = 1'b0;
+    assert_isp_reset();
     flush_tolerance();
     expected.delete();
-    flush_live();
     wait_clk(10);
     after.push_back(job_for(0.7, 1.0, 1.0, 2.0, 2.0, 1, PATTERN_TEXTURE));
     number_jobs(after);
@@ -677,6 +685,33 @@ module mirandela_tb;
       check_live_access();
     join
     wait_done();
+
+    // ISP reset between the second and third clk edges after rst_n
+    jobs.delete();
+    rst_n = 1'b0;
+    sequencer.junk_live(100, 1'b0, live_queue);
+    wait_clk(6);
+    #0.2;
+    rst_n = 1'b1;
+    wait_clk(2);
+    #(period_ns / 4.0);
+    if (clk_since_reset != 2)
+      fatal($sformatf("ISP reset placed %0d clk edges after rst_n", clk_since_reset));
+    assert_isp_reset();
+    if (abort_pending) fatal("ISP reset inside the core reset taken as an abort");
+    wait_isp(8);
+    #(rng.uniform(0.3, 3.0));
+    isp_rst_n = 1'b1;
+    jobs.push_back(job_for(-0.9, 1.0, 1.0, 3.0, 1.0, 1, PATTERN_TEXTURE));
+    load(jobs);
+    check_live_access();
+    wait_done();
+
+    // The same ISP reset later on aborts
+    jobs.delete();
+    jobs.push_back(restart_job(0.6, 1));
+    isp_reset_and_restart(jobs, 1'b0);
+    wait_done();
   endtask
 
   // isp_rst_n alone, with the steps the controlling software takes
@@ -686,9 +721,7 @@ module mirandela_tb;
     int             wait_cycles;
 
     #(rng.uniform(0.3, 6.0));
-    isp_rst_n     = 1'b0;
-    abort_pending = 1'b1;
-    flush_live();
+    assert_isp_reset();
     flush_tolerance();
     sequencer.junk_live(150, 1'b0, live_queue);
     wait_isp(12);
