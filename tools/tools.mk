@@ -1,0 +1,43 @@
+# ==============================================================================
+# tools.mk : tool commands for synthesis, layout and pictures
+# ==============================================================================
+
+THREADS ?= 8
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_TOOL   := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+
+# $(call synthesize,LOG)
+synthesize = $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+PNR_TOOL := laypnr
+
+# $(call layout,SCRIPT,LOG)
+layout = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -log $(2) -exit $(1) > /dev/null 2>&1 \
+         || { tail -30 $(2); exit 1; }
+
+# Warnings by which the router tells of a constraint that matches nothing
+UNMATCHED := STA-0349|STA-0351|STA-0361|STA-0363|STA-0366|STA-0471
+
+# $(call constraints_matched,LOG)
+constraints_matched = if grep -E '$(UNMATCHED)' $(1); then echo "constraints that match nothing in $(1)"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Open tools on DEF: pictures and the floorplan check
+# ------------------------------------------------------------------------------
+
+VIEW_TOOL := openroad
+
+# $(call view_status,SCRIPT,LOG) gives the tool's exit status; $(call view,..) stops on failure.
+view_status = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -no_splash -threads $(THREADS) -log $(2) -exit $(1) > /dev/null 2>&1
+view        = $(view_status) || { tail -30 $(2); exit 1; }
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(VIEW_TOOL) -version
