@@ -1,0 +1,17 @@
+# ==============================================================================
+# func.sdc : functional mode constraints
+# ==============================================================================
+
+set clk_period     7.518
+set isp_clk_period 6.666
+
+# Functional mode holds the scan enable low, so every flop captures its data
+# input and every clock gate follows its own enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# Functional mode holds test mode low, so the reset synchronizers drive the
+# resets and the reset pins reach only the synchronizers.
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] common.sdc]
+
