@@ -24,6 +24,19 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Ports beyond the locked interface budgets
+# ------------------------------------------------------------------------------
+
+# Scan ports in both modes, and the stream ports in shift mode, where the
+# tester drives them. The locked entries above bind the streams in func mode.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
@@ -32,6 +45,13 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The flow platform's view of the single-port SRAM limits each output to
+# 6.4e-14 pF, which no capture flop meets; the kit's view gives 0.064 pF, which
+# the constraints hold on these pins.
+[[timing.macro_pin]]
+name   = ["u_pingpong/u_pp0/u_macro/A_DOUT*", "u_pingpong/u_pp1/u_macro/A_DOUT*", "u_pingpong/u_pp2/u_macro/A_DOUT*", "u_pingpong/u_pp3/u_macro/A_DOUT*"]
+reason = "output capacitance limit in the platform view is a unit error; 0.064 pF from the kit's view is held in the SDC"
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -1,0 +1,180 @@
+# ==============================================================================
+# Makefile : synthesis and layout of Mirandela-GTD
+# ==============================================================================
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := place
+
+DESIGN    := mirandela
+BUILD     := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR  := $(BUILD)/flow
+LOG_DIR   := $(FLOW_DIR)/logs
+HASH_DIR  := $(BUILD)/hash
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAMS     := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# Views come from the flow platform where it has them, as sign-off reads them,
+# and from the kit otherwise. The SRAMs' timing views come from the kit,
+# because the platform's copy of the single-port view gives its outputs a
+# load limit of 6.4e-14 pF, which no net meets.
+view_of = $(firstword $(wildcard $(PLATFORM)/$(1)/$(2) $(KIT)/$(3)/$(1)/$(2)))
+
+export TECH_LEF  := $(call view_of,lef,sg13g2_tech.lef,sg13g2_stdcell)
+export CELL_LEF  := $(call view_of,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
+export SRAM_LEFS := $(foreach sram,$(SRAMS),$(call view_of,lef,$(sram).lef,sg13g2_sram))
+export SLOW_LIBS := $(call view_of,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell) \
+                    $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+export RC_TCL    := $(PLATFORM)/setRC.tcl
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+RTL_LIST := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC      := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+SETTINGS := flow/settings.tcl
+
+export RTL             := $(RTL_LIST)
+export SDC_FUNC        := constraints/func.sdc
+export SIGNOFF_SDC_DIR := /opt/signoff
+export SYNTH_DIR
+export FLOW_DIR
+export THREADS
+export NETLIST         := $(SYNTH_DIR)/$(DESIGN).v
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp is rewritten only when the content of its file changes, so a stage
+# is redone when its inputs change, not when they are merely touched.
+$(HASH_DIR)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+stamps = $(patsubst %,$(HASH_DIR)/%.md5,$(1))
+
+# The views read and the tools' versions are inputs of every step too.
+KIT_STAMP := $(HASH_DIR)/kit.md5
+
+$(KIT_STAMP): FORCE
+	@mkdir -p $(@D)
+	@{ echo $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(SLOW_LIBS) $(RC_TCL); $(TOOL_VERSIONS); } > $@.new 2>&1
+	@md5sum < $@.new | cmp -s - $@ || md5sum < $@.new > $@
+	@rm -f $@.new
+
+.PHONY: FORCE
+FORCE:
+
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+.PHONY: synth
+synth: $(NETLIST)
+
+$(NETLIST): $(call stamps,$(RTL_LIST) design.json $(SDC) $(SYNTH_SCRIPT)) $(KIT_STAMP)
+	@mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR)/synth.log)
+	@cat $(SYNTH_DIR)/reports/cells_by_unit.rpt
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+# $(call stage,NAME,SCRIPT)
+define stage
+	@mkdir -p $(LOG_DIR)
+	$(call layout,$(2),$(LOG_DIR)/$(1).log)
+	@$(call constraints_matched,$(LOG_DIR)/$(1).log)
+endef
+
+.PHONY: floorplan scan power global_place detail_place place
+floorplan:    $(FLOW_DIR)/1_floorplan.odb
+scan:         $(FLOW_DIR)/2_scan.odb
+power:        $(FLOW_DIR)/3_power.odb
+global_place: $(FLOW_DIR)/4_global_place.odb
+detail_place: $(FLOW_DIR)/5_detail_place.odb
+place:        detail_place picture check-floorplan
+
+$(FLOW_DIR)/1_floorplan.odb: $(call stamps,$(NETLIST) $(SDC) $(SETTINGS) flow/floorplan.tcl) $(KIT_STAMP)
+	$(call stage,1_floorplan,flow/floorplan.tcl)
+
+$(FLOW_DIR)/2_scan.odb: $(call stamps,$(FLOW_DIR)/1_floorplan.odb $(SETTINGS) flow/scan_swap.tcl)
+	$(call stage,2_scan,flow/scan_swap.tcl)
+
+$(FLOW_DIR)/3_power.odb: $(call stamps,$(FLOW_DIR)/2_scan.odb $(SETTINGS) flow/power_grid.tcl)
+	$(call stage,3_power,flow/power_grid.tcl)
+
+$(FLOW_DIR)/4_global_place.odb: $(call stamps,$(FLOW_DIR)/3_power.odb $(SDC) $(SETTINGS) flow/global_place.tcl)
+	$(call stage,4_global_place,flow/global_place.tcl)
+
+$(FLOW_DIR)/5_detail_place.odb: $(call stamps,$(FLOW_DIR)/4_global_place.odb $(SDC) $(SETTINGS) flow/detail_place.tcl)
+	$(call stage,5_detail_place,flow/detail_place.tcl)
+
+# Chains are stitched after placement, ahead of the clock tree.
+.PHONY: stitch
+stitch: $(FLOW_DIR)/6_scan_stitch.odb
+
+$(FLOW_DIR)/6_scan_stitch.odb: $(call stamps,$(FLOW_DIR)/5_detail_place.odb $(SDC) $(SETTINGS) flow/scan_stitch.tcl)
+	$(call stage,6_scan_stitch,flow/scan_stitch.tcl)
+
+$(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
+
+# ------------------------------------------------------------------------------
+# Picture and floorplan check
+# ------------------------------------------------------------------------------
+
+PICTURE := $(FLOW_DIR)/reports/5_detail_place.png
+
+.PHONY: picture
+picture: $(PICTURE)
+
+$(PICTURE): $(call stamps,$(FLOW_DIR)/5_detail_place.def flow/picture.tcl)
+	@mkdir -p $(LOG_DIR)
+	PICTURE_DEF=$(FLOW_DIR)/5_detail_place.def PICTURE_PNG=$@ $(call view,flow/picture.tcl,$(LOG_DIR)/picture.log)
+
+CHECK_DEF    ?= $(FLOW_DIR)/5_detail_place.def
+BROKEN_DEF   := $(FLOW_DIR)/broken/5_detail_place.def
+
+.PHONY: check-floorplan check-floorplan-broken
+check-floorplan: $(CHECK_DEF)
+	@mkdir -p $(LOG_DIR)
+	CHECK_DEF=$(CHECK_DEF) $(call view,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log)
+	@grep -E '^(PASS|FAIL)' $(LOG_DIR)/check_floorplan.log
+
+# A copy with one ring bank turned and one result pin moved to the west edge
+# must fail the check.
+check-floorplan-broken: $(FLOW_DIR)/5_detail_place.def
+	@mkdir -p $(dir $(BROKEN_DEF)) $(LOG_DIR)
+	sed -e '/ u_ring0\/u_macro /s/ N + HALO/ FS + HALO/' \
+	    -e '/^ *- res_tvalid /,/;/s/PLACED ( [0-9]* \([0-9]*\) )/PLACED ( 0 \1 )/' $< > $(BROKEN_DEF)
+	@if CHECK_DEF=$(BROKEN_DEF) $(call view_status,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan_broken.log); then \
+	    echo "check_floorplan passed a broken floorplan"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(LOG_DIR)/check_floorplan_broken.log
+	@echo "check_floorplan failed on the broken copy, as it must"
+
+# ------------------------------------------------------------------------------
+# Housekeeping
+# ------------------------------------------------------------------------------
+
+.PHONY: versions clean
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(HASH_DIR)
