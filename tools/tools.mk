@@ -41,3 +41,18 @@ view_status = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -no_splash -thread
 view        = $(view_status) || { tail -30 $(2); exit 1; }
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(VIEW_TOOL) -version
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+EQUIV_SCRIPT := tools/equiv.sh
+
+# $(call equivalence,NETLIST,WORK_DIR)
+equivalence = $(EQUIV_SCRIPT) $(1) $(2)
+
+# ------------------------------------------------------------------------------
+# Sign-off command
+# ------------------------------------------------------------------------------
+
+SIGNOFF := signoff
