@@ -169,6 +169,46 @@ check-floorplan-broken: $(FLOW_DIR)/5_detail_place.def
 	@echo "check_floorplan failed on the broken copy, as it must"
 
 # ------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------------------
+
+EQUIV_NETLIST ?= $(FLOW_DIR)/4_global_place.v
+EQUIV_DIR     := $(BUILD)/equiv
+
+.PHONY: equiv equiv-broken
+equiv: $(EQUIV_NETLIST)
+	$(call equivalence,$(EQUIV_NETLIST),$(EQUIV_DIR)/placed)
+
+# A copy with one NAND turned into a NOR must fail the proof as a difference
+# (exit 1), not as a netlist that cannot be read.
+equiv-broken: $(EQUIV_NETLIST)
+	@mkdir -p $(EQUIV_DIR)
+	sed -e '0,/ sg13g2_nand2_1 \\u_result_packer/s// sg13g2_nor2_1 \\u_result_packer/' $< > $(EQUIV_DIR)/broken.v
+	@if $(call equivalence,$(EQUIV_DIR)/broken.v,$(EQUIV_DIR)/broken) > $(EQUIV_DIR)/broken.log 2>&1; then \
+	    echo "the equivalence check passed a broken netlist"; exit 1; \
+	fi
+	@tail -3 $(EQUIV_DIR)/broken.log
+	@grep -q 'FAIL (exit 1)' $(EQUIV_DIR)/broken.log || { echo "the broken copy did not fail as a difference"; exit 1; }
+	@echo "the equivalence check failed on the broken copy, as it must"
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# Bench, coverage and mutants on the RTL; the flow through global placement,
+# which stops on an unconstrained endpoint, an unmatched constraint or an
+# unconnected supply; the proof of the placed netlist; the early sign-off run
+# on the placed DEF; and the floorplan and scan check, with its broken copy.
+.PHONY: ci
+ci:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_rtl
+	$(MAKE) global_place
+	$(MAKE) equiv equiv-broken
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(FLOW_DIR)/4_global_place.def --out $(BUILD)/signoff/ci_early
+	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/4_global_place.def
+	$(MAKE) check-floorplan-broken
+
+# ------------------------------------------------------------------------------
 # Housekeeping
 # ------------------------------------------------------------------------------
 

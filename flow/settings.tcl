@@ -78,6 +78,7 @@ proc save_stage {name} {
     global flow_dir
     write_db [file join $flow_dir $name.odb]
     write_def [file join $flow_dir $name.def]
+    write_verilog [file join $flow_dir $name.v]
 }
 
 proc report_stage {name} {
