@@ -684,6 +684,25 @@ module mirandela
   assign back_idle = back_idle_pp & packer_empty;
 
   // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // verilator lint_off SYNCASYNCNET
+  // The header slot of the region row in fetch stays valid for the whole warp,
+  // so the statistics and a later mask never see a freed or refilled slot. A
+  // row's first group may come with its rr_start, before rr_slot_q follows.
+  logic fetch_slot;
+
+  assign fetch_slot = rr_start ? hdr_warp_slot : rr_slot_q;
+
+  a_header_held: assert property (@(posedge clk) disable iff (!core_rst_n)
+    grp_valid |-> hdr_valid[fetch_slot])
+    else $error("group fetched while its header slot is not valid");
+  // verilator lint_on SYNCASYNCNET
+`endif
+
+  // --------------------------------------------------------------------------
   // Scan
   // --------------------------------------------------------------------------
 

@@ -52,4 +52,16 @@ module sram_2p_256x32 (
     .B_BIST_BM   (32'd0)
   );
 
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  // The macro has no conflict handling, so its two ports must never meet on
+  // one word in one cycle.
+  a_port_conflict: assert property (@(posedge clk)
+    !(write_enable && read_enable && write_addr == read_addr))
+    else $error("ring bank written and read at one address in one cycle");
+`endif
+
 endmodule
