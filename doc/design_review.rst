@@ -12,49 +12,86 @@ Plan review and fixes
 The plan was reviewed against the requirements by working concrete cases
 through it. Each row below gives the failing case, its severity, the fix now
 in the specification, and the bench run, assertion or report that covers it.
-Bench runs are named by their plusargs.
+Bench runs are named by their plusargs. Rows C1 to C4 come from a second
+reading of the plan and held for it. Rows S1 and S2 come from the first
+synthesis and placement.
 
-==== ============================================== ======== ============================================== ==========================================
-ID   Failing case                                   Severity Fix                                            Covered by
-==== ============================================== ======== ============================================== ==========================================
-R1   A one-bit-a-step solver (S about 280 cycles)   high     Solver bounded at 100 cycles (two result       test=workload (FIGURE rotated_rate_pct),
-     gives 84.4% at 1.5 degrees, below 87.5%                 bits a cycle, ready bit per region);           test=aligned (FIGURE aligned_rate_pct)
-                                                             (W + S + R) / 2 in the rate budget
-R2   Region 3 of row n is solved after row n+1's    high     Snapshot of the eight sum pairs at the         test=levels (mean 50 then 200 across
-     first pixels have entered its accumulators              region-row end; one gain set per half          region rows); solver assertion in
-                                                                                                            gain_solver
-R3   Row 0 of stripe k+1 overwrites a slot that     high     The writer holds the new stripe's first word   test=back_to_back; port-conflict
-     the last golden rows of stripe k still read             until the old stripe's last golden row has     assertion on every ring bank
-                                                             left the fetch stage
-R4   An ISP reset mid-stripe leaves the tolerance   high     Abort record closes the results packet; the    test=reset_isp, test=reset_core, with
-     stream misaligned and the results packet open           parser drops beats until a configuration       watchdogs on tol_tready and res_tvalid
-                                                             with restart = 1; a core reset requires its
-                                                             stream partners to be reset
-R5   A run-time ring depth of 15 or 8 corrupts or   high     RING_ROWS fixed at 16; configurations whose    test=reject (3.5 degrees, error code 1);
-     deadlocks the ring                                      golden row spans more than 16 rows are         write-below-release assertion
-                                                             rejected with an error record
-R6   Out-of-field pixels cannot be flagged, since   medium   First and last in-field column of each golden  test=offset (1.5 degrees, offset by 8
-     a half holds exactly 4,096 pixels                       row stored beside each half; flag rebuilt at   columns)
-                                                             readout; counted in the region record
-R7   Region row n+2 starts before its headers       medium   Echoed fields copied into the packer at        test=gaps (DMA gaps of 0 and 200 cycles
-     arrive, so a later mask would use a stale value         readout start; no group of row m is fetched    before each header group)
-                                                             until its eight headers are stored
-R8   Hold on SRAM data pins (1.05 ns) left out of   medium   About 800 delay cells budgeted outside the     minimum-delay report to every SRAM input
-     the budget                                              synthesized count, room kept at the pin edges  after the clock tree (not yet run)
-C1   Live rows beyond the last golden row (1,040    high     Release row clamped to the live stripe's       test=long_live (1,040 live rows for
-     live, 1,008 golden) or a -24 row offset hang            rows; after the last golden row the writer     1,008 golden, and a -24 row offset)
-     the ring                                                drops live words to the next start of stripe
-C2   After an ISP-only reset, live and tolerance    high     After an abort both streams are dropped until  test=reset_isp
-     stripes can pair one stripe apart                       a configuration with restart = 1, which pairs
-                                                             with the first live start after it
-C3   A rejected configuration leaves its live       high     A rejected configuration consumes its live     test=reject
-     stripe to pair with the next configuration              stripe and its tolerance beats
-C4   The stream order drains the engine between     medium   The next configuration and its first two       test=back_to_back (rate over several
-     stripes, about 86% for 16 region rows                   header groups may precede the last tolerance   stripes)
-                                                             group; the configuration waits in a shadow
-                                                             register
-==== ============================================== ======== ============================================== ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
 
-Rows C1 to C4 come from a second reading of the plan and held for it. The
-run names are those of the testbench (design.json); where a run was not yet
-in place when this table was written, the run table (runs/) says so.
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A one-bit-a-step solver (S about 280 cycles) gives 84.4% at 1.5 degrees, below 87.5%
+     - high
+     - Solver bounded at 100 cycles (two result bits a cycle, ready bit per region); (W + S + R) / 2 in the rate budget
+     - test=workload (FIGURE rotated_rate_pct), test=aligned (FIGURE aligned_rate_pct)
+   * - R2
+     - Region 3 of row n is solved after row n+1's first pixels have entered its accumulators
+     - high
+     - Snapshot of the eight sum pairs at the region-row end; one gain set per half
+     - test=levels (mean 50 then 200 across region rows); assertion in gain_solver that a snapshot is not reloaded while it is solved
+   * - R3
+     - Row 0 of stripe k+1 overwrites a slot that the last golden rows of stripe k still read
+     - high
+     - The writer holds the new stripe's first word until the old stripe's last golden row has left the fetch stage
+     - test=gaps (back-to-back stripes whose streams never pause); read-below-written assertion in fetch_arbiter
+   * - R4
+     - An ISP reset mid-stripe leaves the tolerance stream misaligned and the results packet open
+     - high
+     - Abort record closes the results packet; the parser drops beats until a configuration with restart = 1; a core reset requires its stream partners to be reset
+     - test=reset_isp, test=reset_core, with watchdogs on tol_tready, live_tready and results
+   * - R5
+     - A run-time ring depth of 15 or 8 corrupts or deadlocks the ring
+     - high
+     - RING_ROWS fixed at 16; configurations whose golden row spans more than 16 rows are rejected with an error record
+     - test=errors (3.5 degrees, error code 1, and a valid 3.1-degree stripe)
+   * - R6
+     - Out-of-field pixels cannot be flagged, since a half holds exactly 4,096 pixels
+     - medium
+     - First and last in-field column of each golden row stored beside each half; flag rebuilt at readout; counted in the region record
+     - test=geometry (1.5 degrees, offsets of 8 and -8 columns)
+   * - R7
+     - Region row n+2 starts before its headers arrive, so a later mask would use a stale value
+     - medium
+     - Echoed fields copied into the packer at readout start; no group of row m is fetched until its eight headers are stored
+     - test=gaps (DMA gaps of 0 and 200 cycles before each header group)
+   * - R8
+     - Hold on SRAM data pins (1.05 ns) left out of the budget
+     - medium
+     - About 800 delay cells budgeted outside the synthesized count, room kept at the pin edges
+     - minimum-delay report to every SRAM input after the clock tree (not yet run)
+   * - C1
+     - Live rows beyond the last golden row (1,040 live, 1,008 golden) or a -24 row offset hang the ring
+     - high
+     - Release row clamped to the live stripe's rows; after the last golden row the writer drops live words to the next start of stripe
+     - test=geometry (-24 row offset with a longer live stripe, rows beyond live_rows)
+   * - C2
+     - After an ISP-only reset, live and tolerance stripes can pair one stripe apart
+     - high
+     - After an abort both streams are dropped until a configuration with restart = 1, which pairs with the first live start after it
+     - test=reset_isp (an early start of stripe before the restart configuration is dropped)
+   * - C3
+     - A rejected configuration leaves its live stripe to pair with the next configuration
+     - high
+     - A rejected configuration consumes its live stripe and its tolerance beats
+     - test=errors (good stripes between rejected ones are checked exactly)
+   * - C4
+     - The stream order drains the engine between stripes, about 86% for 16 region rows
+     - medium
+     - The next configuration and its first two header groups may precede the last tolerance group; the configuration waits in a shadow register
+     - test=random (batches with the early next configuration), test=gaps
+   * - S1
+     - Eight chains balanced to 10% cannot hold: isp_clk has 586 flops and clk 7,033
+     - low
+     - Chains 0 to 6 balanced among the clk flops; chain 7 holds the isp_clk flops alone
+     - scan stitching report (runs/, trial placement)
+   * - S2
+     - The plan's 31,000 cells: the first synthesis gave 45,284, mostly registers that the function fixes
+     - low
+     - Planned size corrected to about 45,000 in the specification; nothing padded or cut
+     - synthesis report by unit (runs/, trial placement)

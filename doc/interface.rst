@@ -84,14 +84,14 @@ below. tol_tlast marks the last beat of a configuration packet, a header
 group or a tolerance group. The block counts beats and does not check
 tol_tlast.
 
-======== =================== ======================================
-tol_tuser Kind               Beats
-======== =================== ======================================
-0        configuration       4 per stripe
-1        region header       8 per region row (regions 0 to 7)
-2        tolerance           1,024 per region row
-3        reserved            accepted and dropped
-======== =================== ======================================
+========= =================== ======================================
+tol_tuser Kind                Beats
+========= =================== ======================================
+0         configuration       4 per stripe
+1         region header       8 per region row (regions 0 to 7)
+2         tolerance           1,024 per region row
+3         reserved            accepted and dropped
+========= =================== ======================================
 
 4.2 Configuration packet
 ------------------------
@@ -133,7 +133,7 @@ code.
 ==== ==================================================================
 Code Rule that fails
 ==== ==================================================================
-1    255 |a21| + 2 > 16 rows, that is 255 |a21| > 14 x 65,536 in raw units
+1    255 abs(a21) + 2 > 16 rows, that is 255 abs(a21) > 14 x 65,536 in raw units
 2    live_rows < 2
 3    region_rows = 0
 4    a22 < 0

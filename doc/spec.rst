@@ -16,8 +16,10 @@ normalizes each 32 x 16 region to the golden mean and deviation, and compares
 every pixel with a per-pixel minimum and maximum. Four warp lanes handle four
 adjacent golden pixels in each core cycle.
 
-The block is one flat level in IHP SG13G2 with eight SRAM macros, planned at
-about 31,000 standard cells and a 133 MHz core clock. Ports, beat formats,
+The block is one flat level in IHP SG13G2 with eight SRAM macros and a
+133 MHz core clock. It was planned at about 31,000 standard cells. The first
+full synthesis gave about 45,000 cells and 7,600 flip-flops (section 5.3),
+which is now the planned size. Ports, beat formats,
 arithmetic and the behaviour at every shared resource are specified in the
 interface specification (doc/interface.rst). This document gives the
 architecture, clocking, floorplan and budgets.
@@ -242,9 +244,29 @@ pin edges.
 --------------------
 
 Starting utilization is the synthesized cell area plus the macro area over
-the core area, at 48%, with an aspect ratio of 1.5:1. The macros take
-0.758 mm2. The outline is derived from the first synthesis, and the figures
-of that run are recorded in the run table (runs/).
+the core area, at 48%, with an aspect ratio of 1.5:1. Flip-flops count at the
+area of their scan versions. The table gives the figures of the synthesis of
+the trial netlist (runs/, trial placement).
+
+================================= ==================
+Quantity                          Value
+================================= ==================
+Standard cells                    45,284
+Flip-flops                        7,619
+Cell area (flops as scan flops)   0.829 mm2
+Macro area                        0.758 mm2
+Core area at 48%                  3.308 mm2
+Core                              2,226.72 x 1,485.54 um
+Die                               2,246.88 x 1,508.22 um
+================================= ==================
+
+The count is well above the 31,000 cells that the plan estimated, mostly in
+registers that the function fixes: the header file for two region rows, the
+tolerance FIFO, the two gain sets, the in-field intervals, the SRAM capture
+registers and the result FIFO. The lane count LANES is 4. Three lanes would
+not cut the count to the plan, and the RTL does not build them, because the
+tolerance and results beats, the ping-pong word and the 256-pixel width all
+come in groups of four pixels; no synthesis at LANES = 3 was run.
 
 5.4 Power
 ---------
@@ -258,23 +280,23 @@ typical corner. An estimate of 70 mW at 133 MHz gives about 58 mA.
 Macros block Metal1 to Metal4 and Metal5 runs east to west over them, so no
 signal crosses a macro from north to south and the floorplan keeps a
 vertical channel. Two logic bands each lie between two rows of macros whose
-pin edges face the band. The table gives the plan from south to north, with
+pin edges face the band. The table gives the plan from north to south, with
 the ring banks in the northern half and the ping-pong SRAMs in the southern
-half.
+half. The east strip, beside the macro columns, holds the tolerance parser,
+the result packer and the solver.
 
-================= ========================= =========================== =====================
-Row               Left macro column         Right macro column          East strip
-================= ========================= =========================== =====================
-north macro row   u_ring0, pins south       u_ring1, pins south         scan ports, parser
-band A            live FIFO (west), ring writer, capture, arbiter and    configuration link
-                  crossbar (centre), interpolators
-middle row        u_ring2, pins north       u_ring3, pins north
-middle row        u_pp0, pins south         u_pp1, pins south           tolerance parser,
-                                                                        results
-band B            ping-pong buses, statistics, normalize and compare,   tolerance and
-                  solver                                                results pins
-south macro row   u_pp2, pins north         u_pp3, pins north
-================= ========================= =========================== =====================
+================= ========================== ==========================
+Row               Left column                Right column
+================= ========================== ==========================
+north macro row   u_ring0, pins south        u_ring1, pins south
+band A            live FIFO, ring writer     arbiter, crossbar,
+                  and read capture           interpolators
+middle macro row  u_ring2, pins north        u_ring3, pins north
+middle macro row  u_pp0, pins south          u_pp1, pins south
+band B            ping-pong buses,           normalize and compare
+                  statistics
+south macro row   u_pp2, pins north          u_pp3, pins north
+================= ========================== ==========================
 
 The middle macro rows stand back to back with a 10 um gap for supply
 stripes. Live pins and isp_clk lie on the west edge inside band A. Tolerance
@@ -284,16 +306,22 @@ the statistics adders, the two congestion risks, are in different bands.
 
 The power grid uses Metal1 rails, Metal5 stripes running east to west and
 TopMetal1 stripes running north to south, with the block's supply pins on
-TopMetal1. Metal5 stripes cross the Metal4 supply pins of every SRAM.
-Signals use Metal1 to Metal5, and nothing uses TopMetal2.
+TopMetal1. Metal5 stripes stand over the SRAMs, where they cross the Metal4
+supply pins of every SRAM. Over the logic the TopMetal1 stripes reach the
+Metal1 rails through via stacks, and Metal5 is left to signals, because
+Metal5 stripes there would run parallel to the rails and take tracks from
+the only signal layer that crosses the macros. Signals use Metal1 to Metal5,
+and nothing uses TopMetal2.
 
 7 Test
 ======
 
 Full scan uses eight chains. Chain 7 holds the isp_clk flops and chains 0 to
-6 the clk flops, so that no chain crosses a clock. The chains are balanced to
-within 10%, and no chain ends on a synchronizer's first stage. Every clock
-gate has its test enable on scan_en.
+6 the clk flops, so that no chain crosses a clock. Chains 0 to 6 are balanced
+to within 10% (1,003 to 1,005 flops in the trial placement). Chain 7 holds
+only the 586 isp_clk flops, so it is shorter, which costs no shift time
+because the longest chain sets it. No chain ends on a synchronizer's first
+stage. Every clock gate has its test enable on scan_en.
 
 8 Late changes
 ==============
