@@ -343,3 +343,22 @@ top-level testbench drives all three streams, compares every result beat in
 order, and runs the cases listed in the review table (doc/design_review.rst).
 The workload run prints FIGURE rotated_rate_pct, the sustained results rate
 at 1.5 degrees.
+
+The mutants check of the sign-off command draws 50 mutants. Three survive,
+and each changes nothing that any input sequence can show, so no test is
+written for them.
+
+============================ ================================================
+Survivor                     Why no input shows it
+============================ ================================================
+byte mask bit 32 of u_pp2    the lower word of a ping-pong SRAM word is
+stuck at 1                   written one cycle before the upper word, which
+                             every golden row writes next, so the wrong bit
+                             is overwritten before any read
+solver half captured while   snap_half changes only at the next region-row
+snap_valid is low            end, more than 1,000 cycles later, so the solver
+                             holds the same half either way
+crossbar index register      c3_index is read only together with c3_valid,
+loaded every cycle           which still marks the completed group
+============================ ================================================
+
