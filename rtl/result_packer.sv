@@ -173,13 +173,19 @@ module result_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free) begin
+  // The output register loads only a beat that it sends, and starts at zero,
+  // so res_tuser and res_tlast are known from reset on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_tdata <= '0;
+      res_tuser <= '0;
+      res_tlast <= 1'b0;
+    end else if (out_free) begin
       if (send_abort) begin
         res_tdata <= '0;
         res_tuser <= KIND_ABORT;
         res_tlast <= 1'b1;
-      end else begin
+      end else if (fifo_count != '0) begin
         res_tdata <= fifo_data[fifo_read];
         res_tuser <= fifo_kind[fifo_read];
         res_tlast <= fifo_last[fifo_read];
