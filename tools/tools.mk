@@ -52,6 +52,18 @@ EQUIV_SCRIPT := tools/equiv.sh
 equivalence = $(EQUIV_SCRIPT) $(1) $(2)
 
 # ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+SIM_TOOL := poppy
+
+# Four states, with every register and cell table starting unknown. The cells
+# run without their timing, and the SRAMs' wrappers take their functional
+# models.
+# $(call simulate,TOP,FILES,LOG,PLUSARGS) gives the run's exit status.
+simulate = $(SIM_TOOL) sim -nospecify -DFUNCTIONAL --seed 1 --top $(1) $(2) $(4) > $(3) 2>&1
+
+# ------------------------------------------------------------------------------
 # Sign-off command
 # ------------------------------------------------------------------------------
 
