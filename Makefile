@@ -192,6 +192,80 @@ equiv-broken: $(EQUIV_NETLIST)
 	@echo "the equivalence check failed on the broken copy, as it must"
 
 # ------------------------------------------------------------------------------
+# Scan shift, unknowns after reset and starting utilization
+# ------------------------------------------------------------------------------
+
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v)
+
+SCAN_NETLIST   ?= $(FLOW_DIR)/6_scan_stitch.v
+XCHECK_NETLIST ?= $(NETLIST)
+UTIL_DEF       ?= $(FLOW_DIR)/1_floorplan.def
+SCAN_DIR       := $(BUILD)/scan
+XCHECK_DIR     := $(BUILD)/xcheck
+
+$(FLOW_DIR)/6_scan_stitch.v: $(FLOW_DIR)/6_scan_stitch.odb ;
+
+# The bench finds each chain's length itself, and the lengths must add up to
+# the netlist's count of scan flops.
+# $(call scan_shift,NETLIST,LOG)
+scan_shift = $(call simulate,scan_shift_tb,$(CELL_MODELS) $(1) tb/scan_shift_tb.sv,$(2),+flops=$$(grep -cE '^ *sg13g2_sdf' $(1)))
+
+# $(call xcheck_run,FILES,LOG) and $(call xcheck_lines,LOG)
+xcheck_run   = $(call simulate,xcheck_tb,$(CELL_MODELS) $(1) tb/xcheck_tb.sv,$(2))
+xcheck_lines = grep -E '^(known|unjudged|UNKNOWN|XCHECK)' $(1) || tail -20 $(1)
+
+.PHONY: scan-sim scan-sim-broken xcheck xcheck-broken utilization
+scan-sim: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)
+	$(call scan_shift,$<,$(SCAN_DIR)/scan_sim.log) || { tail -30 $(SCAN_DIR)/scan_sim.log; exit 1; }
+	@grep -E '^(PASS|FAIL|SCAN)' $(SCAN_DIR)/scan_sim.log
+	@grep -qx 'SCAN PASS' $(SCAN_DIR)/scan_sim.log
+
+# A copy in which one scan flop takes its scan data from another chain's
+# input must fail.
+scan-sim-broken: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)
+	awk '/\.SCD\(/ && ++count == 3000 { sub(/\.SCD\([^)]*\)/, ".SCD(scan_in[0])") } 1' $< > $(SCAN_DIR)/broken.v
+	@if cmp -s $< $(SCAN_DIR)/broken.v; then echo "no scan data pin was changed in the copy of $<"; exit 1; fi
+	@if $(call scan_shift,$(SCAN_DIR)/broken.v,$(SCAN_DIR)/scan_sim_broken.log); then \
+	    echo "the scan shift check passed a broken chain"; exit 1; \
+	fi
+	@grep -E '^(FAIL|SCAN)' $(SCAN_DIR)/scan_sim_broken.log
+	@grep -qx 'SCAN FAIL' $(SCAN_DIR)/scan_sim_broken.log || { echo "the broken copy did not fail on its chains"; exit 1; }
+	@echo "the scan shift check failed on the broken copy, as it must"
+
+# The RTL and the netlist both run, and both must pass.
+xcheck: $(XCHECK_NETLIST)
+	@mkdir -p $(XCHECK_DIR)
+	@$(call xcheck_run,$(RTL_LIST),$(XCHECK_DIR)/rtl.log); rtl=$$?; \
+	 $(call xcheck_run,$<,$(XCHECK_DIR)/netlist.log); netlist=$$?; \
+	 echo "RTL"; $(call xcheck_lines,$(XCHECK_DIR)/rtl.log); \
+	 echo "netlist $<"; $(call xcheck_lines,$(XCHECK_DIR)/netlist.log); \
+	 [ $$rtl$$netlist = 00 ] && grep -qx 'XCHECK PASS' $(XCHECK_DIR)/rtl.log && grep -qx 'XCHECK PASS' $(XCHECK_DIR)/netlist.log
+
+# A copy of the netlist whose res_tvalid flop has lost its reset must fail,
+# and on res_tvalid.
+xcheck-broken: $(XCHECK_NETLIST)
+	@mkdir -p $(XCHECK_DIR)
+	sed -e "/ res_tvalid\$$_DFF/,/;/s/\.RESET_B([^)]*)/.RESET_B(1'b1)/" $< > $(XCHECK_DIR)/broken.v
+	@if cmp -s $< $(XCHECK_DIR)/broken.v; then echo "no reset of res_tvalid was removed in the copy of $<"; exit 1; fi
+	@if $(call xcheck_run,$(XCHECK_DIR)/broken.v,$(XCHECK_DIR)/broken.log); then \
+	    echo "the reset check passed a broken netlist"; exit 1; \
+	fi
+	@$(call xcheck_lines,$(XCHECK_DIR)/broken.log)
+	@grep -q '^UNKNOWN  res_tvalid ' $(XCHECK_DIR)/broken.log || { echo "the broken copy did not fail on res_tvalid"; exit 1; }
+	@echo "the reset check failed on the broken copy, as it must"
+
+utilization: $(NETLIST) $(UTIL_DEF)
+	@mkdir -p $(LOG_DIR)
+	UTIL_DEF=$(UTIL_DEF) $(call view,scripts/utilization.tcl,$(LOG_DIR)/utilization.log)
+	@grep -E '^(standard cell|macro|core|starting|PASS|FAIL)' $(LOG_DIR)/utilization.log
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
