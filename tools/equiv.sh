@@ -7,6 +7,7 @@
 
 set -euo pipefail
 
+mkdir -p "$2"
 netlist=$(readlink -f "$1")
 work=$(readlink -f "$2")
 stages=$(readlink -f "${SYNTH_DIR}/stages")
