@@ -62,3 +62,35 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["live_tlast", "tol_tlast"]
+reason = "the block counts beats and does not check tlast on its inputs (interface specification, sections 3 and 4.1)"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_live_fifo.rd_gray_q", "u_live_fifo.wr_gray_q"]
+modes  = ["func"]
+reason = "live FIFO pointers, Gray coded, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_live_fifo.mem_q"]
+to     = ["u_live_fifo.rd_data", "u_live_fifo.rd_sos"]
+modes  = ["func"]
+reason = "FIFO words are read only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "isp_rst_n"]
+modes  = ["func"]
+reason = "reset pins reach only the reset synchronizers and the core's synchronizer of the ISP reset"
