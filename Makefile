@@ -34,7 +34,15 @@ export CELL_LEF  := $(call view_of,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
 export SRAM_LEFS := $(foreach sram,$(SRAMS),$(call view_of,lef,$(sram).lef,sg13g2_sram))
 export SLOW_LIBS := $(call view_of,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell) \
                     $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIBS := $(call view_of,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell) \
+                    $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 export RC_TCL    := $(PLATFORM)/setRC.tcl
+
+# Layout for the GDS: the cells' and SRAMs' own GDS, and the platform's
+# layer map for the routed DEF.
+CELL_GDS := $(call view_of,gds,sg13g2_stdcell.gds,sg13g2_stdcell)
+SRAM_GDS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
+LAYER_MAP := $(PLATFORM)/sg13g2.map
 
 # ------------------------------------------------------------------------------
 # Design
@@ -70,6 +78,21 @@ KIT_STAMP := $(HASH_DIR)/kit.md5
 $(KIT_STAMP): FORCE
 	@mkdir -p $(@D)
 	@{ echo $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(SLOW_LIBS) $(RC_TCL); $(TOOL_VERSIONS); } > $@.new 2>&1
+	@md5sum < $@.new | cmp -s - $@ || md5sum < $@.new > $@
+	@rm -f $@.new
+
+# The fast views are read from the clock tree on, and the layouts and the
+# stream tool only by the GDS, so each has a stamp of its own.
+FAST_STAMP := $(HASH_DIR)/kit_fast.md5
+GDS_STAMP  := $(HASH_DIR)/kit_gds.md5
+
+$(FAST_STAMP): FORCE
+	@mkdir -p $(@D)
+	@echo $(FAST_LIBS) | md5sum | cmp -s - $@ || echo $(FAST_LIBS) | md5sum > $@
+
+$(GDS_STAMP): FORCE
+	@mkdir -p $(@D)
+	@{ echo $(CELL_GDS) $(SRAM_GDS) $(LAYER_MAP); $(GDS_VERSION); } > $@.new 2>&1
 	@md5sum < $@.new | cmp -s - $@ || md5sum < $@.new > $@
 	@rm -f $@.new
 
@@ -132,6 +155,32 @@ stitch: $(FLOW_DIR)/6_scan_stitch.odb
 $(FLOW_DIR)/6_scan_stitch.odb: $(call stamps,$(FLOW_DIR)/5_detail_place.odb $(SDC) $(SETTINGS) flow/scan_stitch.tcl)
 	$(call stage,6_scan_stitch,flow/scan_stitch.tcl)
 
+# ------------------------------------------------------------------------------
+# Clock tree and routing
+# ------------------------------------------------------------------------------
+
+.PHONY: clock_tree global_route detail_route gds route
+clock_tree:   $(FLOW_DIR)/7_clock_tree.odb
+global_route: $(FLOW_DIR)/8_global_route.odb
+detail_route: $(FLOW_DIR)/final.odb
+gds:          $(FLOW_DIR)/final.gds
+route:        gds final_picture
+
+$(FLOW_DIR)/7_clock_tree.odb: $(call stamps,$(FLOW_DIR)/6_scan_stitch.odb $(SDC) $(SETTINGS) $(LAYOUT_HOOKS) \
+                                flow/clock_tree.tcl scripts/clock_report.tcl) $(FAST_STAMP)
+	$(call stage,7_clock_tree,flow/clock_tree.tcl)
+
+$(FLOW_DIR)/8_global_route.odb: $(call stamps,$(FLOW_DIR)/7_clock_tree.odb $(SDC) $(SETTINGS) flow/global_route.tcl) $(FAST_STAMP)
+	$(call stage,8_global_route,flow/global_route.tcl)
+
+$(FLOW_DIR)/final.odb: $(call stamps,$(FLOW_DIR)/8_global_route.odb $(SDC) $(SETTINGS) flow/detail_route.tcl \
+                         scripts/clock_report.tcl) $(FAST_STAMP)
+	$(call stage,9_detail_route,flow/detail_route.tcl)
+
+$(FLOW_DIR)/final.gds: $(call stamps,$(FLOW_DIR)/final.def scripts/merge_gds.py) $(GDS_STAMP)
+	@mkdir -p $(LOG_DIR)
+	$(call stream,scripts/merge_gds.py,$(FLOW_DIR)/final.def,$@,$(LOG_DIR)/gds.log)
+
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 
 # ------------------------------------------------------------------------------
@@ -140,12 +189,19 @@ $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 
 PICTURE := $(FLOW_DIR)/reports/5_detail_place.png
 
-.PHONY: picture
-picture: $(PICTURE)
+FINAL_PICTURE := $(FLOW_DIR)/reports/final.png
+
+.PHONY: picture final_picture
+picture:       $(PICTURE)
+final_picture: $(FINAL_PICTURE)
 
 $(PICTURE): $(call stamps,$(FLOW_DIR)/5_detail_place.def flow/picture.tcl)
 	@mkdir -p $(LOG_DIR)
 	PICTURE_DEF=$(FLOW_DIR)/5_detail_place.def PICTURE_PNG=$@ $(call view,flow/picture.tcl,$(LOG_DIR)/picture.log)
+
+$(FINAL_PICTURE): $(call stamps,$(FLOW_DIR)/final.def flow/picture.tcl)
+	@mkdir -p $(LOG_DIR)
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ $(call view,flow/picture.tcl,$(LOG_DIR)/final_picture.log)
 
 CHECK_DEF    ?= $(FLOW_DIR)/5_detail_place.def
 BROKEN_DEF   := $(FLOW_DIR)/broken/5_detail_place.def
@@ -269,17 +325,19 @@ utilization: $(NETLIST) $(UTIL_DEF)
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Bench, coverage and mutants on the RTL; the flow through global placement,
+# Bench, coverage and mutants on the RTL; the flow through detailed placement,
 # which stops on an unconstrained endpoint, an unmatched constraint or an
 # unconnected supply; the proof of the placed netlist; the early sign-off run
 # on the placed DEF; and the floorplan and scan check, with its broken copy.
+# The floorplan check needs legal placement, so the flow goes one stage past
+# global placement.
 .PHONY: ci
 ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_rtl
-	$(MAKE) global_place
-	$(MAKE) equiv equiv-broken
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(FLOW_DIR)/4_global_place.def --out $(BUILD)/signoff/ci_early
-	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/4_global_place.def
+	$(MAKE) detail_place
+	$(MAKE) equiv equiv-broken EQUIV_NETLIST=$(FLOW_DIR)/5_detail_place.v
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(FLOW_DIR)/5_detail_place.def --out $(BUILD)/signoff/ci_early
+	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/5_detail_place.def
 	$(MAKE) check-floorplan-broken
 
 # ------------------------------------------------------------------------------
