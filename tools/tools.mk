@@ -24,6 +24,9 @@ PNR_TOOL := laypnr
 layout = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -log $(2) -exit $(1) > /dev/null 2>&1 \
          || { tail -30 $(2); exit 1; }
 
+# Options of laypnr's own that the layout scripts take through procs
+export LAYOUT_HOOKS := tools/layout.tcl
+
 # Warnings by which the router tells of a constraint that matches nothing
 UNMATCHED := STA-0349|STA-0351|STA-0361|STA-0363|STA-0366|STA-0471
 
@@ -41,6 +44,16 @@ view_status = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -no_splash -thread
 view        = $(view_status) || { tail -30 $(2); exit 1; }
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(VIEW_TOOL) -version
+
+# ------------------------------------------------------------------------------
+# GDS merge
+# ------------------------------------------------------------------------------
+
+GDS_TOOL    := klayout
+GDS_VERSION  = $(GDS_TOOL) -v
+
+# $(call stream,SCRIPT,DEF,GDS,LOG)
+stream = $(GDS_TOOL) -zz -r $(1) -rd def_file=$(2) -rd gds_file=$(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
 
 # ------------------------------------------------------------------------------
 # Equivalence
