@@ -37,12 +37,13 @@ export SLOW_LIBS := $(call view_of,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2
 export FAST_LIBS := $(call view_of,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell) \
                     $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 export RC_TCL    := $(PLATFORM)/setRC.tcl
+export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 
 # Layout for the GDS: the cells' and SRAMs' own GDS, and the platform's
 # layer map for the routed DEF.
-CELL_GDS := $(call view_of,gds,sg13g2_stdcell.gds,sg13g2_stdcell)
-SRAM_GDS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
-LAYER_MAP := $(PLATFORM)/sg13g2.map
+export CELL_GDS  := $(call view_of,gds,sg13g2_stdcell.gds,sg13g2_stdcell)
+export SRAM_GDS  := $(foreach sram,$(SRAMS),$(call view_of,gds,$(sram).gds,sg13g2_sram))
+export LAYER_MAP := $(PLATFORM)/sg13g2.map
 
 # ------------------------------------------------------------------------------
 # Design

@@ -63,13 +63,52 @@ set dont_use_cells {
 }
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set corners               {slow fast}
+set port_buffer           sg13g2_buf_4
+set clock_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer     sg13g2_buf_16
+set clock_cluster_size    8
+set clock_buffer_distance 600
+set clock_skew_limit      0.15
+set fanout_limit          8
+set hold_margin           0.10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route_adjustments     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set sram_hold_uncertainty 0.15
+set antenna_cell          sg13g2_antennanp
+set antenna_margin        30
+set route_threads         8
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Options that only the router takes come from the tool layer.
+source $::env(LAYOUT_HOOKS)
+
+# ------------------------------------------------------------------------------
 # Checkpoints
 # ------------------------------------------------------------------------------
 
-proc open_stage {checkpoint} {
+# With several corners, each reads the Liberty files of its own list (SLOW_LIBS,
+# FAST_LIBS) from the environment.
+proc open_stage {checkpoint {corners slow}} {
     global flow_dir
+    if {[llength $corners] > 1} { define_corners {*}$corners }
     read_db [file join $flow_dir $checkpoint.odb]
-    foreach lib $::env(SLOW_LIBS) { read_liberty $lib }
+    foreach corner $corners {
+        foreach lib $::env([string toupper $corner]_LIBS) {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
+    }
     read_sdc $::env(SDC_FUNC)
     source $::env(RC_TCL)
 }
@@ -91,5 +130,27 @@ proc report_stage {name} {
     report_wns -digits 3 >> $rpt.summary.rpt
     report_worst_slack -max -digits 3 >> $rpt.summary.rpt
     report_design_area >> $rpt.summary.rpt
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && [$master getType] ne "CORE_SPACER"} { incr cells }
+    }
+    set file [open $rpt.summary.rpt a]
+    puts $file "Standard cells $cells"
+    close $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $rpt.drv.rpt
+}
+
+# Worst setup and hold slack by path group at each corner, after the summary
+proc report_corners {name corners} {
+    global report_dir
+    set rpt [file join $report_dir $name.summary.rpt]
+    foreach corner $corners {
+        foreach {check delay} {setup max hold min} {
+            set file [open $rpt a]
+            puts $file "\n$check at $corner"
+            close $file
+            report_checks -scenes $corner -path_delay $delay -format slack_only -digits 3 >> $rpt
+        }
+    }
 }

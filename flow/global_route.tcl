@@ -1,0 +1,94 @@
+# ==============================================================================
+# global_route.tcl : global routes, antenna repair and timing on routes
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set ::clock_tree_built 1
+open_stage 7_clock_tree $corners
+
+set_dont_use $dont_use_cells
+
+# ------------------------------------------------------------------------------
+# Global routes
+# ------------------------------------------------------------------------------
+
+# Signals stay on Metal2 to Metal5, with Metal1 for pin access only, and leave
+# TopMetal1 and TopMetal2 to the supply.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The router accepts routes over the adjusted capacity where tracks are still
+# free, and then lists the gcells in the congestion report. Any such gcell
+# stops the stage.
+set congestion_report [file join $report_dir 8_global_route.congestion.rpt]
+file delete $congestion_report
+
+proc check_overflow {report} {
+    if {![file exists $report]} return
+    set file [open $report]
+    set gcells [regexp -all {violation type} [read $file]]
+    close $file
+    if {$gcells} { error "global_route: $gcells gcells overflow, listed in $report" }
+}
+
+global_route -congestion_report_file $congestion_report -verbose
+check_overflow $congestion_report
+
+# ------------------------------------------------------------------------------
+# Hold on the routes
+# ------------------------------------------------------------------------------
+
+# The placement estimates led the wires into the SRAMs' data pins round the
+# macros, so hold there came out up to 0.4 ns better than on the routes.
+# Hold is therefore repaired again on the routes, and the new cells are
+# routed in the same session.
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FUNC)
+
+# Extraction at the fast corner's minimum RC took up to 0.11 ns more off the
+# SRAMs' data pins than the routes showed. For the repair alone, their clock
+# pins get 0.10 ns more hold uncertainty than the clocks' 0.05 ns, so that
+# these pins keep twice the margin of the others.
+set sram_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { lappend sram_clock_pins $pin }
+}
+set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
+
+set block [ord::get_db_block]
+set cells_before_hold [llength [$block getInsts]]
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+unset_clock_uncertainty -hold $sram_clock_pins
+check_overflow $congestion_report
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_overflow $congestion_report
+set antennas [check_antennas -report_file [file join $report_dir 8_global_route.antenna.rpt]]
+
+# ------------------------------------------------------------------------------
+# Timing on the global routes
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_stage 8_global_route
+report_corners 8_global_route $corners
+
+set report [open [file join $report_dir 8_global_route.summary.rpt] a]
+puts $report [format "\n%-28s %6d" "overflowing gcells" 0]
+puts $report [format "%-28s %6d" "hold repair cells" $hold_cells]
+puts $report [format "%-28s %6d" "antenna violations" $antennas]
+close $report
+
+save_stage 8_global_route
