@@ -342,6 +342,27 @@ ci:
 	$(MAKE) check-floorplan-broken
 
 # ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Every level from the sources to GDS, the whole sign-off run, and the
+# project's own checks on the final netlist and layout. Each part runs even
+# when one before it fails, and the target fails if any part failed.
+SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
+
+.PHONY: signoff
+signoff:
+	$(MAKE) route stitch
+	@status=0; \
+	 $(SIGNOFF) run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	 $(MAKE) scan-sim SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
+	 $(MAKE) scan-sim-broken SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
+	 $(MAKE) xcheck xcheck-broken || status=1; \
+	 $(MAKE) utilization || status=1; \
+	 $(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/final.def || status=1; \
+	 exit $$status
+
+# ------------------------------------------------------------------------------
 # Housekeeping
 # ------------------------------------------------------------------------------
 
