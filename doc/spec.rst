@@ -24,6 +24,9 @@ arithmetic and the behaviour at every shared resource are specified in the
 interface specification (doc/interface.rst). This document gives the
 architecture, clocking, floorplan and budgets.
 
+The RTL is frozen at commit b856d25. Every later change to it needs a reason
+from a report, a review or a failing test.
+
 2 Clocks, resets and modes
 ==========================
 
@@ -246,18 +249,18 @@ pin edges.
 Starting utilization is the synthesized cell area plus the macro area over
 the core area, at 48%, with an aspect ratio of 1.5:1. Flip-flops count at the
 area of their scan versions. The table gives the figures of the synthesis of
-the trial netlist (runs/, trial placement).
+the frozen RTL, from which the routed design was built (runs/routed.rst).
 
 ================================= ==================
 Quantity                          Value
 ================================= ==================
-Standard cells                    45,284
+Standard cells                    44,972
 Flip-flops                        7,619
-Cell area (flops as scan flops)   0.829 mm2
+Cell area (flops as scan flops)   0.828 mm2
 Macro area                        0.758 mm2
-Core area at 48%                  3.308 mm2
-Core                              2,226.72 x 1,485.54 um
-Die                               2,246.88 x 1,508.22 um
+Core area at 48%                  3.306 mm2
+Core                              2,225.76 x 1,485.54 um
+Die                               2,245.92 x 1,508.22 um (3.387 mm2)
 ================================= ==================
 
 The count is well above the 31,000 cells that the plan estimated, mostly in
@@ -272,7 +275,9 @@ come in groups of four pixels; no synthesis at LANES = 3 was run.
 ---------
 
 Static IR drop is at most 3% of the supply on each rail, 36 mV at the
-typical corner. An estimate of 70 mW at 133 MHz gives about 58 mA.
+typical corner. The plan estimated 70 mW at 133 MHz, about 58 mA. The
+sign-off power check on the routed design gives 95.5 mW on the workload run
+at the typical corner, about 80 mA (runs/routed.rst).
 
 6 Floorplan
 ===========

@@ -38,3 +38,13 @@ them. The record of each run is the file named in the last column.
      - not run
      - 0.829
      - trial_placement.rst
+   * - first routed
+     - face61a
+     - routed, GDS, whole sign-off run
+     - +0.965
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 0.905
+     - routed.rst
