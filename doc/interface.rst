@@ -146,7 +146,8 @@ Rule 1 keeps one golden row within the 16 rows of the ring. At a width of
 -----------------
 
 Each region row n has eight headers, one for each 32 x 16 region k of that
-row, sent in the order k = 0 to 7.
+row, sent in the order k = 0 to 7. The block places each header by its order
+in the group and does not check the region field.
 
 ======= ========== =========================================================
 Bits    Field      Meaning
@@ -383,8 +384,11 @@ both             as rst_n
 
 After an abort the controlling software must send the configuration with
 restart = 1 before it restarts the ISP, because live data that arrives
-earlier is dropped. A configuration with restart = 1 in normal operation is
-an ordinary configuration.
+earlier is dropped. A restart configuration that fails its check also ends
+the dropping, and gets its error record like any other. A configuration with
+restart = 1 in normal operation is an ordinary configuration. A second ISP
+reset that comes before the first one's abort record has been sent adds no
+second record.
 
 An ISP reset that starts while rst_n is active, or before the third rising
 clk edge after rst_n is released, is taken as part of the core reset. It clears the live FIFO, and
