@@ -36,6 +36,8 @@ export SLOW_LIBS := $(call view_of,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2
                     $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 export FAST_LIBS := $(call view_of,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell) \
                     $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+export TYP_LIBS  := $(call view_of,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell) \
+                    $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
 export RC_TCL    := $(PLATFORM)/setRC.tcl
 export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 
@@ -340,6 +342,29 @@ ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(FLOW_DIR)/5_detail_place.def --out $(BUILD)/signoff/ci_early
 	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/5_detail_place.def
 	$(MAKE) check-floorplan-broken
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# GDS, abstract LEF, a Liberty view for each corner, netlist, parasitics and
+# the constraints of both modes, in one folder for chip integration.
+HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.odb
+	@mkdir -p $(HANDOFF_DIR)/sdc $(LOG_DIR)
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/sdc/
+	grep -v '^set_driving_cell' constraints/common.sdc > $(HANDOFF_DIR)/sdc/common.sdc
+	for corner in slow typ fast; do \
+	    VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/sdc/func.sdc \
+	        $(call layout,flow/handoff.tcl,$(LOG_DIR)/handoff_$$corner.log) || exit 1; \
+	done
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/mirandela.gds
+	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/mirandela.v
+	cp $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/mirandela.spef
+	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
 
 # ------------------------------------------------------------------------------
 # Sign-off
