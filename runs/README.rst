@@ -48,3 +48,14 @@ them. The record of each run is the file named in the last column.
      - 0
      - 0.905
      - routed.rst
+   * - clean sign-off
+     - 62e9a5a
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +0.965
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 0.905
+     - routed.rst, signoff_report.txt
+

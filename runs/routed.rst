@@ -86,8 +86,7 @@ lines below are from its report.
     PASS  lvs          11 of 11 items passed
 
 Every check passed but record, which failed because runs/signoff.csv had
-no row yet (runs/signoff_report.txt has the whole list of check lines and
-the figures). The figures were then recorded by a run with ``--record`` over
+no row yet. The figures were then recorded by a run with ``--record`` over
 every check but drc, whose hour-long run gives no recorded figure, and the
 file is committed; the next whole run judges them.
 
@@ -117,4 +116,15 @@ The sign-off command's notes name what this run did not judge:
 - glitch power, because the activity comes from a run without cell delays;
 - Gray coding and data stability of the live FIFO crossing, which the
   crossings check leaves to the bench.
+
+6 Whole run from a clean checkout
+=================================
+
+``make signoff`` was then run on a clean checkout at commit 62e9a5a, with
+the recorded figures committed. It rebuilt the design from the sources, and
+its synthesized netlist and final DEF equal those of this run byte for byte.
+The sign-off command gave SIGNOFF PASS (30 checks passed, record among them;
+frozen, rebuilt, levels and faults had nothing to judge), and the project's
+own checks passed with their broken copies failing, in 70 minutes, of which
+DRC took 65 (runs/signoff_report.txt).
 
