@@ -24,6 +24,9 @@ arithmetic and the behaviour at every shared resource are specified in the
 interface specification (doc/interface.rst). This document gives the
 architecture, clocking, floorplan and budgets.
 
+The block is one flat level, so sign-off times it whole, and no timing
+across a hierarchy of hardened levels arises.
+
 The RTL is frozen at commit b856d25. Every later change to it needs a reason
 from a report, a review or a failing test.
 
