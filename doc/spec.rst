@@ -230,8 +230,24 @@ The specification requires 87.5% at 1.5 degrees. Between stripes the next
 configuration and its first headers may precede the last tolerance group of
 the current stripe (interface specification, section 4.6), so the next warp
 waits only for the ring to refill, about 9 rows of 64 cycles at 1.5 degrees,
-and not for the last readout. The bench measures the rate from the first to
-the last pixel beat of a stripe.
+and not for the last readout.
+
+The bench measures the sustained rate over four back-to-back stripes of 16
+region rows (256 golden rows each), with every configuration and its first
+header groups ahead of the last tolerance group of the stripe before and no
+gap in either input stream. The rate is the count of tolerance beats (four
+golden pixels each) over the cycles from the first output pixel of the first
+stripe to the last of the fourth. The rate within one stripe, from its first
+to its last output pixel, is printed beside it, and the hand-over counts the
+cycles from the last output pixel of one stripe to the first of the next.
+The table gives the figures of the bench's aligned and workload runs.
+
+============ =============== ================ ====================
+Rotation     Sustained rate  Within a stripe  Hand-over         
+============ =============== ================ ====================
+0 degrees    97.28%          97.85%           135 cycles
+1.5 degrees  90.81%          92.89%           541 cycles
+============ =============== ================ ====================
 
 5.2 Timing
 ----------
@@ -350,7 +366,10 @@ of a stripe from its inputs, as the interface specification defines it. The
 top-level testbench drives all three streams, compares every result beat in
 order, and runs the cases listed in the review table (doc/design_review.rst).
 The workload run prints FIGURE rotated_rate_pct, the sustained results rate
-at 1.5 degrees.
+at 1.5 degrees over four stripes (section 5.1), and the aligned run prints
+aligned_rate_pct at 0 degrees. The power window of the workload run is one
+stripe period, from the first output pixel of the second stripe to the first
+of the third, so it holds one hand-over.
 
 The mutants check of the sign-off command draws 50 mutants. Three survive,
 and each changes nothing that any input sequence can show, so no test is

@@ -74,3 +74,11 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_rotated_rate_pct"
 min    = 87.5
+
+# ------------------------------------------------------------------------------
+# Outline at 48% starting utilization and 1.5:1, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 3400000

@@ -54,6 +54,17 @@ name   = ["u_pingpong/u_pp0/u_macro/A_DOUT*", "u_pingpong/u_pp1/u_macro/A_DOUT*"
 reason = "output capacitance limit in the platform view is a unit error; 0.064 pF from the kit's view is held in the SDC"
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The window is one stripe period of the sustained workload, from the first
+# output pixel of its second stripe to the first of its third, so that it
+# holds one stripe hand-over.
+[power]
+from_ns = "workload_from_ns"
+to_ns   = "workload_to_ns"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 

@@ -12,13 +12,15 @@ module mirandela_tb;
   // Limits
   // ---------------------------------------------------------------------------
 
-  localparam real ISP_PERIOD_NS    = 6.666;
-  localparam int  STALL_LIMIT      = 20000;
-  localparam int  RUN_LIMIT        = 200000;
-  localparam int  ACCESS_LIMIT     = 5;
-  parameter  int  ERROR_LIMIT      = 20;
-  localparam real ALIGNED_RATE_MIN = 96.0;
-  localparam real ROTATED_RATE_MIN = 87.5;
+  localparam real ISP_PERIOD_NS     = 6.666;
+  localparam int  STALL_LIMIT       = 20000;
+  localparam int  RUN_LIMIT         = 200000;
+  localparam int  ACCESS_LIMIT      = 5;
+  parameter  int  ERROR_LIMIT       = 20;
+  localparam real ALIGNED_RATE_MIN  = 96.0;
+  localparam real ROTATED_RATE_MIN  = 87.5;
+  localparam int  SUSTAINED_STRIPES = 4;
+  localparam int  SUSTAINED_ROWS    = 16;
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -525,6 +527,33 @@ module mirandela_tb;
     return 100.0 * real'(GROUP_BEATS * region_rows) / real'(cycles);
   endfunction
 
+  // Groups of four golden pixels in back-to-back stripes, one a cycle at full
+  // rate, from the first output pixel of the first stripe to the last of the last
+  function automatic real sustained_pct(gtd_job jobs [$]);
+    longint cycles;
+    int     groups;
+    groups = 0;
+    foreach (jobs[j]) groups += GROUP_BEATS * jobs[j].region_rows;
+    cycles = last_pixel[jobs[jobs.size() - 1].id] - first_pixel[jobs[0].id] + 1;
+    return 100.0 * real'(groups) / real'(cycles);
+  endfunction
+
+  // Four stripes of 16 region rows, each configuration with its first header
+  // groups ahead of the last tolerance group of the stripe before
+  function automatic void sustained_jobs(real angle, ref gtd_job jobs [$]);
+    for (int j = 0; j < SUSTAINED_STRIPES; j++) begin
+      jobs.push_back(job_for(angle, 1.0, 1.0, 6.0, 0.0, SUSTAINED_ROWS, PATTERN_TEXTURE));
+      jobs[j].early_next = (j < SUSTAINED_STRIPES - 1);
+    end
+  endfunction
+
+  function automatic void print_stripes(gtd_job jobs [$]);
+    foreach (jobs[j])
+      $display("stripe %0d: pixels from cycle %0d to %0d, %0.2f%% within the stripe",
+               j, first_pixel[jobs[j].id], last_pixel[jobs[j].id],
+               rate_pct(jobs[j].id, jobs[j].region_rows));
+  endfunction
+
   // First accepted beat after a reset ends, counted in cycles of its clock
   task automatic check_tol_access();
     longint start_count;
@@ -551,26 +580,31 @@ module mirandela_tb;
   task automatic test_aligned();
     gtd_job jobs [$];
     real    rate;
-    jobs.push_back(job_for(0.0, 1.0, 1.0, 0.0, 0.0, 6, PATTERN_TEXTURE));
+    sustained_jobs(0.0, jobs);
     load(jobs);
     wait_done();
-    rate = rate_pct(jobs[0].id, 6);
+    print_stripes(jobs);
+    rate = sustained_pct(jobs);
     $display("FIGURE aligned_rate_pct %0.2f", rate);
+    $display("FIGURE aligned_stripe_rate_pct %0.2f", rate_pct(jobs[1].id, SUSTAINED_ROWS));
     if (rate < ALIGNED_RATE_MIN)
       fail($sformatf("aligned rate %0.2f%% is below %0.1f%%: the warp does not issue a group a cycle",
                      rate, ALIGNED_RATE_MIN));
   endtask
 
+  // The power window is one stripe period with one hand-over in it.
   task automatic test_workload();
     gtd_job jobs [$];
     real    rate;
-    jobs.push_back(job_for(1.5, 1.0, 1.0, 6.0, 0.0, 12, PATTERN_TEXTURE));
+    sustained_jobs(1.5, jobs);
     load(jobs);
     wait_done();
-    rate = rate_pct(jobs[0].id, 12);
+    print_stripes(jobs);
+    rate = sustained_pct(jobs);
     $display("FIGURE rotated_rate_pct %0.2f", rate);
-    $display("FIGURE workload_from_ns %0d", longint'(real'(first_pixel[jobs[0].id]) * period_ns));
-    $display("FIGURE workload_to_ns %0d", longint'(real'(last_pixel[jobs[0].id]) * period_ns));
+    $display("FIGURE rotated_stripe_rate_pct %0.2f", rate_pct(jobs[1].id, SUSTAINED_ROWS));
+    $display("FIGURE workload_from_ns %0d", longint'(real'(first_pixel[jobs[1].id]) * period_ns));
+    $display("FIGURE workload_to_ns %0d", longint'(real'(first_pixel[jobs[2].id]) * period_ns));
     if (rate < ROTATED_RATE_MIN)
       fail($sformatf("rotated rate %0.2f%% is below %0.1f%%", rate, ROTATED_RATE_MIN));
   endtask
