@@ -162,12 +162,16 @@ $(FLOW_DIR)/6_scan_stitch.odb: $(call stamps,$(FLOW_DIR)/5_detail_place.odb $(SD
 # Clock tree and routing
 # ------------------------------------------------------------------------------
 
-.PHONY: clock_tree global_route detail_route gds route
+FINAL_TIMING := $(FLOW_DIR)/reports/final.summary.rpt
+
+.PHONY: clock_tree global_route detail_route extract final_timing gds route
 clock_tree:   $(FLOW_DIR)/7_clock_tree.odb
 global_route: $(FLOW_DIR)/8_global_route.odb
 detail_route: $(FLOW_DIR)/final.odb
+extract:      $(FLOW_DIR)/final.spef
+final_timing: $(FINAL_TIMING)
 gds:          $(FLOW_DIR)/final.gds
-route:        gds final_picture
+route:        gds final_picture final_timing
 
 $(FLOW_DIR)/7_clock_tree.odb: $(call stamps,$(FLOW_DIR)/6_scan_stitch.odb $(SDC) $(SETTINGS) $(LAYOUT_HOOKS) \
                                 flow/clock_tree.tcl scripts/clock_report.tcl) $(FAST_STAMP)
@@ -176,15 +180,45 @@ $(FLOW_DIR)/7_clock_tree.odb: $(call stamps,$(FLOW_DIR)/6_scan_stitch.odb $(SDC)
 $(FLOW_DIR)/8_global_route.odb: $(call stamps,$(FLOW_DIR)/7_clock_tree.odb $(SDC) $(SETTINGS) flow/global_route.tcl) $(FAST_STAMP)
 	$(call stage,8_global_route,flow/global_route.tcl)
 
-$(FLOW_DIR)/final.odb: $(call stamps,$(FLOW_DIR)/8_global_route.odb $(SDC) $(SETTINGS) flow/detail_route.tcl \
-                         scripts/clock_report.tcl) $(FAST_STAMP)
+$(FLOW_DIR)/final.odb: $(call stamps,$(FLOW_DIR)/8_global_route.odb $(SDC) $(SETTINGS) flow/detail_route.tcl) $(FAST_STAMP)
 	$(call stage,9_detail_route,flow/detail_route.tcl)
+
+# The routed DEF is extracted in the open tool, as sign-off extracts it, into
+# a nominal SPEF and one for each corner. The final timing reads those.
+$(FLOW_DIR)/final.spef: $(call stamps,$(FLOW_DIR)/final.def $(SETTINGS) scripts/extract.tcl)
+	@mkdir -p $(LOG_DIR)
+	EXTRACT_DEF=$(FLOW_DIR)/final.def $(call view,scripts/extract.tcl,$(LOG_DIR)/extract.log)
+
+$(foreach corner,slow typ fast,$(FLOW_DIR)/final_$(corner).spef): $(FLOW_DIR)/final.spef ;
+
+$(FINAL_TIMING): $(call stamps,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(SDC) $(SETTINGS) \
+                   flow/final_timing.tcl scripts/clock_report.tcl) $(FAST_STAMP)
+	$(call stage,10_final_timing,flow/final_timing.tcl)
 
 $(FLOW_DIR)/final.gds: $(call stamps,$(FLOW_DIR)/final.def scripts/merge_gds.py) $(GDS_STAMP)
 	@mkdir -p $(LOG_DIR)
 	$(call stream,scripts/merge_gds.py,$(FLOW_DIR)/final.def,$@,$(LOG_DIR)/gds.log)
 
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
+
+# ------------------------------------------------------------------------------
+# Parasitics and slack of the flow against sign-off's extraction
+# ------------------------------------------------------------------------------
+
+# The routed stages are read as they stand and are never remade here. The
+# global routes are timed in one session, the detailed routes with both
+# extractions in a second, which prints the tables.
+CORRELATE_DIR      ?= $(FLOW_DIR)/correlate
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+
+.PHONY: correlate
+correlate:
+	@mkdir -p $(CORRELATE_DIR)
+	CORRELATE_STEP=route CORRELATE_DIR=$(CORRELATE_DIR) SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) \
+	    $(call layout,scripts/correlate.tcl,$(CORRELATE_DIR)/route.log)
+	CORRELATE_STEP=final CORRELATE_DIR=$(CORRELATE_DIR) SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) \
+	    $(call layout,scripts/correlate.tcl,$(CORRELATE_DIR)/final.log)
+	@cat $(CORRELATE_DIR)/correlation.rpt
 
 # ------------------------------------------------------------------------------
 # Picture and floorplan check

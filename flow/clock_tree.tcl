@@ -51,9 +51,15 @@ estimate_parasitics -placement
 #
 # isp_clk enters on the west edge inside band A, where all its registers lie,
 # and gets a tree of its own.
+#
+# The tree is built on the platform's wire values, with which its options were
+# chosen, and the repairs behind it on the fitted ones. Built on the fitted
+# values, the tree had 1,300 buffers in place of 2,223 and its registers
+# 0.4 ns more latency at the slow corner.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -distance_between_buffers $clock_buffer_distance {*}[tree_options]
+set_estimates $corners
 
 # ------------------------------------------------------------------------------
 # Port budgets on the tree

@@ -3,7 +3,6 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] .. scripts clock_report.tcl]
 
 set ::clock_tree_built 1
 open_stage 8_global_route $corners
@@ -48,24 +47,8 @@ set antennas [check_antennas -report_file [file join $report_dir 9_detail_route.
 
 save_stage final
 
-# ------------------------------------------------------------------------------
-# Timing on extracted wires
-# ------------------------------------------------------------------------------
-
-# Extraction comes after the checkpoint, because it drops the router's patches.
-# Timing sees the extracted wires only once they are read back as SPEF.
-set spef [file join $flow_dir final.spef]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
-read_sdc $::env(SDC_FUNC)
-
-report_stage 9_detail_route
-report_corners 9_detail_route $corners
-report_clock_trees 9_detail_route $corners
-
-set report [open [file join $report_dir 9_detail_route.summary.rpt] a]
-puts $report [format "\n%-28s %6d" "router violations" $violations]
+set report [open [file join $report_dir 9_detail_route.summary.rpt] w]
+puts $report [format "%-28s %6d" "router violations" $violations]
 puts $report [format "%-28s %6d" "antenna violations" $antennas]
 close $report
 

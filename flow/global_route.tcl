@@ -45,13 +45,20 @@ check_overflow $congestion_report
 # macros, so hold there came out up to 0.4 ns better than on the routes.
 # Hold is therefore repaired again on the routes, and the new cells are
 # routed in the same session.
+#
+# Wire values that differ by corner make the router's estimate lead every
+# wire to gcell centres, which more than doubled the capacitance of short
+# nets. All corners therefore take one corner's values at a time: those of
+# the corner where hold binds for the repair, and each corner's own for its
+# report.
+set_estimates $corners $hold_corner
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FUNC)
 
-# Extraction at the fast corner's minimum RC took up to 0.11 ns more off the
-# SRAMs' data pins than the routes showed. For the repair alone, their clock
-# pins get 0.10 ns more hold uncertainty than the clocks' 0.05 ns, so that
-# these pins keep twice the margin of the others.
+# Even so, the estimate gives the long nets into the SRAMs' data pins up to a
+# fifth more capacitance than sign-off extracts, and their hold up to 0.095 ns
+# more slack, against 0.045 ns elsewhere. For the repair alone, their clock
+# pins get 0.05 ns more hold uncertainty than the clocks' 0.05 ns.
 set sram_clock_pins {}
 foreach pin [all_registers -clock_pins] {
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { lappend sram_clock_pins $pin }
@@ -81,9 +88,13 @@ set antennas [check_antennas -report_file [file join $report_dir 8_global_route.
 # Timing on the global routes
 # ------------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
-report_stage 8_global_route
-report_corners 8_global_route $corners
+foreach corner $corners {
+    set_estimates $corners $corner
+    estimate_parasitics -global_routing
+    read_sdc $::env(SDC_FUNC)
+    if {$corner eq [lindex $corners 0]} { report_stage 8_global_route }
+    report_corners 8_global_route $corner
+}
 
 set report [open [file join $report_dir 8_global_route.summary.rpt] a]
 puts $report [format "\n%-28s %6d" "overflowing gcells" 0]

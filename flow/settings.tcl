@@ -74,17 +74,52 @@ set clock_cluster_size    8
 set clock_buffer_distance 600
 set clock_skew_limit      0.15
 set fanout_limit          8
-set hold_margin           0.10
+# Route estimate's worst hold optimism (0.045 ns) and 0.025 ns between runs
+set hold_margin           0.07
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# Sign-off extracts with the kit's rules and the technology LEF's cuts, and
+# scales capacitance by these factors at its corners, resistance not at all.
+set extraction_scale {slow 1.12 fast 0.88}
+set cut_resistance {
+    Cont    22.0
+    Via1    20.0
+    Via2    20.0
+    Via3    20.0
+    Via4    20.0
+    TopVia1  4.0
+    TopVia2  2.2
+}
+
+# Global-route estimates at nominal, in kohm/um and pF/um, fitted to sign-off's
+# extraction of the routed design with each via at its cut resistance.
+set layer_rc {
+    Metal2 5.435e-4 1.502e-4
+    Metal3 5.666e-4 1.378e-4
+    Metal4 4.423e-4 1.339e-4
+    Metal5 5.322e-4 1.365e-4
+}
+
+# Placement estimates behind the clock tree take the flow platform's values
+# at nominal.
+set wire_rc {
+    signal 2.07259e-3 1.73072e-4
+    clock  2.48603e-3 1.44812e-4
+}
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
 set route_adjustments     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
-set sram_hold_uncertainty 0.15
+set hold_corner           fast
+set sram_hold_uncertainty 0.10
 set antenna_cell          sg13g2_antennanp
 set antenna_margin        30
-set route_threads         8
+set route_threads         [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Options that only the router takes come from the tool layer.
@@ -111,6 +146,26 @@ proc open_stage {checkpoint {corners slow}} {
     }
     read_sdc $::env(SDC_FUNC)
     source $::env(RC_TCL)
+}
+
+# Each corner's wire values, scaled as sign-off scales its extraction, or one
+# corner's values for all corners, in place of the platform's. The placement
+# stages time the slow corner alone and keep the platform's values, with
+# which they were set up.
+proc set_estimates {corners {values_of ""}} {
+    foreach corner $corners {
+        set scale [dict get $::extraction_scale [expr {$values_of eq "" ? $corner : $values_of}]]
+        foreach {layer resistance capacitance} $::layer_rc {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+        foreach {layer ohms} $::cut_resistance {
+            if {$layer eq "Cont"} continue
+            set_layer_rc -corner $corner -via $layer -resistance [expr {$ohms / 1000.0}]
+        }
+        foreach {kind resistance capacitance} $::wire_rc {
+            set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+    }
 }
 
 proc save_stage {name} {
