@@ -34,7 +34,7 @@ UNMATCHED := STA-0349|STA-0351|STA-0361|STA-0363|STA-0366|STA-0471
 constraints_matched = if grep -E '$(UNMATCHED)' $(1); then echo "constraints that match nothing in $(1)"; exit 1; fi
 
 # ------------------------------------------------------------------------------
-# Open tools on DEF: pictures and the floorplan check
+# Open tools on DEF: pictures, extraction and the floorplan check
 # ------------------------------------------------------------------------------
 
 VIEW_TOOL := openroad
