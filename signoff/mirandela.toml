@@ -2,106 +2,11 @@
 # mirandela.toml : sign-off configuration of the base design
 # ==============================================================================
 
-include = "signoff/mirandela.limits.toml"
-design  = "design.json"
+include  = ["signoff/mirandela.limits.toml", "signoff/block.toml"]
+design   = "design.json"
 patience = 3
 
 [files]
 synth = "build/synth/mirandela.v"
 def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ------------------------------------------------------------------------------
-# Ports beyond the locked interface budgets
-# ------------------------------------------------------------------------------
-
-# Scan ports in both modes, and the stream ports in shift mode, where the
-# tester drives them. The locked entries above bind the streams in func mode.
-[[timing.port]]
-name      = "*"
-input_ns  = [0.0, 1.5]
-output_ns = [0.0, 1.5]
-driver    = "sg13g2_buf_4"
-load_ff   = 10
-
-# ------------------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# The flow platform's view of the single-port SRAM limits each output to
-# 6.4e-14 pF, which no capture flop meets; the kit's view gives 0.064 pF, which
-# the constraints hold on these pins.
-[[timing.macro_pin]]
-name   = ["u_pingpong/u_pp0/u_macro/A_DOUT*", "u_pingpong/u_pp1/u_macro/A_DOUT*", "u_pingpong/u_pp2/u_macro/A_DOUT*", "u_pingpong/u_pp3/u_macro/A_DOUT*"]
-reason = "output capacitance limit in the platform view is a unit error; 0.064 pF from the kit's view is held in the SDC"
-
-# ------------------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------------------
-
-# The window is one stripe period of the sustained workload, from the first
-# output pixel of its second stripe to the first of its third, so that it
-# holds one stripe hand-over.
-[power]
-from_ns = "workload_from_ns"
-to_ns   = "workload_to_ns"
-
-# ------------------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan chains are stitched after global placement"
-
-# ------------------------------------------------------------------------------
-# Structure
-# ------------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["live_tlast", "tol_tlast"]
-reason = "the block counts beats and does not check tlast on its inputs (interface specification, sections 3 and 4.1)"
-
-# ------------------------------------------------------------------------------
-# Clock-domain crossings
-# ------------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_live_fifo.rd_gray_q", "u_live_fifo.wr_gray_q"]
-modes  = ["func"]
-reason = "live FIFO pointers, Gray coded, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_live_fifo.mem_q"]
-to     = ["u_live_fifo.rd_data", "u_live_fifo.rd_sos"]
-modes  = ["func"]
-reason = "FIFO words are read only after the synchronized write pointer has passed them"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "isp_rst_n"]
-modes  = ["func"]
-reason = "reset pins reach only the reset synchronizers and the core's synchronizer of the ISP reset"
