@@ -14,7 +14,9 @@ through it. Each row below gives the failing case, its severity, the fix now
 in the specification, and the bench run, assertion or report that covers it.
 Bench runs are named by their plusargs. Rows C1 to C4 come from a second
 reading of the plan and held for it. Rows S1 and S2 come from the first
-synthesis and placement.
+synthesis and placement. Rows K1 to K3 come from a reading of the signed-off
+base design, where a verdict rested on a narrower measurement than the
+requirement.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +86,7 @@ synthesis and placement.
      - The stream order drains the engine between stripes, about 86% for 16 region rows
      - medium
      - The next configuration and its first two header groups may precede the last tolerance group; the configuration waits in a shadow register
-     - test=random (batches with the early next configuration), test=gaps
+     - test=workload (four back-to-back stripes of 16 region rows at 1.5 degrees, FIGURE rotated_rate_pct 90.81), test=aligned (97.28 at 0 degrees), test=random, test=gaps
    * - S1
      - Eight chains balanced to 10% cannot hold: isp_clk has 586 flops and clk 7,033
      - low
@@ -94,4 +96,14 @@ synthesis and placement.
      - The plan's 31,000 cells: the first synthesis gave 45,284, mostly registers that the function fixes
      - low
      - Planned size corrected to about 45,000 in the specification; nothing padded or cut
-     - synthesis report by unit (runs/, trial placement)
+     - table of cells, flip-flops and area by unit in the specification, section 5.3 (scripts/size_by_unit.py); LANES = 3 estimated at 42,463 cells
+   * - K1
+     - The workload run measured one stripe of 12 region rows, leaving out the ring refill and the hand-over between stripes
+     - high
+     - Workload and aligned runs sustained over four stripes of 16 region rows, with the next configuration ahead of the last tolerance group and no stream gaps; the rate counts from the first output pixel of the first stripe to the last of the fourth. 90.81% at 1.5 degrees, so the RTL is unchanged
+     - test=workload (FIGURE rotated_rate_pct), test=aligned (FIGURE aligned_rate_pct)
+   * - K3
+     - The IR figure (0.08%) took every TopMetal1 pin shape as an ideal source along its whole length
+     - medium
+     - Supplies fed only where the chip's TopMetal2 straps (20 um wide, one VDD and one VSS every 151.2 um) cross the block's TopMetal1 stripes, 290 VDD and 300 VSS points; the grid needed no change
+     - sign-off ir check with the feed points of scripts/feed_points.py (runs/ir_feed.rst)

@@ -401,5 +401,92 @@ In test_mode the synchronizers are bypassed and the reset pins act directly.
 
 Without back-pressure and bank conflicts the warp takes one group of four
 pixels a cycle whenever a ping-pong half is free. The sustained results rate
-at 1.5 degrees is at least seven eighths of four pixels a cycle over the
-region rows of a stripe, measured from the first to the last pixel beat.
+at 1.5 degrees is at least seven eighths of four pixels a cycle over
+back-to-back stripes, measured from the first pixel beat of the first stripe
+to the last pixel beat of the last, with the streams in the order of section
+4.6 and without gaps.
+
+8 ECO revisions
+===============
+
+Sections 1 to 7 describe the base revision, mirandela. Two later revisions
+change the arithmetic and the use of the region header, and keep every port,
+beat format and stream rule. mirandela_eco1 makes the changes of section 8.1.
+mirandela_eco2 makes those of sections 8.1 and 8.2.
+
+8.1 Rounding and bounds (mirandela_eco1)
+----------------------------------------
+
+The vertical stage of section 5.1 rounds half up instead of truncating:
+
+   p = floor((w + 32,768) / 65,536)
+
+A pixel whose fraction w mod 65,536 is exactly 32,768 therefore takes the
+next value. p stays within 0 to 255, because w is at most 16,711,680. The
+statistics of section 5.2 and the normalization of section 5.4 take this p.
+
+A pixel equal to a bound passes. The compare of section 5.4 becomes
+
+   defect = (norm < min) or (norm > max),  0 for a pixel out of the field
+
+and residual is unchanged. A tolerance field with min = max = norm gives no
+defect, and one with min > max flags every in-field pixel.
+
+8.2 Region mask (mirandela_eco2)
+--------------------------------
+
+Bit 32 of a region header, bit 0 of the reserved field of section 4.4, is
+the region mask. A region whose header has mask = 1 is left out of the
+statistics of its region row and raises no defect in it. The rest of the
+reserved field stays reserved, and the region record still echoes all 16
+bits, the mask included. In this revision the header reads as in the table
+below.
+
+======= ========== =========================================================
+Bits    Field      Meaning
+======= ========== =========================================================
+15:0    mean       golden mean, unsigned, 8 fraction bits
+31:16   dev        golden deviation, unsigned, 8 fraction bits
+32      mask       1 leaves region k of this region row out of the
+                   statistics and clears its defect flags
+47:33   reserved   stored whole and echoed in the region record
+50:48   region     region index k
+63:51   unused     ignored
+======= ========== =========================================================
+
+No pixel of a masked region adds to S or Q, so the solver takes S = 0 and
+Q = 0 for it. Section 5.3 then gives D = 0 and r = 0, and
+
+   gain = 4,096,  flat = 1,  offset = floor(mean / 16)
+
+which depend on the header's mean alone. The pixels of the region are
+interpolated, normalized with this gain and offset and compared as in
+section 5.4, which gives norm = min(p + floor(mean / 256), 255), but the
+defect flag of each of them is 0. Residual and oof are sent as usual.
+
+The region record of a masked region is formed as in section 6.3 from these
+values. The table gives its fields.
+
+======= ========== =========================================================
+Bits    Field      Value for a masked region
+======= ========== =========================================================
+15:0    reserved   the header's bits 47:32, mask = 1 in bit 0
+31:16   gain       4,096
+49:32   offset     floor(mean / 16), 0 to 4,095
+59:50   oof_count  pixels of the region out of the field, as for any region
+62:60   region     k
+63      flat       1
+======= ========== =========================================================
+
+A mask acts on one region of one region row. The statistics of every region
+restart at each region-row boundary, so nothing carries from one row to the
+next. A region masked in row n and not in row n+1 has the full statistics of
+row n+1, and a region not masked in row n and masked in row n+1 has
+S = Q = 0 in row n+1. Each region row takes its masks from its own header
+group. A mask changes no result of any other region, whose pixel beats and
+records are the same as with the mask clear.
+
+After a core reset, and after an ISP reset with its restart configuration
+(section 7.3), the first region row takes its masks from its own headers like
+any other row. Its statistics start from zero, so a masked region of that row
+gives the values above.
