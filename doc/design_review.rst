@@ -66,7 +66,7 @@ requirement.
      - Hold on SRAM data pins (1.05 ns) left out of the budget
      - medium
      - About 800 delay cells budgeted outside the synthesized count, room kept at the pin edges
-     - minimum-delay report to every SRAM input after the clock tree (not yet run)
+     - sign-off hold check at both corners, which times every SRAM input (worst +0.085 ns at the fast corner); make correlate lists the SRAM pins' hold against the flow's estimate (runs/correlation.rst)
    * - C1
      - Live rows beyond the last golden row (1,040 live, 1,008 golden) or a -24 row offset hang the ring
      - high
@@ -102,6 +102,11 @@ requirement.
      - high
      - Workload and aligned runs sustained over four stripes of 16 region rows, with the next configuration ahead of the last tolerance group and no stream gaps; the rate counts from the first output pixel of the first stripe to the last of the fourth. 90.81% at 1.5 degrees, so the RTL is unchanged
      - test=workload (FIGURE rotated_rate_pct), test=aligned (FIGURE aligned_rate_pct)
+   * - K2
+     - Hold at the SRAM data pins was closed with 0.15 ns of extra hold uncertainty fitted to one miss, because the flow's parasitics did not follow sign-off's extraction
+     - medium
+     - Per-layer wire values fitted to sign-off's extraction with its corner scales and cut resistances; the routed DEF extracted as sign-off extracts it; hold margin 0.07 ns and 0.05 ns more on the SRAM clock pins, from the estimate's worst optimism (34 ps and 95 ps)
+     - make correlate: final slack equal to sign-off's on the 100 worst setup and hold endpoints at both corners (runs/correlation.rst)
    * - K3
      - The IR figure (0.08%) took every TopMetal1 pin shape as an ideal source along its whole length
      - medium
