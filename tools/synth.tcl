@@ -36,6 +36,11 @@ set_keep_registers
 set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
+# The vertical interpolator's rounding bit is read by nothing in the base, and
+# would be dropped. It stays a register so that rounding half up can later be
+# added behind it without rebuilding the vertical multiply.
+set_dont_touch [get_nets -hierarchical {w_q[15]}]
+
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FUNC)
 
 # ------------------------------------------------------------------------------
