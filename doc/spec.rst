@@ -448,8 +448,9 @@ stage. Every clock gate has its test enable on scan_en.
 ==============
 
 Both planned late changes must fit on the routed database within 250 cells
-each. The base design therefore keeps the vertical interpolator's fraction
-bits in registers, keeps the compare's bounds in the netlist, stores every
+each. The base design therefore keeps the vertical interpolator's rounding
+bit (fraction bit w_q[15] of each lane) in a register, which synthesis would
+otherwise drop as unread, keeps the compare's bounds in the netlist, stores every
 header whole (the reserved field included) for both region rows in flight,
 echoes the reserved field in the region record, gives each region's
 accumulators a clock gate whose enable is one net, and leaves free area
@@ -470,8 +471,10 @@ norm_compare     defect = !p3_oof[j] && (p3_norm[j] < bound_min ||
                  p3_norm[j] > bound_max)
 ================ ==========================================================
 
-The fraction bits w_q[15:0] are registers in the base, so the increment in
-each lane needs no flip-flop. It adds an 8-bit carry chain after the C5
+Bit w_q[15] is a register in the base, kept by synthesis although nothing
+reads it there, so the increment in each lane needs no flip-flop. Without
+it, the first trial of the change had to rebuild the low half of the
+vertical multiply behind four new registers (247 cells). It adds an 8-bit carry chain after the C5
 registers, in front of the squares and sums of the statistics and the data
 pins of the ping-pong SRAMs. The sum cannot overflow, because w_q is at most
 255 x 65,536, where w_q[15] is 0. The compare keeps its two 8-bit comparators
