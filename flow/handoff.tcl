@@ -2,24 +2,33 @@
 # handoff.tcl : timing view and abstract of the routed block
 # ==============================================================================
 
-source [file join [file dirname [info script]] settings.tcl]
-
+set name    $::env(HANDOFF_NAME)
 set corner  $::env(VIEW_CORNER)
 set out_dir $::env(HANDOFF_DIR)
+set work    $::env(HANDOFF_WORK)
 
 # One corner per session: with several corners loaded the fast view takes the
 # slow corner's clock-to-output and hides hold misses at the chip level.
-read_db [file join $flow_dir final.odb]
+read_db $::env(HANDOFF_ODB)
 foreach lib $::env([string toupper $corner]_LIBS) { read_liberty $lib }
 
-# The constraints come without their driving cells, which the view would
-# otherwise count into every arc.
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
-read_spef [file join $flow_dir final.spef]
+# The view is written without the driving cells, which it would otherwise
+# count into every arc, the clock port's among them.
+set file [open $::env(HANDOFF_SDC)]
+set lines [split [read $file] \n]
+close $file
+set undriven [file join $work [file rootname [file tail $::env(HANDOFF_SDC)]].undriven.sdc]
+set file [open $undriven w]
+puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
+close $file
+read_sdc $undriven
 
-write_timing_model -library_name mirandela_$corner [file join $out_dir mirandela_$corner.lib]
+read_spef $::env(HANDOFF_SPEF)
 
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers [file join $out_dir mirandela.lef]
+write_timing_model -library_name ${name}_$corner [file join $out_dir ${name}_$corner.lib]
+
+# The abstract is the same at every corner, so only the first session of a
+# level is given a file for it.
+if {[info exists ::env(HANDOFF_LEF)] && $::env(HANDOFF_LEF) ne ""} {
+    write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
 }

@@ -1,0 +1,543 @@
+.. ===========================================================================
+.. integration.rst : hand-off views and chip integration notes
+.. ===========================================================================
+
+===================================
+Mirandela-GTD integration notes
+===================================
+
+1 Block
+=======
+
+Mirandela-GTD is delivered as one hard block of 2,246.88 x 1,508.22 um in
+IHP SG13G2, with its signal pins on Metal3 and Metal4 at the die edge and its
+supply pins on TopMetal1 stripes over the whole core. It runs on two
+asynchronous clocks, clk at 7.518 ns and isp_clk at 6.666 ns, and meets the
+chip on two AXI4-Stream inputs (live\_ and tol\_), one AXI4-Stream output
+(res\_), two asynchronous resets and eight scan chains. The block contains
+its eight SRAM macros and needs nothing from the chip but clocks, resets,
+streams, scan access and supply.
+
+Two revisions are handed off, the base (mirandela) and the second late
+change (mirandela_eco2). They have the same ports, beat formats and stream
+rules, and each replaces the other at the same instance (section 9).
+
+2 Views
+=======
+
+``make handoff`` writes the views of each revision into a folder of its own,
+build/handoff/mirandela and build/handoff/mirandela_eco2, from the routed
+results as they stand (build/flow/final.* for the base and
+build/eco2/flow/final.* for ECO 2). ``make handoff HANDOFF_LEVELS=LEVEL``
+writes one revision. The files of a folder are listed in the table below,
+with LEVEL for the revision's name. The cell is named mirandela in every
+view of both revisions.
+
+=========================== ===============================================
+File                        Content
+=========================== ===============================================
+LEVEL.gds                   layout, the routed block with cells and SRAMs
+LEVEL.lef                   abstract: size, pins, and every routing layer up
+                            to TopMetal1 blocked over the whole die
+LEVEL.v                     netlist, without fill cells
+LEVEL_CORNER.lib            timing view of func mode at CORNER
+LEVEL_CORNER.spef           parasitics at CORNER
+LEVEL_MODE_CORNER.sdc       constraints of MODE (func, shift) at CORNER
+LEVEL_pins.rst              the pin table of section 3
+views.txt                   the files and their sizes
+=========================== ===============================================
+
+The corners are those of sign-off, with the Liberty files of the standard
+cells and SRAMs that sign-off reads. The table gives them.
+
+======== ===================== ================= ============================
+Corner   Cells                 SRAMs             Parasitics
+======== ===================== ================= ============================
+slow     slow_1p08V_125C       slow_1p08V_125C   capacitance x 1.12
+typ      typ_1p20V_25C         typ_1p20V_25C     nominal
+fast     fast_1p32V_m40C       fast_1p32V_m55C   capacitance x 0.88
+======== ===================== ================= ============================
+
+The base's views were built from its layout as routed after commit b8d3a74,
+which the sign-off run recorded at commit 27671e2 judged. Their sizes, from
+build/handoff/mirandela/views.txt, are given below, the largest of its kind
+where a kind has several files.
+
+=========================== ============
+File                        Bytes
+=========================== ============
+mirandela.gds               68,710,522
+mirandela.lef                  101,868
+mirandela.v                  9,034,597
+mirandela_slow.lib             640,872
+mirandela_typ.lib              652,385
+mirandela_fast.lib             656,579
+mirandela_CORNER.spef       58,657,752
+mirandela_MODE_CORNER.sdc        4,061
+mirandela_pins.rst               1,694
+=========================== ============
+
+The views of mirandela_eco2 were built from build/eco2/flow with a DEF of
+MD5 sum ab9a9708. Their sizes are within 1% of the base's
+(build/handoff/mirandela_eco2/views.txt), and their abstract has the same
+pins and outline.
+
+2.1 Parasitics and netlist
+--------------------------
+
+The parasitics are the flow's own files of each corner
+(build/flow/final_CORNER.spef), which it extracts from the routed DEF as
+sign-off does: the kit's extraction rules, each via cut at the kit's
+resistance, one nominal extraction, and every capacitance scaled for the
+slow and fast corners in the file's capacitance unit. Where a level's flow
+has not written all three, or wrote one before its DEF,
+flow/handoff_spef.tcl extracts the DEF in the same way. Instance and net
+names hold slashes of their own, because the block is flat, so each
+hand-off SPEF names ``|`` as its hierarchy divider, as sign-off's files do.
+For the base the three files equal those of the sign-off run of the same
+layout (build/signoff/mirandela/parasitics) but for their date. The netlist
+is written from the same DEF, without fill cells, and equals sign-off's own
+netlist of that run.
+
+2.2 Constraints
+---------------
+
+The project's constraints (constraints/func.sdc, shift.sdc and common.sdc)
+count each port delay from the mean clock arrival at the block's registers,
+by a reference pin that a helper of the sign-off installation picks. The
+hand-off constraints stand alone. flow/handoff_sdc.tcl reads the project's
+constraints on the routed block with one corner's parasitics, records every
+command as it is run, and writes it again with numbers: each port delay adds
+the reference register's clock arrival at that corner, the late one for
+-max and the early one for -min, and an output delay subtracts it. Every
+other command is written as the project's constraints give it, with its
+variables resolved, and ``set_propagated_clock [all_clocks]`` follows the
+clocks.
+
+The arrival of clk is 0.91 ns earlier at the fast corner than at the slow
+one, so each corner has its own file, and the chip must time each corner
+with its own. The table gives the reference arrivals, which are the same in
+both modes. A file's header names the reference registers. Those of
+mirandela_eco2 are within 4 ps of the base's.
+
+======== ========================= ===========================
+Corner   clk, early and late, ns   isp_clk, early and late, ns
+======== ========================= ===========================
+slow     1.4346 and 1.5857         0.5966 and 0.6594
+typ      0.9118 and 1.0078         0.3758 and 0.4154
+fast     0.6150 and 0.6797         0.2542 and 0.2810
+======== ========================= ===========================
+
+The files keep ``set_driving_cell`` (sg13g2_buf_4 on every input) and
+``set_load`` (10 fF on every output), because the block was signed off with
+them. ``check-views`` times the block under each hand-off file and finds the
+worst setup and hold slack of every port and of every path group equal to
+those under the project's constraints (section 10).
+
+2.3 Timing views
+----------------
+
+The timing views are written from the functional constraints of their
+corner without the driving cells, one corner in each session, so that no
+arc holds the clock port's driver and the fast view holds the fast corner's
+clock-to-output. A view gives for each clock input its pulse-width limits
+and its insertion delay (min_clock_tree_path and max_clock_tree_path), for
+each input setup and hold constraints against the clock that captures it,
+and for each output the clock-to-output delay, early and late. The late
+arcs are the plain groups and the early arcs the groups with an sdf_cond.
+
+The views must be read as follows.
+
+- The clock-to-output delays hold no derate. The chip's own derate on cell
+  delays (0.95 early and 1.05 late, as in the block's constraints) applies
+  to them as to any cell.
+- The setup and hold constraints hold the block's derates and no clock
+  uncertainty. The chip adds its own uncertainty.
+- An output pin's capacitance is the block's own wire to that pin (0.9 to
+  16.5 fF). The timer adds it to the chip's load when it reads the delay
+  tables.
+- No view has a combinational arc. No path runs from an input to an output
+  without a register, and ``check-views`` confirms it at every corner.
+- Shift mode has no timing view. The shift-mode constraints are handed off
+  for the chip's scan timing.
+
+The live FIFO's bounded crossings (set_max_delay -ignore_clock_latency with
+set_false_path -hold, from the write pointer, the read pointer and the FIFO
+words into the other clock's registers) do not appear in the views. They
+start and end on registers inside the block, and no port has an arc to the
+other domain's clock: the live\_ ports and scan_in[7] and scan_out[7] relate
+to isp_clk alone, and the tol\_, res\_ and other scan ports to clk alone.
+The only inputs with arcs to both clocks are rst_n and isp_rst_n, which
+reach the reset synchronizers of both domains. live_tlast and tol_tlast,
+which the block does not read, and scan_en and test_mode, which func mode
+holds at 0, have no arc.
+
+The views give rst_n and isp_rst_n setup arcs to both clocks (-0.06 and
+-0.26 ns to clk, 0.66 and 0.47 ns to isp_clk at slow), which are the checks at
+the synchronizer flops that each pin reaches. The chip need not meet them,
+because each pin reaches only synchronizers in func mode. The block bounds
+its own delay from each pin to them to 3.759 ns (half a core period)
+instead, and gives them no hold relation. The views have no hold arc from
+either pin.
+
+3 Pins
+======
+
+Every signal pin is a 0.72 x 0.20 um rectangle at the die edge, on Metal3 at
+the west and east edges and on Metal4 at the north edge, and bit 0 of each
+bus lies at the low end of its span. The table lists the pins by edge, with
+the centre of each pin or the span of each bus along its edge, in block
+coordinates. scripts/pin_table.py writes it from the routed DEF, and
+``make handoff`` keeps a copy for each revision (LEVEL_pins.rst).
+
+================ ====== ======= ========= ==================================
+Pins             Dir    Edge    Layer     Centres, um
+================ ====== ======= ========= ==================================
+clk              input  north   Metal4    x 816.96
+rst_n            input  north   Metal4    x 819.84
+isp_rst_n        input  north   Metal4    x 822.72
+scan_en          input  north   Metal4    x 1672.32
+test_mode        input  north   Metal4    x 1675.20
+scan_in[7:0]     input  north   Metal4    x 1678.08 to 1698.24
+scan_out[7:0]    output north   Metal4    x 1701.12 to 1721.28
+live_tdata[31:0] input  west    Metal3    y 994.56 to 1072.68
+live_tuser       input  west    Metal3    y 1075.20
+live_tlast       input  west    Metal3    y 1077.72
+live_tvalid      input  west    Metal3    y 1080.24
+live_tready      output west    Metal3    y 1082.76
+isp_clk          input  west    Metal3    y 1085.28
+tol_tdata[63:0]  input  east    Metal3    y 263.76 to 422.52
+tol_tuser[1:0]   input  east    Metal3    y 425.04 to 427.56
+tol_tlast        input  east    Metal3    y 430.08
+tol_tvalid       input  east    Metal3    y 432.60
+tol_tready       output east    Metal3    y 435.12
+res_tdata[63:0]  output east    Metal3    y 437.64 to 596.40
+res_tuser[1:0]   output east    Metal3    y 598.92 to 601.44
+res_tlast        output east    Metal3    y 603.96
+res_tvalid       output east    Metal3    y 606.48
+res_tready       input  east    Metal3    y 609.00
+VDD              inout  stripes TopMetal1 29 x 2.20 wide, x 61.48 to 2178.28
+VSS              inout  stripes TopMetal1 30 x 2.20 wide, x 23.68 to 2216.08
+================ ====== ======= ========= ==================================
+
+The south edge has no pin. The LEF blocks Metal1 to TopMetal1 over the whole
+die, and leaves TopMetal2 free for the chip.
+
+4 Supply
+========
+
+VDD and VSS are TopMetal1 stripes, 2.2 um wide at a pitch of 75.6 um for
+each net, over the whole core height (29 for VDD and 30 for VSS). The chip
+feeds them from horizontal TopMetal2 straps, as the table gives (IR drop
+from the chip's strap feed, runs/ir_feed.rst, section 1).
+
+================ ==========================================================
+Item             Requirement on the chip
+================ ==========================================================
+Straps           TopMetal2, horizontal, 20 um wide
+Pitch            one VDD and one VSS strap every 151.2 um, alternating
+                 every 75.6 um
+Centre lines     VDD at y = 35.91 + 151.2 k um and VSS at
+                 y = 111.51 + 151.2 k um in block coordinates, k = 0 to 9
+Landing          a TopVia2 array over each crossing of a strap with a
+                 stripe of its own net (2.2 x 20 um, ten cuts)
+Strap supply     at both edges of the block, or by bumps on the strap
+================ ==========================================================
+
+With this feed the static drop of the base is 1.00 mV (0.083%) on VDD and
+1.13 mV (0.094%) on VSS at 100.2 mW, typical corner, against 3% (36 mV)
+allowed (sign-off run build/signoff/mirandela, recorded at commit 27671e2).
+A strap fed from both ends adds about 3.1 mV by hand estimate, which leaves
+about 32 mV for the bumps, the package and the chip's grid
+(runs/ir_feed.rst, section 2).
+
+5 Clocks
+========
+
+The sign-off run of the base's layout (build/signoff/mirandela, its
+report.json, recorded at commit 27671e2) gives the mean clock arrival at
+the registers, counted from an ideal edge ahead of the constraints'
+sg13g2_buf_4 at each clock pin, in the table below. Its worst skew is
+0.107 ns (clk, slow).
+
+========= ========== ========== ==========
+Clock     slow, ns   typ, ns    fast, ns
+========= ========== ========== ==========
+clk       1.510      0.960      0.647
+isp_clk   0.628      0.396      0.268
+========= ========== ========== ==========
+
+The flow's clock report of the same layout
+(build/flow/reports/final.clocks.rpt, on the same parasitics) gives the
+spread of the registers' arrivals at the slow and fast corners, as below.
+
+========= ====== ==================== ======= ====================
+Clock     Corner Register latency, ns Skew    SRAM clock pins, ns
+========= ====== ==================== ======= ====================
+clk       slow   1.448 to 1.555       0.107   1.406 to 1.500
+clk       fast   0.619 to 0.676       0.057   0.616 to 0.671
+isp_clk   slow   0.617 to 0.636       0.018
+isp_clk   fast   0.264 to 0.270       0.007
+========= ====== ==================== ======= ====================
+
+The timing views carry the insertion delay without a driver and without
+derate, at an ideal clock edge, as below. A chip that balances its tree to
+the block uses these, and its timer adds them to each arc when its clocks
+are propagated.
+
+========= ====== ======================== ========================
+Clock     Corner min_clock_tree_path, ns  max_clock_tree_path, ns
+========= ====== ======================== ========================
+clk       slow   1.264                    1.414
+clk       typ    0.821                    0.912
+clk       fast   0.574                    0.635
+isp_clk   slow   0.530                    0.548
+isp_clk   typ    0.340                    0.350
+isp_clk   fast   0.236                    0.242
+========= ====== ======================== ========================
+
+6 Resets
+========
+
+Each reset pin is active low, asserted asynchronously and released through a
+two-flop synchronizer in its own domain, so its clock must run for the
+release to take effect. The behaviour at the ports is given in the
+interface specification, section 7.3, and the table sums it up.
+
+=========== ========= ======================================================
+Pin         Domain    While asserted and after release
+=========== ========= ======================================================
+rst_n       clk       clears the engine and the live FIFO. tol_tready is low
+                      while it is asserted and for two clk cycles after,
+                      res_tvalid is low while it is asserted. The tolerance
+                      source and the results consumer must be reset with it.
+isp_rst_n   isp_clk   clears the live FIFO. live_tready is low while either
+                      pin is asserted and for two isp_clk cycles after.
+=========== ========= ======================================================
+
+The AND of both pins is also synchronized into each domain, so the live FIFO
+is empty on both sides while either reset is asserted. At power-up both pins
+are held asserted until both clocks run, and may then be released in either
+order.
+An ISP reset that starts while rst_n is asserted, or before the third rising
+clk edge after rst_n is released, is part of the core reset and sends no
+abort record. After the release the block waits for a configuration on
+tol\_ and a start of stripe on live\_.
+
+An ISP reset alone, once the core is out of reset, aborts the stripe in
+progress: the block sends one abort record, drops the aborted stripe's
+results, and then drops tolerance beats until a configuration with
+restart = 1 and live beats until the first start of stripe after it. The
+controlling software must therefore send the restart configuration before
+it restarts the ISP (interface specification, section 7.3).
+
+In test mode (test_mode = 1) the synchronizers are bypassed and both pins
+act directly on every flop.
+
+7 Streams at the boundary
+=========================
+
+All three streams follow AXI4-Stream, and a beat is taken in a cycle in
+which tvalid and tready are both high (interface specification, section 1).
+Every output is driven from a register and every input is captured in a
+register before it is decoded (section 2). The table gives the rules that
+the chip's source and sink must keep.
+
+======== ========= ==========================================================
+Stream   Clock     Rules (interface specification)
+======== ========= ==========================================================
+live\_   isp_clk   Each row is 64 beats of four pixels, and live_tuser is 1
+                   on the first beat of a stripe. Beats are counted and
+                   live_tlast is not checked (section 3).
+tol\_    clk       tol_tuser gives the beat kind (configuration, region
+                   header, tolerance, reserved). The order is C, H0, H1, T0,
+                   H2, T1 and so on, and the next stripe's configuration and
+                   first two header groups may come before the last
+                   tolerance group. tol_tlast is not checked (section 4).
+res\_    clk       res_tuser gives the beat kind (pixel beat, region record,
+                   error record, abort record). res_tdata, res_tuser and
+                   res_tlast hold while res_tvalid is high until the beat is
+                   taken, and res_tlast ends each region row and each error
+                   or abort record (sections 1 and 6).
+======== ========= ==========================================================
+
+tol_tready falls while a configuration waits for the shadow register and
+while both header slots are in use (section 7.1 and 7.2). The results rate at
+1.5 degrees is at least seven eighths of four pixels a cycle without
+back-pressure (section 7.4), so a sink that stalls res\_ lowers it.
+
+The constraints' budgets outside the block are 2.7 ns on live\_ (isp_clk),
+4.1 ns on tol\_ and 3.4 ns on res\_ (clk) in both directions, from the mean
+clock arrival at the block's registers (block specification, section 2).
+
+8 Scan
+======
+
+Full scan uses eight chains, each from scan_in[i] to scan_out[i] on the
+north edge. Chain 7 holds the isp_clk flops and chains 0 to 6 the clk flops,
+so no chain crosses a clock. The chains were stitched by location after
+placement (flow/scan_stitch.tcl): the flops of each clock are ordered in a
+serpentine of 40 um horizontal strips, west to east and back, and chains 0
+to 6 take consecutive runs of that order. No chain ends on a synchronizer's
+first stage. The table gives the chains of the base from its stitching
+report (build/flow/reports/scan_stitch.rpt).
+
+===== ======== ====== ==================================================
+Chain Clock    Flops  First and last flop
+===== ======== ====== ==================================================
+0     clk      1,006  u_gain_solver/offset[243],
+                      u_gain_solver/offset[6]
+1     clk      1,006  u_tol_parser/hdr_mean[128],
+                      u_region_stats/g_region[4].sumsq_q[23]
+2     clk      1,006  u_region_stats/g_region[7].sumsq_q[22],
+                      u_result_packer/fifo_data[1][37]
+3     clk      1,006  u_result_packer/fifo_data[2][46],
+                      u_tol_parser/fifo_data[4][16]
+4     clk      1,006  u_tol_parser/fifo_data[1][21],
+                      u_coord_gen/lane_x[2]
+5     clk      1,006  u_coord_gen/lane_x[66],
+                      u_bank_crossbar/c2_fx[3][1]
+6     clk      1,001  u_fetch_arbiter/c1_tap_x0[24],
+                      u_ring_writer/row_q[8]
+7     isp_clk  586    u_live_fifo/u_rd_ptr_sync/stage2_q[0],
+                      u_live_fifo/mem_q[2][22]
+===== ======== ====== ==================================================
+
+The flop names carry a suffix of the synthesis ($_DFF_PP0_ and the like)
+in the netlist. In shift, scan_en = 1 and test_mode = 1, both clocks run at
+40 ns, every clock gate is open and the reset pins act directly. The
+shift-mode constraints give each scan port a quarter period (10 ns) outside
+the block, and the stream ports keep their functional budgets. In func mode
+scan_en and test_mode must be 0, and the scan ports keep a quarter of their
+clock's period. The scan shift simulation of the hand-off netlist
+(``make scan-sim SCAN_NETLIST=build/handoff/mirandela/mirandela.v
+SCAN_DIR=build/handoff/work/mirandela/scan``) shifted 3,018 bits through
+each chain and found all 7,623 scan flops on the chains (SCAN PASS).
+
+9 Revisions
+===========
+
+The revisions differ only inside the block, as the table gives.
+
+============== ============================================================
+Revision       Change against the base
+============== ============================================================
+mirandela      the base
+mirandela_eco1 the vertical interpolation rounds half up instead of
+               truncating, and a pixel equal to a tolerance bound passes
+               (interface specification, section 8.1)
+mirandela_eco2 the changes of mirandela_eco1, and a region mask bit in the
+               reserved field of the region header, which leaves its region
+               out of the statistics and clears its defect flags. The bit
+               and the values of a masked region are given in the
+               interface specification, section 8.2.
+============== ============================================================
+
+Only the base and mirandela_eco2 are handed off. mirandela_eco2 is made by an
+ECO on the routed ECO 1 database, and its views come from its own layout,
+so its timing and parasitics must be taken from its own folder. Its LEF has
+the same size and the same pins, shape for shape, as the base's, and its
+chains have the same lengths. The scan shift simulation of its hand-off
+netlist found all 7,623 scan flops on the chains (SCAN PASS).
+
+10 Checks
+=========
+
+``make check-views`` compares every view of each revision with the layout
+it came from, and ``make check-views-broken`` shows that the check fails on
+a broken copy. scripts/check_views.tcl times the routed block at each corner
+under the hand-off constraints, and scripts/check_views.py compares. The
+table gives the items.
+
+================================ ===========================================
+Item                             Compared
+================================ ===========================================
+lef.size, lef.origin             the macro size and origin against the DEF's
+                                 die area
+lef.pins, lef.shapes             every signal and supply pin by name,
+                                 direction and use, and every pin shape by
+                                 layer and rectangle, exactly
+lib.CORNER.combinational         no combinational arc in the view and no
+                                 input-to-output path in the block
+lib.CORNER.arcs                  every setup, hold and clock-to-output arc of
+                                 the view against the block's own paths,
+                                 both ways
+lib.CORNER.values                each arc within 10 ps or 2%, whichever is
+                                 larger
+sdc.MODE.CORNER                  worst setup and hold slack of every port and
+                                 every path group within 1 ps of the
+                                 project's constraints
+================================ ===========================================
+
+The block's side of an arc is taken with each clock in turn launching every
+input and capturing every output at no outside delay, without the driving
+cells: a setup constraint is the period less the slack, a hold constraint
+the negative slack, and a clock-to-output delay the arrival at the port. The
+view's side is read at ideal transitions and at 10 fF plus the pin's own
+capacitance, with the late and early delays derated by 1.05 and 0.95 and the
+constraints raised by the clock uncertainty, as a chip timer with the
+block's constraints would read it.
+
+Both revisions pass 19 of the 20 items (``make -k handoff check-views
+check-views-broken THREADS=4``, 40 minutes for both). At the slow corner one
+arc of 752 lies outside the tolerance, the hold constraint of tol_tvalid for
+a falling input, which the view gives 28.7 ps (base) and 30.9 ps
+(mirandela_eco2) above the block's own timing. The other timing views come
+within 5.9 ps (typ) and 2.0 ps (fast) of the block. The lines of the base
+follow.
+
+::
+
+    PASS lef.pins: 198 pins in the LEF, 198 in the DEF
+    PASS lef.shapes: 255 pin shapes compared by layer and rectangle
+    PASS lib.slow.combinational: 0 other arcs in the view, 0 port-to-port paths in the block
+    PASS lib.slow.arcs: 752 arcs in both, 5 reset paths under a max delay left out
+    FAIL lib.slow.values: 752 arcs within 10 ps or 2% (delays derated 0.95/1.05,
+         checks with uncertainty), largest gap +28.7 ps at hold tol_tvalid clk fall,
+         1 beyond: hold tol_tvalid clk fall view 0.7464 block 0.7177
+    PASS lib.typ.values: ..., largest gap +4.5 ps at hold tol_tvalid clk fall
+    PASS lib.fast.values: ..., largest gap +2.0 ps at hold tol_tdata[61] clk fall
+    PASS sdc.func.slow: worst setup and hold slack of 194 ports and of each path
+         group equal to the project's constraints
+    VIEWS FAIL
+
+The gap comes from the timer that writes the views. On the path from
+tol_tvalid through u_tol_parser/_08916_ (sg13g2_a22oi_1, input A2, which
+has a conditional and a default arc to Y) it takes 49 ps for the cell where
+the sign-off timer takes 75 ps, so its worst hold path (to
+u_tol_parser/skid_kind[0]) arrives 29 ps earlier than any in sign-off's
+timing. The view therefore asks the chip for about 29 ps more hold on
+tol_tvalid than the block needs at the slow corner, which is safe and costs
+at most a delay cell. The check keeps its tolerance and reports the arc. On
+the earlier layout of commit ea03b82 every item passed, with at most 8.3 ps
+at slow.
+
+The broken copy moves res_tvalid from Metal3 to Metal2 in the LEF, raises
+the rising setup constraint of live_tvalid by 0.1 ns in the slow view, and
+sets the res\_ output delay of the slow functional constraints to 0.5 ns.
+The check failed on these three items and on no other, and showed the
+known arc beside the new one.
+
+::
+
+    FAIL lef.shapes: 255 pin shapes compared by layer and rectangle, 1 pins differ:
+         res_tvalid: DEF Metal3 (2246.16, 606.38, 2246.88, 606.58); LEF Metal2 (...)
+    FAIL lib.slow.values: ..., largest gap +99.8 ps at setup live_tvalid isp_clk rise,
+         2 beyond: hold tol_tvalid clk fall view 0.7464 block 0.7177;
+         setup live_tvalid isp_clk rise view 0.2517 block 0.1519
+    FAIL sdc.func.slow: ..., 68 differ: port res_tdata[0] setup 4.2412 against 2.9269; ...
+    VIEWS FAIL
+
+The following were not checked by these targets:
+
+- the GDS against the DEF, which sign-off's LVS judged for the base (the
+  sign-off run recorded at commit 27671e2 left out DRC);
+- the LEF's blockages and antenna values;
+- the view's tables away from ideal transitions and a 10 fF load, its output
+  transitions, pin capacitances, limits, pulse widths and insertion delays;
+- the five reset arcs, whose block paths run under the reset's max delay
+  and are left out of the comparison (section 2.3);
+- shift mode, which has no timing view, beyond the slacks of its constraints;
+- the GDS, parasitics and netlist of mirandela_eco2 against a whole sign-off
+  run of its own, which had not ended when the views were built (its
+  parasitics and netlist equal those that run wrote).
