@@ -6,3 +6,18 @@
 proc tree_options {} {
     list -max_skew $::clock_skew_limit
 }
+
+# laypnr keeps a netlist's logic and weighs area against slack unless told
+# otherwise. An ECO's own cells are few, so its repair may rebuild them and
+# spend area on them.
+proc eco_repair_settings {} {
+    set_opt_config -area_per_period 20 -keep_cones 0
+}
+
+proc eco_setup_options {} {
+    list -remap -skip_cell_moves
+}
+
+proc eco_sizing_options {} {
+    list -sequence size
+}
