@@ -220,6 +220,8 @@ correlate:
 	    $(call layout,scripts/correlate.tcl,$(CORRELATE_DIR)/final.log)
 	@cat $(CORRELATE_DIR)/correlation.rpt
 
+include eco/eco.mk
+
 # ------------------------------------------------------------------------------
 # Picture and floorplan check
 # ------------------------------------------------------------------------------
@@ -381,44 +383,198 @@ ci:
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# GDS, abstract LEF, a Liberty view for each corner, netlist, parasitics and
-# the constraints of both modes, in one folder for chip integration.
-HANDOFF_DIR := $(BUILD)/handoff
+# GDS, abstract LEF and netlist of each level, and at each corner a Liberty
+# view, parasitics and the constraints of both modes, in a folder of its own
+# under build/handoff. A level is routed in build/flow (the base) or in
+# build/ecoN/flow (ECO N), and HANDOFF_LEVELS=mirandela_eco2 builds one.
+# The routed results are read as they stand and never remade here, so that
+# a hand-off never starts a layout run: their content stamp stands in for
+# them as a prerequisite.
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_LEVELS  ?= $(DESIGN) $(DESIGN)_eco2
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_spef.tcl scripts/port_timing.tcl \
+                   scripts/pin_table.py
+
+level_flow = $(if $(filter $(DESIGN),$(1)),$(FLOW_DIR),$(BUILD)/$(patsubst $(DESIGN)_%,%,$(1))/flow)
+
+# $(call handoff_level,LEVEL) sets the level's folders and inputs.
+define handoff_level
+$(1)_TARGETS := $(addprefix $(HANDOFF_DIR)/,$(1)/views.txt work/$(1)/measured work/$(1)/routed.md5)
+$$($(1)_TARGETS): LEVEL_NAME  := $(1)
+$$($(1)_TARGETS): LEVEL_FLOW  := $(call level_flow,$(1))
+$$($(1)_TARGETS): LEVEL_VIEWS := $(HANDOFF_DIR)/$(1)
+$$($(1)_TARGETS): LEVEL_WORK  := $(HANDOFF_DIR)/work/$(1)
+$(HANDOFF_DIR)/$(1)/views.txt: $(HANDOFF_DIR)/work/$(1)/routed.md5 $(call stamps,$(SDC) $(SETTINGS) $(HANDOFF_SCRIPTS)) \
+                               $(KIT_STAMP) $(FAST_STAMP)
+$(HANDOFF_DIR)/work/$(1)/measured: $(HANDOFF_DIR)/$(1)/views.txt $(call stamps,scripts/check_views.tcl)
+endef
+$(foreach level,$(sort $(HANDOFF_LEVELS) $(DESIGN)),$(eval $(call handoff_level,$(level))))
 
 .PHONY: handoff
-handoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.odb
-	@mkdir -p $(HANDOFF_DIR)/sdc $(LOG_DIR)
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/sdc/
-	grep -v '^set_driving_cell' constraints/common.sdc > $(HANDOFF_DIR)/sdc/common.sdc
-	for corner in slow typ fast; do \
-	    VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/sdc/func.sdc \
-	        $(call layout,flow/handoff.tcl,$(LOG_DIR)/handoff_$$corner.log) || exit 1; \
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/views.txt)
+
+# The flow's parasitics of a level, where it wrote them for every corner
+flow_spefs = $(wildcard $(foreach corner,$(HANDOFF_CORNERS),$(1)/final_$(corner).spef))
+flow_spef  = $(if $(filter $(words $(HANDOFF_CORNERS)),$(words $(call flow_spefs,$(1)))),$(1)/final)
+
+$(HANDOFF_DIR)/work/%/routed.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(addprefix $(LEVEL_FLOW)/final.,def odb gds) $(call flow_spefs,$(LEVEL_FLOW)) > $@.new
+	@cmp -s $@.new $@ || cp $@.new $@
+	@rm -f $@.new
+
+# Parasitics come from the flow, or else from the routed DEF extracted as
+# sign-off extracts, and the netlist from the DEF. The constraints are
+# written for each mode and corner from that corner's parasitics, and the
+# timing views from the functional ones.
+$(HANDOFF_DIR)/%/views.txt:
+	@mkdir -p $(LEVEL_VIEWS) $(LEVEL_WORK)
+	HANDOFF_NAME=$(LEVEL_NAME) HANDOFF_DIR=$(LEVEL_VIEWS) HANDOFF_WORK=$(LEVEL_WORK) \
+	HANDOFF_DEF=$(LEVEL_FLOW)/final.def HANDOFF_FLOW_SPEF=$(call flow_spef,$(LEVEL_FLOW)) \
+	    $(call view,flow/handoff_spef.tcl,$(LEVEL_WORK)/spef.log)
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_LEVEL=$(LEVEL_NAME) HANDOFF_MODE=$$mode VIEW_CORNER=$$corner \
+	    HANDOFF_DEF=$(LEVEL_FLOW)/final.def HANDOFF_SPEF=$(LEVEL_VIEWS)/$(LEVEL_NAME)_$$corner.spef \
+	    HANDOFF_SDC=$(LEVEL_VIEWS)/$(LEVEL_NAME)_$${mode}_$$corner.sdc \
+	    HANDOFF_SLACKS=$(LEVEL_WORK)/$${mode}_$$corner.slacks \
+	        $(call view,flow/handoff_sdc.tcl,$(LEVEL_WORK)/sdc_$${mode}_$$corner.log); \
+	done; done
+	lef=$(LEVEL_VIEWS)/$(LEVEL_NAME).lef; for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_NAME=$(LEVEL_NAME) VIEW_CORNER=$$corner HANDOFF_DIR=$(LEVEL_VIEWS) HANDOFF_WORK=$(LEVEL_WORK) \
+	    HANDOFF_ODB=$(LEVEL_FLOW)/final.odb HANDOFF_SPEF=$(LEVEL_VIEWS)/$(LEVEL_NAME)_$$corner.spef \
+	    HANDOFF_SDC=$(LEVEL_VIEWS)/$(LEVEL_NAME)_func_$$corner.sdc HANDOFF_LEF=$$lef \
+	        $(call layout,flow/handoff.tcl,$(LEVEL_WORK)/lib_$$corner.log); \
+	    lef=; \
 	done
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/mirandela.gds
-	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/mirandela.v
-	cp $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/mirandela.spef
-	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
+	cp $(LEVEL_FLOW)/final.gds $(LEVEL_VIEWS)/$(LEVEL_NAME).gds
+	python3 -B scripts/pin_table.py $(LEVEL_FLOW)/final.def > $(LEVEL_VIEWS)/$(LEVEL_NAME)_pins.rst
+	@cd $(LEVEL_VIEWS) && for file in $(LEVEL_NAME).* $(LEVEL_NAME)_*; do \
+	    printf '%-32s %10d bytes\n' $$file $$(stat -c %s $$file); done > $(@F)
+	@cat $@
+
+# ------------------------------------------------------------------------------
+# Views against the layout
+# ------------------------------------------------------------------------------
+
+# The routed block is timed at each corner under the hand-off constraints: as
+# written, for their slacks against the project's own, and without driving
+# cells, for the port arcs that the timing view must give.
+$(HANDOFF_DIR)/work/%/measured:
+	for corner in $(HANDOFF_CORNERS); do \
+	    VIEW_CORNER=$$corner CHECK_WHAT=arcs CHECK_DEF=$(LEVEL_FLOW)/final.def \
+	    CHECK_SPEF=$(LEVEL_VIEWS)/$(LEVEL_NAME)_$$corner.spef CHECK_SDC=$(LEVEL_VIEWS)/$(LEVEL_NAME)_func_$$corner.sdc \
+	    CHECK_OUT=$(LEVEL_WORK)/arcs_$$corner.tsv \
+	        $(call view,scripts/check_views.tcl,$(LEVEL_WORK)/check_arcs_$$corner.log); \
+	    for mode in $(HANDOFF_MODES); do \
+	        VIEW_CORNER=$$corner CHECK_WHAT=slacks CHECK_DEF=$(LEVEL_FLOW)/final.def \
+	        CHECK_SPEF=$(LEVEL_VIEWS)/$(LEVEL_NAME)_$$corner.spef \
+	        CHECK_SDC=$(LEVEL_VIEWS)/$(LEVEL_NAME)_$${mode}_$$corner.sdc \
+	        CHECK_OUT=$(LEVEL_WORK)/check_$${mode}_$$corner.slacks \
+	            $(call view,scripts/check_views.tcl,$(LEVEL_WORK)/check_$${mode}_$$corner.log); \
+	    done; \
+	done
+	touch $@
+
+# $(call check_views,LEVEL,VIEWS,WORK)
+check_views = python3 -B scripts/check_views.py --name $(1) --def $(call level_flow,$(1))/final.def \
+              --views $(2) --work $(3) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+
+.PHONY: check-views check-views-broken
+check-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/work/$(level)/measured)
+	@status=0; $(foreach level,$(HANDOFF_LEVELS), \
+	    echo "$(level)"; \
+	    $(call check_views,$(level),$(HANDOFF_DIR)/$(level),$(HANDOFF_DIR)/work/$(level)) || status=1;) \
+	 exit $$status
+
+# A copy of the base's views with one pin moved to another layer, one setup
+# constraint 0.1 ns larger and one output delay changed must fail on each,
+# and on nothing else.
+BROKEN_VIEWS := $(HANDOFF_DIR)/broken
+BROKEN_NAME  := $(DESIGN)
+
+check-views-broken: $(HANDOFF_DIR)/work/$(BROKEN_NAME)/measured
+	rm -rf $(BROKEN_VIEWS) && mkdir -p $(BROKEN_VIEWS)/views $(BROKEN_VIEWS)/work
+	cp $(HANDOFF_DIR)/$(BROKEN_NAME)/*.lib $(HANDOFF_DIR)/$(BROKEN_NAME)/*.sdc $(BROKEN_VIEWS)/views/
+	cp $(HANDOFF_DIR)/work/$(BROKEN_NAME)/*.tsv $(HANDOFF_DIR)/work/$(BROKEN_NAME)/*.slacks $(BROKEN_VIEWS)/work/
+	sed -e '/^  PIN res_tvalid$$/,/^  END res_tvalid$$/s/LAYER Metal[34] ;/LAYER Metal2 ;/' \
+	    $(HANDOFF_DIR)/$(BROKEN_NAME)/$(BROKEN_NAME).lef > $(BROKEN_VIEWS)/views/$(BROKEN_NAME).lef
+	awk '/pin\("live_tvalid"\)/ { pin = 1 } pin && /timing_type : setup_rising/ { setup = 1 } \
+	     setup && !done && match($$0, /values\("[-0-9.]+/) { \
+	         value = substr($$0, RSTART + 8, RLENGTH - 8); \
+	         $$0 = substr($$0, 1, RSTART + 7) (value + 0.1) substr($$0, RSTART + RLENGTH); done = 1 } 1' \
+	    $(HANDOFF_DIR)/$(BROKEN_NAME)/$(BROKEN_NAME)_slow.lib > $(BROKEN_VIEWS)/views/$(BROKEN_NAME)_slow.lib
+	sed -e '/^set_output_delay -max -clock clk [-0-9.]* \[get_ports {res_/s/clk [-0-9.]* /clk 0.5000 /' \
+	    $(HANDOFF_DIR)/$(BROKEN_NAME)/$(BROKEN_NAME)_func_slow.sdc > $(BROKEN_VIEWS)/views/$(BROKEN_NAME)_func_slow.sdc
+	@for file in $(BROKEN_NAME).lef $(BROKEN_NAME)_slow.lib $(BROKEN_NAME)_func_slow.sdc; do \
+	    if cmp -s $(HANDOFF_DIR)/$(BROKEN_NAME)/$$file $(BROKEN_VIEWS)/views/$$file; then \
+	        echo "$$file was not changed in the broken copy"; exit 1; fi; done
+	VIEW_CORNER=slow CHECK_WHAT=slacks CHECK_DEF=$(call level_flow,$(BROKEN_NAME))/final.def \
+	CHECK_SPEF=$(HANDOFF_DIR)/$(BROKEN_NAME)/$(BROKEN_NAME)_slow.spef \
+	CHECK_SDC=$(BROKEN_VIEWS)/views/$(BROKEN_NAME)_func_slow.sdc CHECK_OUT=$(BROKEN_VIEWS)/work/check_func_slow.slacks \
+	    $(call view,scripts/check_views.tcl,$(BROKEN_VIEWS)/work/check_func_slow.log)
+	@if $(call check_views,$(BROKEN_NAME),$(BROKEN_VIEWS)/views,$(BROKEN_VIEWS)/work) > $(BROKEN_VIEWS)/check.log; then \
+	    cat $(BROKEN_VIEWS)/check.log; echo "the view check passed broken views"; exit 1; \
+	fi
+	@grep -E '^(FAIL|VIEWS)' $(BROKEN_VIEWS)/check.log
+	@test "$$(grep '^FAIL' $(BROKEN_VIEWS)/check.log | cut -d: -f1 | tr '\n' ' ')" = \
+	      "FAIL lef.shapes FAIL lib.slow.values FAIL sdc.func.slow " \
+	    || { echo "the broken copy did not fail on exactly its three faults"; exit 1; }
+	@echo "the view check failed on the broken copy, as it must"
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Every level from the sources to GDS, the whole sign-off run, and the
-# project's own checks on the final netlist and layout. Each part runs even
-# when one before it fails, and the target fails if any part failed.
-SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
+# Every level from the sources to GDS, the base and both ECOs, the sign-off
+# run of the three levels side by side, and the project's own checks on each
+# level's netlist and layout. Each part runs even when one before it fails,
+# and the target fails if any part failed. SIGNOFF_FLAGS=--release gives the
+# release run.
+LEVELS        := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_eco2
+SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-runs own-checks
 signoff:
-	$(MAKE) route stitch
+	$(MAKE) route stitch eco1 eco2
 	@status=0; \
-	 $(SIGNOFF) run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	 $(MAKE) signoff-runs || status=1; \
+	 $(MAKE) own-checks || status=1; \
+	 exit $$status
+
+# A level passes only with SIGNOFF PASS as its verdict.
+signoff-runs:
+	@mkdir -p $(BUILD)/signoff
+	@for level in $(LEVELS); do \
+	    ( $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/signoff/$$level $(SIGNOFF_FLAGS) \
+	        > $(BUILD)/signoff/$$level.log 2>&1; echo $$? > $(BUILD)/signoff/$$level.status ) & \
+	 done; wait
+	@status=0; \
+	 for level in $(LEVELS); do \
+	    echo "$$level:"; grep -E '^(FAIL|OPEN|ERROR) ' $(BUILD)/signoff/$$level.log; tail -1 $(BUILD)/signoff/$$level.log; \
+	    if [ "$$(cat $(BUILD)/signoff/$$level.status)" != 0 ] || ! tail -1 $(BUILD)/signoff/$$level.log | grep -q '^SIGNOFF PASS'; then status=1; fi; \
+	 done; \
+	 exit $$status
+
+# Scan shift through every chain, the four-state reset check on the RTL and
+# the synthesized netlist, the starting utilization, and the floorplan and
+# scan check of each level; the ECO netlists' proofs against their patched
+# RTL; and each check's broken copy once, on the base.
+own-checks:
+	@status=0; \
 	 $(MAKE) scan-sim SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	 $(MAKE) scan-sim-broken SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	 $(MAKE) xcheck xcheck-broken || status=1; \
 	 $(MAKE) utilization || status=1; \
 	 $(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/final.def || status=1; \
+	 $(foreach level,$(ECO_LEVELS),\
+	    $(MAKE) $(level)-scan-sim || status=1; \
+	    $(MAKE) xcheck RTL_LIST="$($(level)_rtl)" XCHECK_NETLIST=$($(level)_netlist) \
+	        XCHECK_DIR=$(BUILD)/$(level)/xcheck || status=1; \
+	    $(MAKE) utilization NETLIST=$($(level)_netlist) || status=1; \
+	    $(MAKE) check-floorplan CHECK_DEF=$($(level)_flow)/final.def || status=1; \
+	    $(MAKE) $(level)-equiv || status=1;) \
 	 exit $$status
 
 # ------------------------------------------------------------------------------

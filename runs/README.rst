@@ -58,4 +58,43 @@ them. The record of each run is the file named in the last column.
      - 0
      - 0.905
      - routed.rst, signoff_report.txt
-
+   * - correlated flow
+     - 1a2e0fa
+     - routed, every sign-off check but DRC
+     - +0.716
+     - 0
+     - +0.085
+     - 0
+     - not run
+     - 0.906
+     - correlation.rst
+   * - rounding bit kept
+     - b8d3a74
+     - routed, every sign-off check but DRC; DRC alone
+     - +0.743
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 0.902
+     - correlation.rst, eco1.rst
+   * - ECO 1
+     - d336df7
+     - ECO on the routed base, routed
+     - +0.086
+     - 0
+     - +0.074
+     - 0
+     - see ECO record
+     - 0.904
+     - eco1.rst
+   * - ECO 2
+     - d336df7
+     - ECO on the routed ECO 1 database, routed
+     - +0.088
+     - 0
+     - +0.074
+     - 0
+     - see ECO record
+     - 0.905
+     - eco2.rst
