@@ -392,8 +392,11 @@ synthesis at LANES = 3 was run.
 
 Static IR drop is at most 3% of the supply on each rail, 36 mV at the
 typical corner. The plan estimated 70 mW at 133 MHz, about 58 mA. The
-sign-off power check on the routed design gives 95.5 mW on the workload run
-at the typical corner, about 80 mA (runs/routed.rst).
+sign-off power check on the routed base gives 100.2 mW at the typical corner,
+about 83 mA, over one stripe period of the sustained workload run (the
+run recorded at commit 27671e2). Fed only at the crossings of the chip's
+TopMetal2 straps with the block's TopMetal1 stripes, the static drop is
+0.094% (runs/ir_feed.rst gives the feed).
 
 6 Floorplan
 ===========

@@ -80,6 +80,10 @@ The sign-off figures of the feed run are ir_drop_pct 0.097 and ir_drop_mv
     drop/VDD  0.083333 % (at most 3), 1 mV at input10505 (2232.51, 385.392)
     drop/VSS  0.096833 % (at most 3), 1.16 mV at rebuffer2854 (915.73, 903.172)
 
+The base was rebuilt twice after this run, with the correlated flow and with
+the rounding bit kept. The sign-off run recorded at commit 27671e2, on the
+same feed points, gives 0.094% (1.13 mV, VSS) at 100.2 mW.
+
 The feed adds about 0.05 mV, because the drop lies in the Metal1 rails and
 the via stacks between the stripes and the cells, not along the stripes. The
 grid was not changed. Adding the strap's 3.1 mV, the drop up to the chip's

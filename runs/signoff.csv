@@ -19,3 +19,47 @@ mirandela,setup_slack_ns,0.743305
 mirandela,synth_cells,45396
 mirandela,timed_endpoints,37481
 mirandela,wire_length_um,2.96866e+06
+mirandela_eco1,bench_aligned_rate_pct,97.28
+mirandela_eco1,bench_aligned_stripe_rate_pct,97.85
+mirandela_eco1,bench_cycles,74112
+mirandela_eco1,bench_rotated_rate_pct,90.81
+mirandela_eco1,bench_rotated_stripe_rate_pct,92.89
+mirandela_eco1,bench_workload_from_ns,148947
+mirandela_eco1,bench_workload_to_ns,285616
+mirandela_eco1,cell_area_um2,904357
+mirandela_eco1,core_area_um2,3.30788e+06
+mirandela_eco1,die_area_um2,3.38879e+06
+mirandela_eco1,eco_cells_changed,228
+mirandela_eco1,eco_cells_removed,1
+mirandela_eco1,excepted_endpoints,5488
+mirandela_eco1,exceptions,12
+mirandela_eco1,hold_slack_ns,0.074706
+mirandela_eco1,max_delays_ns,70.425
+mirandela_eco1,period_ns,7.518
+mirandela_eco1,power_mw,100.312
+mirandela_eco1,setup_slack_ns,0.086128
+mirandela_eco1,synth_cells,45538
+mirandela_eco1,timed_endpoints,37481
+mirandela_eco1,wire_length_um,2.99352e+06
+mirandela_eco2,bench_aligned_rate_pct,97.28
+mirandela_eco2,bench_aligned_stripe_rate_pct,97.85
+mirandela_eco2,bench_cycles,74112
+mirandela_eco2,bench_rotated_rate_pct,90.81
+mirandela_eco2,bench_rotated_stripe_rate_pct,92.89
+mirandela_eco2,bench_workload_from_ns,148947
+mirandela_eco2,bench_workload_to_ns,285616
+mirandela_eco2,cell_area_um2,904923
+mirandela_eco2,core_area_um2,3.30788e+06
+mirandela_eco2,die_area_um2,3.38879e+06
+mirandela_eco2,eco_cells_changed,118
+mirandela_eco2,eco_cells_removed,56
+mirandela_eco2,excepted_endpoints,5488
+mirandela_eco2,exceptions,12
+mirandela_eco2,hold_slack_ns,0.074706
+mirandela_eco2,max_delays_ns,70.425
+mirandela_eco2,period_ns,7.518
+mirandela_eco2,power_mw,100.386
+mirandela_eco2,setup_slack_ns,0.088017
+mirandela_eco2,synth_cells,44780
+mirandela_eco2,timed_endpoints,37481
+mirandela_eco2,wire_length_um,3.03419e+06
