@@ -298,6 +298,8 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 SCAN_NETLIST   ?= $(FLOW_DIR)/6_scan_stitch.v
 XCHECK_NETLIST ?= $(NETLIST)
+XCHECK_RTL     ?= $(RTL_LIST)
+UTIL_NETLIST   ?= $(NETLIST)
 UTIL_DEF       ?= $(FLOW_DIR)/1_floorplan.def
 SCAN_DIR       := $(BUILD)/scan
 XCHECK_DIR     := $(BUILD)/xcheck
@@ -336,7 +338,7 @@ scan-sim-broken: $(SCAN_NETLIST)
 # The RTL and the netlist both run, and both must pass.
 xcheck: $(XCHECK_NETLIST)
 	@mkdir -p $(XCHECK_DIR)
-	@$(call xcheck_run,$(RTL_LIST),$(XCHECK_DIR)/rtl.log); rtl=$$?; \
+	@$(call xcheck_run,$(XCHECK_RTL),$(XCHECK_DIR)/rtl.log); rtl=$$?; \
 	 $(call xcheck_run,$<,$(XCHECK_DIR)/netlist.log); netlist=$$?; \
 	 echo "RTL"; $(call xcheck_lines,$(XCHECK_DIR)/rtl.log); \
 	 echo "netlist $<"; $(call xcheck_lines,$(XCHECK_DIR)/netlist.log); \
@@ -355,9 +357,9 @@ xcheck-broken: $(XCHECK_NETLIST)
 	@grep -q '^UNKNOWN  res_tvalid ' $(XCHECK_DIR)/broken.log || { echo "the broken copy did not fail on res_tvalid"; exit 1; }
 	@echo "the reset check failed on the broken copy, as it must"
 
-utilization: $(NETLIST) $(UTIL_DEF)
+utilization: $(UTIL_NETLIST) $(UTIL_DEF)
 	@mkdir -p $(LOG_DIR)
-	UTIL_DEF=$(UTIL_DEF) $(call view,scripts/utilization.tcl,$(LOG_DIR)/utilization.log)
+	NETLIST=$(UTIL_NETLIST) UTIL_DEF=$(UTIL_DEF) $(call view,scripts/utilization.tcl,$(LOG_DIR)/utilization.log)
 	@grep -E '^(standard cell|macro|core|starting|PASS|FAIL)' $(LOG_DIR)/utilization.log
 
 # ------------------------------------------------------------------------------
@@ -570,9 +572,9 @@ own-checks:
 	 $(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/final.def || status=1; \
 	 $(foreach level,$(ECO_LEVELS),\
 	    $(MAKE) $(level)-scan-sim || status=1; \
-	    $(MAKE) xcheck RTL_LIST="$($(level)_rtl)" XCHECK_NETLIST=$($(level)_netlist) \
+	    $(MAKE) xcheck XCHECK_RTL="$($(level)_rtl)" XCHECK_NETLIST=$($(level)_netlist) \
 	        XCHECK_DIR=$(BUILD)/$(level)/xcheck || status=1; \
-	    $(MAKE) utilization NETLIST=$($(level)_netlist) || status=1; \
+	    $(MAKE) utilization UTIL_NETLIST=$($(level)_netlist) || status=1; \
 	    $(MAKE) check-floorplan CHECK_DEF=$($(level)_flow)/final.def || status=1; \
 	    $(MAKE) $(level)-equiv || status=1;) \
 	 exit $$status
