@@ -85,7 +85,7 @@ them. The record of each run is the file named in the last column.
      - 0
      - +0.074
      - 0
-     - see ECO record
+     - 0 (release run)
      - 0.904
      - eco1.rst
    * - ECO 2
@@ -95,6 +95,16 @@ them. The record of each run is the file named in the last column.
      - 0
      - +0.074
      - 0
-     - see ECO record
+     - 0 (release run)
      - 0.905
      - eco2.rst
+   * - clean release
+     - b09e8e0
+     - make signoff --release from a clean checkout, three levels, SIGNOFF PASS at each
+     - +0.743 / +0.086 / +0.088
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 0.902 / 0.904 / 0.905
+     - signoff_report.txt

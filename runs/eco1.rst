@@ -153,5 +153,7 @@ chains held all 7,623 scan flops.
   sign-off configuration's ``[frozen] placement`` counts unless they are
   named under ``except``.
 
-Not checked here: the whole sign-off run of ``signoff/mirandela_eco1.toml``
-(frozen, goals, DRC, LVS and the rest).
+The whole sign-off run of ``signoff/mirandela_eco1.toml`` with ``--release``, from
+the clean checkout of ``make signoff`` at commit b09e8e0, gave SIGNOFF PASS
+on this layout, frozen and goals included (runs/signoff_report.txt). Its
+DRC left out the kit's extra rules, as a release of this size does.

@@ -128,5 +128,7 @@ shift simulation (``make eco2-scan-sim``) passed every chain, with all
   their neighbours on a gated clock was not exercised here. ECO 1 on the
   earlier base stitched four new registers on the ungated clock.
 
-Not checked here: the whole sign-off run of ``signoff/mirandela_eco2.toml``
-(frozen, goals, DRC, LVS and the rest).
+The whole sign-off run of ``signoff/mirandela_eco2.toml`` with ``--release``, from
+the clean checkout of ``make signoff`` at commit b09e8e0, gave SIGNOFF PASS
+on this layout, frozen and goals included (runs/signoff_report.txt). Its
+DRC left out the kit's extra rules, as a release of this size does.
