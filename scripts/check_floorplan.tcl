@@ -337,7 +337,8 @@ if {$stitched == 0} {
     puts "INFO scan.chains: not stitched yet, the chain plan above stands"
 } else {
     # Each chain runs from its scan input through Q to SCD, flop to flop,
-    # across the buffers and inverters that repair put on the way.
+    # across the buffers, inverters and hold delay cells that repair put on
+    # the way.
     proc next_in_chain {net} {
         set nets [list $net]
         while {[llength $nets]} {
@@ -347,8 +348,8 @@ if {$stitched == 0} {
                 set inst [$iterm getInst]
                 set pin [[$iterm getMTerm] getName]
                 if {$pin eq "SCD"} { return $inst }
-                if {$pin eq "A" && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
-                    lappend nets [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+                if {$pin eq "A" && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName] -> kind]} {
+                    lappend nets [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
                 }
             }
         }
@@ -365,8 +366,8 @@ if {$stitched == 0} {
             }
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
-                if {[[$iterm getMTerm] getName] eq "A" && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
-                    lappend nets [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+                if {[[$iterm getMTerm] getName] eq "A" && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName] -> kind]} {
+                    lappend nets [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
                 }
             }
         }
