@@ -481,8 +481,9 @@ block's constraints would read it.
 Both revisions pass 19 of the 20 items (``make -k handoff check-views
 check-views-broken THREADS=4``, 40 minutes for both). At the slow corner one
 arc of 752 lies outside the tolerance, the hold constraint of tol_tvalid for
-a falling input, which the view gives 28.7 ps (base) and 30.9 ps
-(mirandela_eco2) above the block's own timing. The other timing views come
+a falling input, which the view gives 28.7 ps (base) and 29.4 ps
+(mirandela_eco2, its final layout, DEF md5 7bc07a70aaaf) above the block's
+own timing. The other timing views come
 within 5.9 ps (typ) and 2.0 ps (fast) of the block. The lines of the base
 follow.
 
