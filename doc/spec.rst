@@ -591,3 +591,142 @@ crossbar index register      c3_index is read only together with c3_valid,
 loaded every cycle           which still marks the completed group
 ============================ ================================================
 
+
+10 The 150 MHz grade
+====================
+
+The grade (level mirandela_150) is the function of the ECO 2 revision built
+again from synthesis with the core clock at 6.666 ns, as a drop-in
+replacement for the base in the chip floorplan. It keeps the base's die,
+core, ports and pin places, the ISP clock, the clocks' setup and hold
+uncertainties, the port budgets in nanoseconds, 5% OCV, both modes, the
+eight scan chains with clock gating and the power grid. The RTL is the ECO 2
+revision's (both patches on the frozen RTL), and the bench and the reference
+model are those of ECO 2, because a speed grade changes no function.
+
+Both clocks now run at 150 MHz, with no relation between their phases. The
+live FIFO's Gray pointers and two-flop synchronizers hold for any ratio of
+the two clocks, and each synchronizer's first stage keeps almost a full
+period (6.666 ns less its clock-to-output and setup) to resolve.
+
+10.1 Budgets
+------------
+
+Setup is judged at the slow corner with 5% OCV and 0.25 ns of uncertainty,
+so a register-to-register path has 6.416 ns for clock-to-output, logic,
+wire, setup and the clock paths' derate. All figures below are derated, so
+the cells and wires themselves get a twentieth less. The capture flops are
+scan flops (sg13g2_sdfrbpq_1), whose setup at the slow corner is 0.30 to
+0.35 ns at the data and clock slews of the layout, with the scan multiplexer
+inside, and whose clock-to-output is about 0.40 ns. On a clock tree of about
+1.5 ns the derate costs up to 0.15 ns between launch and capture, of which
+the timer credits back the common part of the two clock paths (0.04 to
+0.10 ns on the read paths of the first routed run).
+
+The SRAMs' clock-to-output at the slow corner, at clock slews up to 0.11 ns
+and loads up to 0.034 pF, is 5.25 to 5.37 ns for the two-port ring banks and
+5.15 to 5.27 ns for the single-port ping-pong SRAMs, or 5.52 to 5.64 ns and
+5.41 to 5.53 ns derated. Their input pins need up to 0.60 ns of setup on
+address and data, up to 0.65 ns on the read and write enables and up to
+0.97 ns on the macro enable.
+
+The port budgets count from the mean clock arrival at the registers
+(section 2), so a port path pays only its register's derate and distance
+from that mean, about 0.08 ns. Both tready ports are held to their stream's
+budget.
+
+The table gives the budget of each path that sets the grade's timing. The
+last column is what is left for wire and skew (read paths) or for logic and
+wire (the rest).
+
+============================= ============================== ==============
+Path                          Fixed part, derated            Left
+============================= ============================== ==============
+ring read, B_DOUT to capture  clock-to-output 5.52 to 5.64,  0.28 to 0.45 ns
+                              setup 0.30 to 0.35, derate
+                              0.15
+ping-pong read, A_DOUT to     clock-to-output 5.41 to 5.53,  0.39 to 0.56 ns
+capture                       setup 0.30 to 0.35, derate
+                              0.15
+arbitration loop, C0 to the   clock-to-output 0.40, setup    5.27 ns
+ring read address             0.60, derate 0.15
+arbitration loop, C0 to the   clock-to-output 0.40, setup    4.90 ns
+ring read enables             0.97, derate 0.15
+arbitration loop, C0 to the   clock-to-output 0.40, setup    5.52 ns
+accumulators' hold (stall)    0.35, derate 0.15
+coordinate carry chains,      clock-to-output 0.40, setup    5.52 ns
+vertical multiply, rounding   0.35, derate 0.15
+incrementer into the squarer
+tolerance inputs              4.1 outside, setup 0.35,       1.89 ns
+                              derate and spread 0.08
+result outputs                3.4 outside, clock-to-output   2.54 ns
+                              0.40, derate and spread 0.08
+============================= ============================== ==============
+
+The read paths lose exactly the 0.852 ns by which the period shrinks: at
+7.518 ns they had 1.13 to 1.30 ns (ring) for wire and skew. They have no
+logic to spend, and a capture flop 100 um from its pin and a skew of
+0.1 ns between the macro's leaf and the flop's leaf use up the ring's worst
+case.
+
+10.2 Meeting the budgets
+------------------------
+
+Read paths. The floorplan of section 6 faces every SRAM's pin edge to a
+logic band, and each read output goes to its capture register with no logic
+in between (section 4). Timing-driven placement puts the 384 capture
+registers in the rows along the pin edges, and the clock tree balances the
+SRAMs' clock pins with the registers, so that a read path sees only the
+skew between two leaves of one tree. A skew scheduled at the macros is the
+next step if the routed read paths miss. Advancing a macro's clock by t
+gives its read paths t and its input pins t more hold, and takes t of setup
+from every input pin. The ping-pong SRAMs' inputs start at registers and
+hold no arithmetic, so they have the room. The ring banks' read address and
+enables end the arbitration loop, so their clock can be advanced only by
+what the loop has left after routing.
+
+Arbitration loop. The loop holds only compares and multiplexers, because
+coord_gen computes the next group's coordinates ahead (section 3), and the
+stall reaches the accumulators as a register enable, not through a clock
+gate. Its registers lie in band A between the ring banks' pin edges, so its
+wires are short, and synthesis at 6.666 ns maps it for delay.
+
+Arithmetic. The coordinate accumulators, the vertical multiply and ECO 1's
+rounding incrementer are registered on both sides, and synthesis at the
+grade's period maps them for delay. The longest is the path from the
+vertical product's register (w_q) through the rounding incrementer into the
+squarer of the statistics. The interpolators lie in band A and the
+statistics in band B, so this path also carries the wire down the channel,
+and placement pulls both ends towards the channel. The crossbar, the
+normalize multiply, the solver's steps and the other units' paths are
+timed in the same runs, by class (runs/grade_150.rst).
+
+Ports. The tolerance inputs and tol_tready reach or leave the parser's skid
+registers through a few gates, and the result outputs and res_tready come
+straight from or go straight to registers, so the port budgets need no
+change.
+
+Hold. Hold is repaired at the slow and fast corners together, behind the
+clock tree on the placement estimate and again on the global routes, with a
+margin of 0.07 ns beyond the 0.05 ns uncertainty, and signed off at every
+corner in both modes. The SRAMs' input pins need up to 0.64 ns of hold at
+the fast corner and up to 1.38 ns at the slow one, so most delay cells
+stand in front of them. A delay cell must sit on the branch to the pin that
+needs it and never on a net stem that also feeds a setup-critical path,
+because its delay then adds to that path. Where the loop's long and short
+paths meet at the last multiplexer in front of a ring address pin, a delay
+cell on the pin's own net costs the loop, which must keep that slack after
+hold repair. The run record lists every delay cell with the setup slack
+through it.
+
+10.3 Implementation
+-------------------
+
+make GRADE=150 builds the grade in a folder of its own from the ECO 2
+revision's patched sources, with its own functional constraints and its
+own layout settings on top of the base's. The floorplan takes the base's
+die, rows and pin shapes from the base's floorplan, so the starting
+utilization follows from the grade's synthesis (48.12% at its first
+synthesis, inside the base's window of 47.5% to 48.5%). The power grid, the
+scan chains and the clock tree are built as the base's are, and the static
+IR drop is judged again with the grade's own activity at 150 MHz.
