@@ -77,8 +77,9 @@ mirandela_MODE_CORNER.sdc        4,061
 mirandela_pins.rst               1,694
 =========================== ============
 
-The views of mirandela_eco2 were built from build/eco2/flow with a DEF of
-MD5 sum ab9a9708. Their sizes are within 1% of the base's
+The views of mirandela_eco2 were built from build/eco2/flow on its final
+layout, with a DEF of MD5 sum 7bc07a70aaaf, after the release run had signed
+that layout off (section 10). Their sizes are within 1% of the base's
 (build/handoff/mirandela_eco2/views.txt), and their abstract has the same
 pins and outline.
 
@@ -118,7 +119,7 @@ The arrival of clk is 0.91 ns earlier at the fast corner than at the slow
 one, so each corner has its own file, and the chip must time each corner
 with its own. The table gives the reference arrivals, which are the same in
 both modes. A file's header names the reference registers. Those of
-mirandela_eco2 are within 4 ps of the base's.
+mirandela_eco2 are within 5 ps of the base's.
 
 ======== ========================= ===========================
 Corner   clk, early and late, ns   isp_clk, early and late, ns
@@ -529,16 +530,25 @@ known arc beside the new one.
     FAIL sdc.func.slow: ..., 68 differ: port res_tdata[0] setup 4.2412 against 2.9269; ...
     VIEWS FAIL
 
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout at commit b09e8e0, rebuilt the layouts of both revisions from the
+sources with the same DEF files as those the views were built from (MD5 sums
+833621486e84 for the base and 7bc07a70aaaf for mirandela_eco2). The sign-off
+command gave SIGNOFF PASS on them, with 30 checks passed at mirandela and 31
+at mirandela_eco2, LVS and DRC among them. Its DRC leaves out the kit's extra
+rules, as it does for every release of over 10,000 cells. These passed at
+both revisions in separate DRC runs on the same layouts. No DRC run checked
+metal density.
+
 The following were not checked by these targets:
 
-- the GDS against the DEF, which sign-off's LVS judged for the base (the
-  sign-off run recorded at commit 27671e2 left out DRC);
+- the hand-off GDS against its DEF. The release run's LVS and DRC judged
+  the GDS that its own flow wrote from the same DEF;
 - the LEF's blockages and antenna values;
 - the view's tables away from ideal transitions and a 10 fF load, its output
   transitions, pin capacitances, limits, pulse widths and insertion delays;
 - the five reset arcs, whose block paths run under the reset's max delay
   and are left out of the comparison (section 2.3);
 - shift mode, which has no timing view, beyond the slacks of its constraints;
-- the GDS, parasitics and netlist of mirandela_eco2 against a whole sign-off
-  run of its own, which had not ended when the views were built (its
-  parasitics and netlist equal those that run wrote).
+- the parasitics and netlist of mirandela_eco2 against those of its release
+  run, a comparison that section 2.1 gives for the base only.

@@ -69,8 +69,8 @@ at sign-off.
 4 Sign-off run
 ==============
 
-The sign-off command's figures for timing are in runs/routed_paths.txt. The
-lines below are from its report.
+The lines below are from the sign-off command's report of this run.
+runs/routed_paths.txt now holds the worst paths of the release run.
 
 ::
 
