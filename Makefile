@@ -7,7 +7,18 @@ include tools/tools.mk
 .DEFAULT_GOAL := place
 
 DESIGN    := mirandela
-BUILD     := build
+
+# A speed grade is the ECO 2 revision built again from synthesis at a faster
+# core clock, in a build folder of its own, with its own description,
+# functional constraints and settings: make GRADE=150 ... (grade/README.rst).
+GRADE ?=
+GRADES := 150
+GRADE_LEVELS := $(foreach grade,$(GRADES),$(DESIGN)_$(grade))
+ifneq ($(filter-out $(GRADES),$(GRADE)),)
+$(error GRADE=$(GRADE) is not one of the grades: $(GRADES))
+endif
+
+BUILD     := $(if $(GRADE),build/g$(GRADE),build)
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR  := $(BUILD)/flow
 LOG_DIR   := $(FLOW_DIR)/logs
@@ -51,12 +62,19 @@ export LAYER_MAP := $(PLATFORM)/sg13g2.map
 # Design
 # ------------------------------------------------------------------------------
 
-RTL_LIST := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC      := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
-SETTINGS := flow/settings.tcl
+DESIGN_JSON := $(if $(GRADE),grade/design_$(GRADE).json,design.json)
+RTL_LIST    := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+SDC_MAIN    := $(if $(GRADE),constraints/func_$(GRADE).sdc,constraints/func.sdc)
+SDC         := $(SDC_MAIN) constraints/shift.sdc constraints/common.sdc
+SETTINGS    := flow/settings.tcl $(if $(GRADE),flow/settings_$(GRADE).tcl)
 
 export RTL             := $(RTL_LIST)
-export SDC_FUNC        := constraints/func.sdc
+export SDC_FUNC        := $(SDC_MAIN)
+export GRADE_SETTINGS  := $(if $(GRADE),flow/settings_$(GRADE).tcl)
+
+# A grade keeps the base's die, core, ports and pin places: its floorplan
+# takes them from the base's.
+export OUTLINE_DEF     := $(if $(GRADE),build/flow/1_floorplan.def)
 export SIGNOFF_SDC_DIR := /opt/signoff
 export SYNTH_DIR
 export FLOW_DIR
@@ -75,14 +93,16 @@ $(HASH_DIR)/%.md5: % FORCE
 
 stamps = $(patsubst %,$(HASH_DIR)/%.md5,$(1))
 
-# The views read and the tools' versions are inputs of every step too.
+# The views read and the tools' versions are inputs of every step too. Their
+# text goes through a file of the shell's own, since CI makes several levels
+# side by side.
 KIT_STAMP := $(HASH_DIR)/kit.md5
 
 $(KIT_STAMP): FORCE
 	@mkdir -p $(@D)
-	@{ echo $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(SLOW_LIBS) $(RC_TCL); $(TOOL_VERSIONS); } > $@.new 2>&1
-	@md5sum < $@.new | cmp -s - $@ || md5sum < $@.new > $@
-	@rm -f $@.new
+	@{ echo $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(SLOW_LIBS) $(RC_TCL); $(TOOL_VERSIONS); } > $@.$$$$ 2>&1; \
+	 md5sum < $@.$$$$ | cmp -s - $@ || md5sum < $@.$$$$ > $@; \
+	 rm -f $@.$$$$
 
 # The fast views are read from the clock tree on, and the layouts and the
 # stream tool only by the GDS, so each has a stamp of its own.
@@ -95,9 +115,9 @@ $(FAST_STAMP): FORCE
 
 $(GDS_STAMP): FORCE
 	@mkdir -p $(@D)
-	@{ echo $(CELL_GDS) $(SRAM_GDS) $(LAYER_MAP); $(GDS_VERSION); } > $@.new 2>&1
-	@md5sum < $@.new | cmp -s - $@ || md5sum < $@.new > $@
-	@rm -f $@.new
+	@{ echo $(CELL_GDS) $(SRAM_GDS) $(LAYER_MAP); $(GDS_VERSION); } > $@.$$$$ 2>&1; \
+	 md5sum < $@.$$$$ | cmp -s - $@ || md5sum < $@.$$$$ > $@; \
+	 rm -f $@.$$$$
 
 .PHONY: FORCE
 FORCE:
@@ -112,7 +132,7 @@ FORCE:
 .PHONY: synth
 synth: $(NETLIST)
 
-$(NETLIST): $(call stamps,$(RTL_LIST) design.json $(SDC) $(SYNTH_SCRIPT)) $(KIT_STAMP)
+$(NETLIST): $(call stamps,$(RTL_LIST) $(DESIGN_JSON) $(SDC) $(SYNTH_SCRIPT)) $(KIT_STAMP)
 	@mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(SYNTH_DIR)/synth.log)
 	@cat $(SYNTH_DIR)/reports/cells_by_unit.rpt
@@ -136,7 +156,7 @@ global_place: $(FLOW_DIR)/4_global_place.odb
 detail_place: $(FLOW_DIR)/5_detail_place.odb
 place:        detail_place picture check-floorplan
 
-$(FLOW_DIR)/1_floorplan.odb: $(call stamps,$(NETLIST) $(SDC) $(SETTINGS) flow/floorplan.tcl) $(KIT_STAMP)
+$(FLOW_DIR)/1_floorplan.odb: $(call stamps,$(NETLIST) $(SDC) $(SETTINGS) flow/floorplan.tcl $(OUTLINE_DEF)) $(KIT_STAMP)
 	$(call stage,1_floorplan,flow/floorplan.tcl)
 
 $(FLOW_DIR)/2_scan.odb: $(call stamps,$(FLOW_DIR)/1_floorplan.odb $(SETTINGS) flow/scan_swap.tcl)
@@ -174,10 +194,11 @@ gds:          $(FLOW_DIR)/final.gds
 route:        gds final_picture final_timing
 
 $(FLOW_DIR)/7_clock_tree.odb: $(call stamps,$(FLOW_DIR)/6_scan_stitch.odb $(SDC) $(SETTINGS) $(LAYOUT_HOOKS) \
-                                flow/clock_tree.tcl scripts/clock_report.tcl) $(FAST_STAMP)
+                                flow/clock_tree.tcl flow/hold_branches.tcl scripts/clock_report.tcl) $(FAST_STAMP)
 	$(call stage,7_clock_tree,flow/clock_tree.tcl)
 
-$(FLOW_DIR)/8_global_route.odb: $(call stamps,$(FLOW_DIR)/7_clock_tree.odb $(SDC) $(SETTINGS) flow/global_route.tcl) $(FAST_STAMP)
+$(FLOW_DIR)/8_global_route.odb: $(call stamps,$(FLOW_DIR)/7_clock_tree.odb $(SDC) $(SETTINGS) flow/global_route.tcl \
+                                  flow/hold_branches.tcl) $(FAST_STAMP)
 	$(call stage,8_global_route,flow/global_route.tcl)
 
 $(FLOW_DIR)/final.odb: $(call stamps,$(FLOW_DIR)/8_global_route.odb $(SDC) $(SETTINGS) flow/detail_route.tcl) $(FAST_STAMP)
@@ -220,7 +241,17 @@ correlate:
 	    $(call layout,scripts/correlate.tcl,$(CORRELATE_DIR)/final.log)
 	@cat $(CORRELATE_DIR)/correlation.rpt
 
+# Worst setup paths of a stage by class: make paths PATHS_STAGE=5_detail_place
+PATHS_STAGE ?= 5_detail_place
+
+.PHONY: paths
+paths: $(FLOW_DIR)/$(PATHS_STAGE).odb
+	PATHS_STAGE=$(PATHS_STAGE) PATHS_REPORT=$(FLOW_DIR)/reports/$(PATHS_STAGE).classes.rpt \
+	    $(call layout,scripts/path_classes.tcl,$(LOG_DIR)/paths_$(PATHS_STAGE).log)
+	@cat $(FLOW_DIR)/reports/$(PATHS_STAGE).classes.rpt
+
 include eco/eco.mk
+include grade/grade.mk
 
 # ------------------------------------------------------------------------------
 # Picture and floorplan check
@@ -371,15 +402,36 @@ utilization: $(UTIL_NETLIST) $(UTIL_DEF)
 # unconnected supply; the proof of the placed netlist; the early sign-off run
 # on the placed DEF; and the floorplan and scan check, with its broken copy.
 # The floorplan check needs legal placement, so the flow goes one stage past
-# global placement.
-.PHONY: ci
+# global placement. Each speed grade is placed too and gets its early run on
+# its placed DEF, and each ECO level on its synthesized patched netlist. The
+# base's floorplan comes first, because the grades take their outline from
+# it, and the four parts then run side by side.
+CI_PARTS := ci-rtl ci-base ci-grades ci-ecos
+
+.PHONY: ci $(CI_PARTS)
 ci:
+	$(MAKE) floorplan
+	$(MAKE) -j4 --output-sync=target $(CI_PARTS)
+
+ci-rtl:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_rtl
+
+ci-base:
 	$(MAKE) detail_place
 	$(MAKE) equiv equiv-broken EQUIV_NETLIST=$(FLOW_DIR)/5_detail_place.v
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(FLOW_DIR)/5_detail_place.def --out $(BUILD)/signoff/ci_early
 	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/5_detail_place.def
 	$(MAKE) check-floorplan-broken
+
+ci-grades:
+	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) detail_place && \
+	    $(SIGNOFF) run signoff/$(DESIGN)_$(grade).toml --early build/g$(grade)/flow/5_detail_place.def \
+	        --out $(BUILD)/signoff/ci_early_$(grade) &&) true
+
+ci-ecos:
+	$(MAKE) $(addsuffix -synth,$(ECO_LEVELS))
+	$(foreach level,$(ECO_LEVELS),$(SIGNOFF) run signoff/$(DESIGN)_$(level).toml --early $($(level)_netlist) \
+	    --out $(BUILD)/signoff/ci_early_$(level) &&) true
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -393,13 +445,13 @@ ci:
 # a hand-off never starts a layout run: their content stamp stands in for
 # them as a prerequisite.
 HANDOFF_DIR     := $(BUILD)/handoff
-HANDOFF_LEVELS  ?= $(DESIGN) $(DESIGN)_eco2
+HANDOFF_LEVELS  ?= $(DESIGN) $(DESIGN)_eco2 $(GRADE_LEVELS)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_spef.tcl scripts/port_timing.tcl \
                    scripts/pin_table.py
 
-level_flow = $(if $(filter $(DESIGN),$(1)),$(FLOW_DIR),$(BUILD)/$(patsubst $(DESIGN)_%,%,$(1))/flow)
+level_flow = $(if $(filter $(DESIGN),$(1)),$(FLOW_DIR),$(if $(filter $(GRADE_LEVELS),$(1)),build/g,$(BUILD)/)$(patsubst $(DESIGN)_%,%,$(1))/flow)
 
 # $(call handoff_level,LEVEL) sets the level's folders and inputs.
 define handoff_level
@@ -423,9 +475,9 @@ flow_spef  = $(if $(filter $(words $(HANDOFF_CORNERS)),$(words $(call flow_spefs
 
 $(HANDOFF_DIR)/work/%/routed.md5: FORCE
 	@mkdir -p $(@D)
-	@md5sum $(addprefix $(LEVEL_FLOW)/final.,def odb gds) $(call flow_spefs,$(LEVEL_FLOW)) > $@.new
-	@cmp -s $@.new $@ || cp $@.new $@
-	@rm -f $@.new
+	@md5sum $(addprefix $(LEVEL_FLOW)/final.,def odb gds) $(call flow_spefs,$(LEVEL_FLOW)) > $@.$$$$; \
+	 cmp -s $@.$$$$ $@ || cp $@.$$$$ $@; \
+	 rm -f $@.$$$$
 
 # Parasitics come from the flow, or else from the routed DEF extracted as
 # sign-off extracts, and the netlist from the DEF. The constraints are
@@ -479,9 +531,13 @@ $(HANDOFF_DIR)/work/%/measured:
 	done
 	touch $@
 
+# A grade's abstract must equal the base's in name, outline and pins.
+BASE_LEF := $(HANDOFF_DIR)/$(DESIGN)/$(DESIGN).lef
+
 # $(call check_views,LEVEL,VIEWS,WORK)
 check_views = python3 -B scripts/check_views.py --name $(1) --def $(call level_flow,$(1))/final.def \
-              --views $(2) --work $(3) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+              --views $(2) --work $(3) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+              $(if $(filter $(GRADE_LEVELS),$(1)),--same-pins-as $(BASE_LEF))
 
 .PHONY: check-views check-views-broken
 check-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/work/$(level)/measured)
@@ -492,7 +548,8 @@ check-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/work/$(level)/meas
 
 # A copy of the base's views with one pin moved to another layer, one setup
 # constraint 0.1 ns larger and one output delay changed must fail on each,
-# and on nothing else.
+# and on nothing else. The moved pin must also fail the comparison with the
+# base's own abstract, which the grades' views get.
 BROKEN_VIEWS := $(HANDOFF_DIR)/broken
 BROKEN_NAME  := $(DESIGN)
 
@@ -516,12 +573,13 @@ check-views-broken: $(HANDOFF_DIR)/work/$(BROKEN_NAME)/measured
 	CHECK_SPEF=$(HANDOFF_DIR)/$(BROKEN_NAME)/$(BROKEN_NAME)_slow.spef \
 	CHECK_SDC=$(BROKEN_VIEWS)/views/$(BROKEN_NAME)_func_slow.sdc CHECK_OUT=$(BROKEN_VIEWS)/work/check_func_slow.slacks \
 	    $(call view,scripts/check_views.tcl,$(BROKEN_VIEWS)/work/check_func_slow.log)
-	@if $(call check_views,$(BROKEN_NAME),$(BROKEN_VIEWS)/views,$(BROKEN_VIEWS)/work) > $(BROKEN_VIEWS)/check.log; then \
+	@if $(call check_views,$(BROKEN_NAME),$(BROKEN_VIEWS)/views,$(BROKEN_VIEWS)/work) --same-pins-as $(BASE_LEF) \
+	        > $(BROKEN_VIEWS)/check.log; then \
 	    cat $(BROKEN_VIEWS)/check.log; echo "the view check passed broken views"; exit 1; \
 	fi
 	@grep -E '^(FAIL|VIEWS)' $(BROKEN_VIEWS)/check.log
 	@test "$$(grep '^FAIL' $(BROKEN_VIEWS)/check.log | cut -d: -f1 | tr '\n' ' ')" = \
-	      "FAIL lef.shapes FAIL lib.slow.values FAIL sdc.func.slow " \
+	      "FAIL lef.shapes FAIL lef.base FAIL lib.slow.values FAIL sdc.func.slow " \
 	    || { echo "the broken copy did not fail on exactly its three faults"; exit 1; }
 	@echo "the view check failed on the broken copy, as it must"
 
@@ -529,17 +587,22 @@ check-views-broken: $(HANDOFF_DIR)/work/$(BROKEN_NAME)/measured
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Every level from the sources to GDS, the base and both ECOs, the sign-off
-# run of the three levels side by side, and the project's own checks on each
-# level's netlist and layout. Each part runs even when one before it fails,
-# and the target fails if any part failed. SIGNOFF_FLAGS=--release gives the
-# release run.
-LEVELS        := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_eco2
+# Every level from the sources to GDS, the base, both ECOs and the speed
+# grades, the sign-off run of every level, and the project's own checks on
+# each level's netlist and layout. Each part runs even when one before it
+# fails, and the target fails if any part failed. SIGNOFF_FLAGS=--release
+# gives the release run.
+LEVELS        := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_eco2 $(GRADE_LEVELS)
 SIGNOFF_FLAGS ?=
+
+# A sign-off run of one level peaks at about 14 GB, so no more than three run
+# at once on a machine of 48 GB. The next level starts as soon as one ends.
+SIGNOFF_JOBS ?= 3
 
 .PHONY: signoff signoff-runs own-checks
 signoff:
 	$(MAKE) route stitch eco1 eco2
+	$(MAKE) $(GRADE_LEVELS)
 	@status=0; \
 	 $(MAKE) signoff-runs || status=1; \
 	 $(MAKE) own-checks || status=1; \
@@ -548,10 +611,9 @@ signoff:
 # A level passes only with SIGNOFF PASS as its verdict.
 signoff-runs:
 	@mkdir -p $(BUILD)/signoff
-	@for level in $(LEVELS); do \
-	    ( $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/signoff/$$level $(SIGNOFF_FLAGS) \
-	        > $(BUILD)/signoff/$$level.log 2>&1; echo $$? > $(BUILD)/signoff/$$level.status ) & \
-	 done; wait
+	@printf '%s\n' $(LEVELS) | xargs -P $(SIGNOFF_JOBS) -I LEVEL sh -c \
+	    '$(SIGNOFF) run signoff/LEVEL.toml --out $(BUILD)/signoff/LEVEL $(SIGNOFF_FLAGS) \
+	         > $(BUILD)/signoff/LEVEL.log 2>&1; echo $$? > $(BUILD)/signoff/LEVEL.status'
 	@status=0; \
 	 for level in $(LEVELS); do \
 	    echo "$$level:"; grep -E '^(FAIL|OPEN|ERROR) ' $(BUILD)/signoff/$$level.log; tail -1 $(BUILD)/signoff/$$level.log; \
@@ -561,8 +623,8 @@ signoff-runs:
 
 # Scan shift through every chain, the four-state reset check on the RTL and
 # the synthesized netlist, the starting utilization, and the floorplan and
-# scan check of each level; the ECO netlists' proofs against their patched
-# RTL; and each check's broken copy once, on the base.
+# scan check of each level; the ECO and grade netlists' proofs against their
+# patched RTL; and each check's broken copy once, on the base.
 own-checks:
 	@status=0; \
 	 $(MAKE) scan-sim SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
@@ -577,6 +639,7 @@ own-checks:
 	    $(MAKE) utilization UTIL_NETLIST=$($(level)_netlist) || status=1; \
 	    $(MAKE) check-floorplan CHECK_DEF=$($(level)_flow)/final.def || status=1; \
 	    $(MAKE) $(level)-equiv || status=1;) \
+	 $(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) grade-checks || status=1;) \
 	 exit $$status
 
 # ------------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. scripts clock_report.tcl]
+source [file join [file dirname [info script]] hold_branches.tcl]
 
 open_stage 6_scan_stitch $corners
 
@@ -18,19 +19,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Scan inputs were open when the ports got their buffers, and the stitching
 # wired them straight to the first flop of each chain.
-foreach port [all_inputs -no_clocks] {
-    set bterm [$block findBTerm [get_full_name $port]]
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set loads [$net getITerms]
-    if {[llength $loads] == 1} {
-        set master [[[lindex $loads 0] getInst] getMaster]
-        if {[string match sg13g2_buf_* [$master getName]]} continue
-    }
-    set name [string map {[ _ ] ""} [$bterm getName]]
-    insert_buffer -net [$net getName] -buffer_cell $port_buffer \
-        -buffer_name port_$name -net_name port_$name
-}
+buffer_input_ports
 
 estimate_parasitics -placement
 
@@ -81,6 +70,10 @@ repair_timing -setup
 # need about 1 ns of hold at the slow corner, and a margin of 0.1 ns.
 set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
+set hold_branches "not applied"
+if {$hold_branch_limit > 0} {
+    set hold_branches [hold_to_branches $hold_branch_limit $hold_branch_rounds {estimate_parasitics -placement} holdc]
+}
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
 
 detailed_placement
@@ -128,6 +121,7 @@ report_clock_trees 7_clock_tree $corners
 
 set report [open [file join $report_dir 7_clock_tree.summary.rpt] a]
 puts $report [format "\n%-28s %6d" "hold repair cells" $hold_cells]
+puts $report [format "%-28s %s" "hold cells to branches" $hold_branches]
 puts $report [format "%-28s %6d nets, largest fanout %d" "scan_en tree" $tree_nets $widest]
 close $report
 

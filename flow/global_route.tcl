@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] hold_branches.tcl]
 
 set ::clock_tree_built 1
 open_stage 7_clock_tree $corners
@@ -69,6 +70,14 @@ set block [ord::get_db_block]
 set cells_before_hold [llength [$block getInsts]]
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
+set hold_branches "not applied"
+if {$hold_branch_limit > 0} {
+    set hold_branches [hold_to_branches $hold_branch_limit $hold_branch_rounds {} holdr]
+}
+
+# Repair behind the tree can take out a port's buffer where the port's paths
+# have slack to spare, and each port gets one back.
+set port_buffers [buffer_input_ports]
 detailed_placement
 global_route -end_incremental
 unset_clock_uncertainty -hold $sram_clock_pins
@@ -99,6 +108,8 @@ foreach corner $corners {
 set report [open [file join $report_dir 8_global_route.summary.rpt] a]
 puts $report [format "\n%-28s %6d" "overflowing gcells" 0]
 puts $report [format "%-28s %6d" "hold repair cells" $hold_cells]
+puts $report [format "%-28s %s" "hold cells to branches" $hold_branches]
+puts $report [format "%-28s %6d" "port buffers restored" $port_buffers]
 puts $report [format "%-28s %6d" "antenna violations" $antennas]
 close $report
 

@@ -76,6 +76,10 @@ set clock_skew_limit      0.15
 set fanout_limit          8
 # Route estimate's worst hold optimism (0.045 ns) and 0.025 ns between runs
 set hold_margin           0.07
+# Loads of hold cells with less setup slack than this go back to the stem
+# (flow/hold_branches.tcl); 0 leaves the repair as it stands.
+set hold_branch_limit     0.0
+set hold_branch_rounds    3
 
 # ------------------------------------------------------------------------------
 # Parasitics
@@ -168,6 +172,28 @@ proc set_estimates {corners {values_of ""}} {
     }
 }
 
+# A buffer at each input port whose net reaches more than one cell, or one
+# that is neither a buffer nor a delay cell. Returns their number.
+proc buffer_input_ports {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach port [all_inputs -no_clocks] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set loads [$net getITerms]
+        if {[llength $loads] == 1} {
+            set master [[[lindex $loads 0] getInst] getMaster]
+            if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} continue
+        }
+        set name [string map {[ _ ] ""} [$bterm getName]]
+        insert_buffer -net [$net getName] -buffer_cell $::port_buffer \
+            -buffer_name port_$name -net_name port_$name
+        incr count
+    }
+    return $count
+}
+
 proc save_stage {name} {
     global flow_dir
     write_db [file join $flow_dir $name.odb]
@@ -208,4 +234,14 @@ proc report_corners {name corners} {
             report_checks -scenes $corner -path_delay $delay -format slack_only -digits 3 >> $rpt
         }
     }
+}
+
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# A speed grade's own settings, where they differ from the base's, come last
+# (make GRADE=..., grade/grade.mk).
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
 }

@@ -108,6 +108,23 @@ def check_lef(lef_path, def_path):
             + (f", {len(wrong)} pins differ: " + " | ".join(wrong[:5]) if wrong else ""))
 
 
+def check_same_pins(lef_path, base_path):
+    ours, base = lef_macro(lef_path), lef_macro(base_path)
+    differ = []
+    for key in ("name", "size", "origin"):
+        if ours[key] != base[key]:
+            differ.append(f"{key} {ours[key]} against {base[key]}")
+    for name in sorted(set(ours["pins"]) | set(base["pins"])):
+        if name not in ours["pins"] or name not in base["pins"]:
+            differ.append(f"pin {name} only in {'the base' if name in base['pins'] else 'this view'}")
+        elif ours["pins"][name] != base["pins"][name]:
+            differ.append(f"pin {name}")
+    shapes = sum(sum(pin["shapes"].values()) for pin in base["pins"].values())
+    verdict("lef.base", not differ,
+            f"{len(ours['pins'])} pins and {shapes} shapes against {base_path}"
+            + (f", {len(differ)} differ: " + " | ".join(differ[:5]) if differ else ""))
+
+
 # ------------------------------------------------------------------------------
 # Liberty
 # ------------------------------------------------------------------------------
@@ -365,10 +382,13 @@ def main():
     parser.add_argument("--name", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--same-pins-as", help="a LEF whose name, outline and pins this one must equal")
     arguments = parser.parse_args()
 
     views, work = Path(arguments.views), Path(arguments.work)
     check_lef(views / f"{arguments.name}.lef", arguments.def_file)
+    if arguments.same_pins_as:
+        check_same_pins(views / f"{arguments.name}.lef", arguments.same_pins_as)
     for corner in arguments.corners:
         check_liberty(corner, views / f"{arguments.name}_{corner}.lib", work / f"arcs_{corner}.tsv",
                       views / f"{arguments.name}_func_{corner}.sdc")

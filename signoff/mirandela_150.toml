@@ -1,0 +1,34 @@
+# ==============================================================================
+# mirandela_150.toml : sign-off configuration of the 150 MHz grade
+# ==============================================================================
+
+# The grade is the function of the ECO 2 revision built again from synthesis
+# with the core clock at 6.666 ns. Its description is ECO 2's with that clock
+# (the bench applies the description's period) and with the grade's own
+# patched copy of the sources (make GRADE=150, grade/grade.mk).
+include  = ["signoff/mirandela_150.limits.toml", "signoff/block.toml"]
+design   = "grade/design_150.json"
+patience = 3
+
+[files]
+synth = "build/g150/synth/mirandela.v"
+def   = "build/g150/flow/final.def"
+gds   = "build/g150/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func_150.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Drop-in replacement for the base
+# ------------------------------------------------------------------------------
+
+# The chip floorplan takes either the base or the grade, so the grade keeps
+# the base's die, core, ports and pin places.
+[frozen]
+start  = "build/flow/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
