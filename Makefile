@@ -250,6 +250,22 @@ paths: $(FLOW_DIR)/$(PATHS_STAGE).odb
 	    $(call layout,scripts/path_classes.tcl,$(LOG_DIR)/paths_$(PATHS_STAGE).log)
 	@cat $(FLOW_DIR)/reports/$(PATHS_STAGE).classes.rpt
 
+# Hold cells of the routed layout, each with the setup slack through it, on
+# the sign-off run's extraction: a cell on a stem shared with a path under
+# HOLD_SETUP_THRESHOLD fails the report.
+HOLD_SETUP_THRESHOLD ?= 1.0
+HOLD_PARASITICS      ?= build/signoff/$(DESIGN)$(if $(GRADE),_$(GRADE))/parasitics
+
+.PHONY: hold-report
+hold-report:
+	@mkdir -p $(FLOW_DIR)/reports $(LOG_DIR)
+	@HOLD_LAYOUT=$(FLOW_DIR)/final.def HOLD_SLOW_SPEF=$(HOLD_PARASITICS)/slow_1p08V_125C.spef \
+	 HOLD_FAST_SPEF=$(HOLD_PARASITICS)/fast_1p32V_m40C.spef HOLD_SDC=$(SDC_MAIN) \
+	 HOLD_SETUP_THRESHOLD=$(HOLD_SETUP_THRESHOLD) HOLD_REPORT=$(FLOW_DIR)/reports/hold_cells.rpt \
+	    $(call view_status,scripts/hold_report.tcl,$(LOG_DIR)/hold_report.log); status=$$?; \
+	 grep -E '^(PASS|FAIL|class|branch|tight|shared|unconstrained|worst|the same)' $(FLOW_DIR)/reports/hold_cells.rpt; \
+	 exit $$status
+
 include eco/eco.mk
 include grade/grade.mk
 

@@ -16,7 +16,9 @@ Bench runs are named by their plusargs. Rows C1 to C4 come from a second
 reading of the plan and held for it. Rows S1 and S2 come from the first
 synthesis and placement. Rows K1 to K3 come from a reading of the signed-off
 base design, where a verdict rested on a narrower measurement than the
-requirement.
+requirement. Rows L1 and L2 come from the reading of release 1.0. Rows G1 to
+G12 come from a review of the 150 MHz grade's budgets (specification,
+section 10) by a reader who had only that section and the requirements.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +114,74 @@ requirement.
      - medium
      - Supplies fed only where the chip's TopMetal2 straps (20 um wide, one VDD and one VSS every 151.2 um) cross the block's TopMetal1 stripes, 290 VDD and 300 VSS points; the grid needed no change
      - sign-off ir check with the feed points of scripts/feed_points.py (runs/ir_feed.rst)
+   * - L1
+     - Hold repair put its delay cell on a stem shared with a setup-critical load: in an earlier build of the base, hold15308 (sg13g2_dlygate4sd3_1, 0.65 ns) on the stem of g_lane[2].u_interp/w_q[18], which also fed u_pingpong/u_pp2/u_macro/A_DIN[50], took about 0.22 ns from the interpolator-to-statistics path. In the released layouts such cells stand in front of ping-pong A_DIN pins on the paths from w_q into group_sumsq_low[16] and group_sumsq_high[16]. The base has 7 (worst setup through one 0.863 ns, not on its worst path, so no cost), ECO 1 and ECO 2 have 26 each, and the worst path of each runs through one: without their delay ECO 1 would have +0.118 ns in place of +0.086 ns and ECO 2 +0.111 ns in place of +0.088 ns
+     - medium
+     - The grade's flow moves every load of a hold cell with under 1.0 ns of setup slack back to the stem and puts a delay cell on its own net in front of each endpoint left short (flow/hold_branches.tcl). The released levels keep their cells: they are signed off with positive slack at release 1.0, and ECO 1 and ECO 2 are patches on the routed base, whose placement and clock tree they freeze
+     - scripts/hold_report.tcl on each level's final DEF with its sign-off parasitics (make hold-report): FAIL at the three released levels (7, 26 and 26 shared stems), and the grade's report in runs/grade_150.rst
+   * - L2
+     - The requirements estimated about eight flip-flops for ECO 2; it adds none
+     - low
+     - None needed. The masks already sit in registers, the stored reserved bits of the header file for both region rows in flight and the result packer's echo copy, and a separate 8-bit mask register could be loaded at no safe moment: at a row start it would mask the previous row's groups still in C1 to C5, at a row end it could read a header group that has not arrived (specification, section 8.2)
+     - test=eco (masked records, cleared defects, mask changes each way, masked first rows after reset); sign-off frozen check of ECO 2 (clock tree and placement kept); scan shift through all eight chains of the ECO 2 netlist
+   * - G1
+     - The read-path rows of the grade's budget took the macros' clock-to-output at the extremes of their tables and derated them inconsistently, so the margin left for wire was misstated
+     - high
+     - Clock-to-output taken at the layout's clock slews (up to 0.11 ns) and loads (up to 0.034 pF), derated: 5.52 to 5.64 ns (ring) and 5.41 to 5.53 ns (ping-pong), leaving 0.28 to 0.45 ns and 0.39 to 0.56 ns for wire and skew
+     - routed slack by class (make paths PATHS_STAGE=final): ring read +0.38 ns, ping-pong read +0.41 ns; sign-off slack of mirandela_150
+   * - G2
+     - The capture flop's setup grows with the data slew, which the budget took as sharp
+     - medium
+     - Setup taken at the layout's slews, 0.30 to 0.35 ns
+     - routed read paths: library setup 0.327 to 0.339 ns (runs/grade_150.rst)
+   * - G3
+     - Skew between a macro's clock leaf and its capture flop's was not budgeted
+     - high
+     - The read rows now leave their margin for wire and skew together; the tree balances the macros' clock pins with the registers
+     - clock report of the routed grade (SRAM pins against the registers' mean latency) and the read-path slack
+   * - G4
+     - Advancing the macros' clock costs setup at every SRAM input pin, and the ring banks' read address and enables end the arbitration loop
+     - high
+     - Stated in section 10.2; no skew is scheduled, since the read paths close without it
+     - routed slack of the arbitration loop and of the SRAM input pins by class
+   * - G5
+     - The arbitration loop's budget took a flop endpoint, while it ends at the ring read address (setup up to 0.60 ns) and enables (up to 0.97 ns)
+     - medium
+     - Separate rows for the address, the enables and the stall: 5.27, 4.90 and 5.52 ns
+     - routed slack by class (arbitration loop, coordinates)
+   * - G6
+     - The stall into the accumulators could end at a clock-gate enable, with an earlier clock and a gating check
+     - low
+     - The stall reaches the accumulators as a register enable (lane_x and the other coordinate registers are enable flops); only region_stats has clock gates
+     - synthesized netlist; sign-off gating slack of mirandela_150
+   * - G7
+     - A hold delay cell on the last net into a ring address pin adds to the arbitration loop
+     - medium
+     - Stated in section 10.2; the loop must keep its slack after hold repair
+     - hold report with the setup slack through every hold cell (runs/grade_150.rst) and the loop's routed slack
+   * - G8
+     - The section said hold was repaired at the fast corner only, while the SRAM pins need most at the slow one
+     - medium
+     - Corrected: hold is repaired at the slow and fast corners together, behind the tree and on the global routes, and signed off at every corner in both modes
+     - sign-off hold slack of mirandela_150 at slow, typical and fast in func and shift
+   * - G9
+     - Moving loads off a hold cell changes loads and timing, and nothing re-timed the result
+     - medium
+     - After the moves the parasitics are estimated again and every endpoint left under the margin gets its own delay cell; the stage reports the worst setup slack through any hold cell
+     - 7_clock_tree and 8_global_route summaries; final hold of the grade
+   * - G10
+     - The port rows left the clock latency's convention and the tready ports unstated
+     - low
+     - Stated: budgets count from the registers' mean clock arrival (section 2), and both tready ports are held to their stream's budget
+     - sign-off sdc, constrained and slack checks of mirandela_150
+   * - G11
+     - The table covered only the paths named in the plan; the crossbar, normalize, solver and other units were not derived
+     - low
+     - Every unit's paths are timed by class in each run
+     - make paths reports in runs/grade_150.rst
+   * - G12
+     - Both clocks now run at 150 MHz with no phase relation, and the bench runs them at exactly 6.666 ns with one fixed offset, so phase drift at the live FIFO is never simulated
+     - medium
+     - The FIFO's Gray pointers and two-flop synchronizers hold for any ratio; the bench and model stay as released, because a speed grade changes no test. This stays a known gap of the bench
+     - sign-off crossings check of mirandela_150 (structural); no simulation covers drift
+
