@@ -10,10 +10,13 @@
 # loads are removed, and the repair runs again, so that the delay moves down
 # the tree to the branches whose endpoints need it.
 
+# Repair names its cells hold<N>, inside the hierarchy of their loads too
+proc is_hold_cell {inst} { regexp {(^|/)hold[^/]*$} [$inst getName] }
+
 proc hold_chain_cells {} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match hold* [$inst getName]]} { lappend cells $inst }
+        if {[is_hold_cell $inst]} { lappend cells $inst }
     }
     return $cells
 }
@@ -30,8 +33,6 @@ proc signal_iterms {inst direction} {
 proc iterm_pin {iterm} {
     get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
-
-proc is_hold_cell {inst} { string match hold* [$inst getName] }
 
 # Moves the setup-critical loads of every chain back to its input net, and
 # returns the number of loads moved.
