@@ -72,6 +72,7 @@ proc hold_loads_to_stems {setup_limit} {
 }
 
 # Removes hold cells whose output drives nothing, and returns their number.
+# An output port counts as a load.
 proc remove_idle_hold_cells {} {
     set removed 0
     set found 1
@@ -79,7 +80,7 @@ proc remove_idle_hold_cells {} {
         set found 0
         foreach inst [hold_chain_cells] {
             set output_net [[lindex [signal_iterms $inst out] 0] getNet]
-            set loads 0
+            set loads [llength [$output_net getBTerms]]
             foreach iterm [$output_net getITerms] {
                 if {[$iterm isInputSignal]} { incr loads }
             }
@@ -145,7 +146,16 @@ proc hold_cells_at_endpoints {prefix} {
 # summary.
 set hold_branch_cells 0
 
+proc connected_ports {} {
+    set count 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getNet] ne "NULL"} { incr count }
+    }
+    return $count
+}
+
 proc hold_to_branches {setup_limit rounds estimate prefix} {
+    set ports [connected_ports]
     set total_moved 0
     set total_removed 0
     set total_added 0
@@ -160,6 +170,9 @@ proc hold_to_branches {setup_limit rounds estimate prefix} {
         if {!$moved && !$added} break
     }
     set round [expr {min($round + 1, $rounds)}]
+    if {[connected_ports] != $ports} {
+        error "hold_to_branches: [expr {$ports - [connected_ports]}] ports lost their nets"
+    }
     lassign [worst_hold_cell_setup] worst cell
     format "%d loads moved to stems, %d hold cells removed, %d put in front of endpoints, %d rounds;\
             worst setup through a hold cell %s ns (%s)" $total_moved $total_removed $total_added $round $worst $cell
