@@ -476,6 +476,7 @@ $$($(1)_TARGETS): LEVEL_NAME  := $(1)
 $$($(1)_TARGETS): LEVEL_FLOW  := $(call level_flow,$(1))
 $$($(1)_TARGETS): LEVEL_VIEWS := $(HANDOFF_DIR)/$(1)
 $$($(1)_TARGETS): LEVEL_WORK  := $(HANDOFF_DIR)/work/$(1)
+$$($(1)_TARGETS): LEVEL_FUNC  := $(if $(filter $(GRADE_LEVELS),$(1)),func_$(patsubst $(DESIGN)_%,%,$(1)),func)
 $(HANDOFF_DIR)/$(1)/views.txt: $(HANDOFF_DIR)/work/$(1)/routed.md5 $(call stamps,$(SDC) $(SETTINGS) $(HANDOFF_SCRIPTS)) \
                                $(KIT_STAMP) $(FAST_STAMP)
 $(HANDOFF_DIR)/work/$(1)/measured: $(HANDOFF_DIR)/$(1)/views.txt $(call stamps,scripts/check_views.tcl)
@@ -506,6 +507,7 @@ $(HANDOFF_DIR)/%/views.txt:
 	    $(call view,flow/handoff_spef.tcl,$(LEVEL_WORK)/spef.log)
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	    HANDOFF_LEVEL=$(LEVEL_NAME) HANDOFF_MODE=$$mode VIEW_CORNER=$$corner \
+	    HANDOFF_MODE_SDC=constraints/$$(if [ $$mode = func ]; then echo $(LEVEL_FUNC); else echo $$mode; fi).sdc \
 	    HANDOFF_DEF=$(LEVEL_FLOW)/final.def HANDOFF_SPEF=$(LEVEL_VIEWS)/$(LEVEL_NAME)_$$corner.spef \
 	    HANDOFF_SDC=$(LEVEL_VIEWS)/$(LEVEL_NAME)_$${mode}_$$corner.sdc \
 	    HANDOFF_SLACKS=$(LEVEL_WORK)/$${mode}_$$corner.slacks \

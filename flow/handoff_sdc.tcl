@@ -4,9 +4,10 @@
 
 source [file join [file dirname [info script]] .. scripts port_timing.tcl]
 
-set level  $::env(HANDOFF_LEVEL)
-set mode   $::env(HANDOFF_MODE)
-set corner $::env(VIEW_CORNER)
+set level    $::env(HANDOFF_LEVEL)
+set mode     $::env(HANDOFF_MODE)
+set corner   $::env(VIEW_CORNER)
+set mode_sdc $::env(HANDOFF_MODE_SDC)
 
 load_corner $::env(HANDOFF_DEF) $corner $::env(HANDOFF_SPEF)
 
@@ -52,7 +53,7 @@ foreach command $constraint_commands {
 }
 
 set ::clock_tree_built 1
-read_sdc [file join constraints $mode.sdc]
+read_sdc $mode_sdc
 
 # ------------------------------------------------------------------------------
 # Reference arrivals
@@ -143,7 +144,7 @@ puts $file "# [string repeat = 78]"
 puts $file "# [file tail $::env(HANDOFF_SDC)] : $level, $mode mode, $corner corner"
 puts $file "# [string repeat = 78]"
 puts $file ""
-puts $file "# Written from constraints/$mode.sdc on the routed layout with this corner's"
+puts $file "# Written from $mode_sdc on the routed layout with this corner's"
 puts $file "# parasitics. Port delays count from the clock's edge at its port: each adds"
 puts $file "# the clock arrival at the reference register below, which the project's"
 puts $file "# constraints name instead."
