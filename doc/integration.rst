@@ -19,8 +19,10 @@ its eight SRAM macros and needs nothing from the chip but clocks, resets,
 streams, scan access and supply.
 
 Two revisions are handed off, the base (mirandela) and the second late
-change (mirandela_eco2). They have the same ports, beat formats and stream
-rules, and each replaces the other at the same instance (section 9).
+change (mirandela_eco2), and one speed grade of the second, mirandela_150,
+whose core clock runs at 6.666 ns (section 11). They have the same ports,
+pin places, beat formats and stream rules, and each replaces the other at
+the same instance (section 9).
 
 2 Views
 =======
@@ -455,6 +457,9 @@ Item                             Compared
 ================================ ===========================================
 lef.size, lef.origin             the macro size and origin against the DEF's
                                  die area
+lef.base                         a grade's abstract against the base's:
+                                 name, size, origin and every pin, shape
+                                 for shape
 lef.pins, lef.shapes             every signal and supply pin by name,
                                  direction and use, and every pin shape by
                                  layer and rectangle, exactly
@@ -552,3 +557,72 @@ The following were not checked by these targets:
 - shift mode, which has no timing view, beyond the slacks of its constraints;
 - the parasitics and netlist of mirandela_eco2 against those of its release
   run, a comparison that section 2.1 gives for the base only.
+
+11 The 150 MHz grade
+====================
+
+mirandela_150 is the function of mirandela_eco2 built again from synthesis
+with clk at 6.666 ns (150 MHz). isp_clk, the port budgets in nanoseconds,
+the pins and the outline are the base's, and its abstract equals the base's
+in name, size and every pin shape (``check-views``, item lef.base), so the
+chip can place either at the same instance. ``make handoff`` writes its
+views into build/handoff/mirandela_150 from build/g150/flow, with the
+grade's functional constraints (constraints/func_150.sdc). Every item of
+``check-views`` passes on them. The largest gap of an arc is 7.6 ps (hold
+of tol_tdata[59], falling clk, slow corner), and the hold arc of
+tol_tvalid that misses its tolerance in the base's and ECO 2's views lies
+within it here.
+
+The flow's clock report of the grade's layout (build/g150/flow/reports/
+final.clocks.rpt) gives the registers' arrivals below. The tree is deeper
+than the base's by about 0.08 ns at the slow corner, and its skew is
+0.145 ns against 0.107 ns. The SRAMs' clock pins lie between 0.001 and
+0.062 ns ahead of the registers' mean at the slow corner.
+
+========= ====== ==================== ======= ====================
+Clock     Corner Register latency, ns Skew    SRAM clock pins, ns
+========= ====== ==================== ======= ====================
+clk       slow   1.521 to 1.666       0.145   1.526 to 1.589
+clk       fast   0.647 to 0.724       0.078   0.649 to 0.712
+isp_clk   slow   0.576 to 0.589       0.013
+isp_clk   fast   0.250 to 0.261       0.011
+========= ====== ==================== ======= ====================
+
+The timing views carry the insertion delays below, read as those of
+section 5. The hand-off constraints count each port delay from the
+reference arrivals that their headers name: clk 1.5077 and 1.6664 ns at the
+slow corner and 0.6464 and 0.7144 ns at the fast corner, early and late.
+
+========= ====== ======================== ========================
+Clock     Corner min_clock_tree_path, ns  max_clock_tree_path, ns
+========= ====== ======================== ========================
+clk       slow   1.363                    1.508
+clk       typ    0.876                    0.978
+clk       fast   0.601                    0.678
+isp_clk   slow   0.504                    0.517
+isp_clk   typ    0.324                    0.336
+isp_clk   fast   0.226                    0.237
+========= ====== ======================== ========================
+
+The table gives what differs from the base at the chip level.
+
+============================ ======================= =======================
+Item                         mirandela               mirandela_150
+============================ ======================= =======================
+clk period                   7.518 ns                6.666 ns
+function                     the base                mirandela_eco2
+power, workload, typical     100.2 mW                115.3 mW
+static IR drop, strap feed   0.094%                  0.146% (1.76 mV)
+clk skew at the registers,   0.107 ns                0.145 ns
+slow corner
+setup slack, slow corner     +0.743 ns               +0.376 ns
+hold slack, fast corner      +0.075 ns               +0.069 ns
+============================ ======================= =======================
+
+The power and IR figures are those of the sign-off run recorded in
+runs/signoff.csv (the workload window of one stripe period at each level's
+own clock). The chip's TopMetal2 straps of section 4 serve the grade
+unchanged. The chip must run the grade's clk at no more than 150 MHz and
+time it with the grade's own views, since its arcs and insertion delays
+differ from the base's.
+
