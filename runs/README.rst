@@ -108,3 +108,73 @@ them. The record of each run is the file named in the last column.
      - 0
      - 0.902 / 0.904 / 0.905
      - signoff_report.txt
+   * - 150 MHz first placement
+     - b521e61, grade settings empty
+     - detailed placement
+     - +0.110 (placement estimate, ideal clocks)
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - 0.881
+     - grade_150.rst
+   * - 150 MHz first route
+     - b521e61, grade settings empty
+     - routed; sign-off run stopped in DRC, one failure (port buffer of scan_in[3])
+     - +0.376
+     - 0
+     - +0.069
+     - 0
+     - not run
+     - 0.907
+     - grade_150.rst
+   * - 150 MHz hold cells to branches, limit 1.0 ns
+     - b521e61
+     - routed; lost two result pins (see record)
+     - +0.380
+     - 0
+     - +0.069
+     - 0
+     - 0 (router)
+     - 0.907
+     - grade_150.rst
+   * - 150 MHz port buffers restored
+     - b521e61
+     - routed, hold report; lost two result pins
+     - +0.378
+     - 0
+     - +0.069
+     - 0
+     - 0 (router)
+     - 0.907
+     - grade_150.rst
+   * - 150 MHz limit 1.5 ns
+     - 36fdd27
+     - routed; sign-off run failed on two lost result pins
+     - +0.377
+     - 0
+     - +0.069
+     - 0
+     - not run
+     - 0.908
+     - grade_150.rst
+   * - 150 MHz ports kept
+     - 30dd784
+     - routed; sign-off run of every group but the decks (record), release 1.1 run SIGNOFF PASS
+     - +0.376 (sign-off)
+     - 0
+     - +0.069
+     - 0
+     - 0 (release run)
+     - 0.908
+     - grade_150.rst
+   * - clean release 1.1
+     - 5ae7b50
+     - make signoff --release from a clean checkout, four levels, SIGNOFF PASS at each
+     - +0.743 / +0.086 / +0.088 / +0.376
+     - 0
+     - +0.075 / +0.075 / +0.075 / +0.069
+     - 0
+     - 0
+     - 0.902 / 0.904 / 0.905 / 0.908
+     - signoff_report.txt

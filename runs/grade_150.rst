@@ -1,0 +1,280 @@
+.. ===========================================================================
+.. grade_150.rst : record of the 150 MHz grade's closure
+.. ===========================================================================
+
+=====================
+150 MHz grade closure
+=====================
+
+The grade (mirandela_150) is the ECO 2 revision synthesized again and laid
+out at a 6.666 ns core clock in build/g150 (``make mirandela_150``, which
+runs ``make GRADE=150 route`` after the base's floorplan). Every run below
+used 8 threads. Slack is at the slow corner with 5% OCV and the
+specification's uncertainties, on the flow's extraction of the routed DEF,
+which equals sign-off's (runs/correlation.rst), unless the row says
+otherwise. Hold is at the fast corner.
+
+1 Runs
+======
+
+The run table (runs/README.rst) gives the grade's runs in order, from the
+first placement to the layout at 30dd784. Placement took about a minute
+behind a two-minute synthesis, and each routed run about 3 minutes from
+the clock tree to the final timing. The first synthesis gave 45,424 cells
+(area 722,997 um2, 48.12% starting utilization in the base's core), and
+the routed runs about 53,900 cells with the tree, the buffers and the hold
+cells.
+
+2 First placement and route
+===========================
+
+The first placement met the period on the placement estimate, with the
+ping-pong read paths worst. Register names in the tables are given without
+the suffix that synthesis adds ($_DFF_P_ and the like). The classes below (``make paths``) are those
+of every endpoint under 1.0 ns of slack.
+
+::
+
+    5_detail_place, setup at the slow corner, endpoints under 1.00 ns of slack
+    class                        endpoints worst (ns)  worst path
+    ping-pong read                     256      0.110  u_pingpong/u_pp0/u_macro/A_DOUT[19] -> u_pingpong/read_capture[0][19]
+    ring read                          128      0.409  u_ring2/u_macro/B_DOUT[6] -> u_bank_crossbar/rdata_q[2][6]
+    coordinates                         66      0.536  u_coord_gen/y_span_q[7] -> u_coord_gen/y_span_q[31]
+    tolerance inputs                   134      0.546  tol_tvalid -> u_tol_parser/skid_data[1]
+    interpolators                       28      0.565  g_lane[1].u_interp/h1_q[0] -> g_lane[1].u_interp/w_q[20]
+    normalize and compare               44      0.639  u_pingpong/read_capture[2][7] -> u_norm_compare/p2_product[0][21]
+    statistics and solver               59      0.659  u_gain_solver/slot[2] -> u_gain_solver/divide_sat
+    other                              176      0.734  res_tready -> u_result_packer/res_tdata[4]
+    interpolator to statistics           4      0.769  g_lane[3].u_interp/w_q[18] -> u_region_stats/group_sumsq_high[16]
+
+Placed setup was positive at the slow corner with the scan flops, clock
+gates, OCV and uncertainty in, and global routing had no overflow, so the
+grade went on to detailed routing. The first route with the base's flow
+met the period with +0.376 ns and
+hold with +0.081 ns (clk) and +0.069 ns (isp_clk). Its classes under
+2.0 ns:
+
+::
+
+    final, setup at the slow corner, endpoints under 2.00 ns of slack
+    class                        endpoints worst (ns)  worst path
+    ring read                          128      0.376  u_ring3/u_macro/B_DOUT[2] -> u_bank_crossbar/rdata_q[3][2]
+    ping-pong read                     256      0.406  u_pingpong/u_pp0/u_macro/A_DOUT[19] -> u_pingpong/read_capture[0][19]
+    interpolator to statistics          24      0.416  g_lane[1].u_interp/w_q[16] -> u_region_stats/group_sumsq_low[16]
+    coordinates                        339      0.470  u_coord_gen/lane_x[90] -> u_coord_gen/grp_row[3]
+    interpolators                       36      0.478  g_lane[3].u_interp/fy_q[3] -> g_lane[3].u_interp/w_q[22]
+    normalize and compare              212      0.566  u_pingpong/rd_sram[0] -> u_norm_compare/p2_product[2][22]
+    statistics and solver              547      0.582  u_gain_solver/operand_a[2] -> u_gain_solver/product[31]
+    other                              754      0.587  c5_index[0] -> u_pingpong/last_col[1][16]
+    tolerance inputs                   135      0.615  tol_tvalid -> u_tol_parser/skid_data[35]
+    ping-pong address/data              53      0.890  c5_index[0] -> u_pingpong/u_pp0/u_macro/A_BM[0]
+    arbitration loop                    12      1.154  u_coord_gen/lane_x[90] -> u_fetch_arbiter/c1_group_done
+    ring address/data                    7      1.221  u_ring_writer/rows_written[0] -> u_ring0/u_macro/B_MEN
+    tolerance parser                   133      1.518  u_tol_parser/tol_tready -> tol_tready
+    result outputs                      13      1.766  u_result_packer/res_tdata[15] -> res_tdata[15]
+
+The read paths set the period as the specification derived (section 10.1).
+The ring read's worst path has the macro's clock 0.18 ns later than its
+capture flop's, derated, and spends 1 ps on wire; the capture flop's setup
+is 0.327 ns. The SRAMs' clock pins lie 0.001 to 0.062 ns before the
+registers' mean at the slow corner. No skew was scheduled at the macros,
+since the read paths close without it.
+
+A whole sign-off run of this layout, stopped during the DRC, passed every
+check that it reached but one::
+
+    FAIL  electrical   18 of 19 items passed, 250 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[3]
+
+3 Hold cells on stems
+=====================
+
+The first route's interpolator-to-statistics path (0.416 ns) and two more
+classes ran through hold cells. A list of the setup slack through each
+top-level hold cell of that layout gave these, worst first:
+
+============ ==================== ===== ===========================
+Cell         Master               Loads Setup slack through it (ns)
+============ ==================== ===== ===========================
+hold15249    sg13g2_buf_1         2     0.416
+hold15168    sg13g2_dlygate4sd3_1 1     0.470
+hold15248    sg13g2_dlygate4sd3_1 1     0.512
+hold15276    sg13g2_dlygate4sd3_1 1     0.517
+hold15164    sg13g2_dlygate4sd3_1 2     0.583
+============ ==================== ===== ===========================
+
+Each sat ahead of a buffer tree that repair had built for setup, whose
+branches went both to a ping-pong A_DIN pin, which needs the delay, and to
+the statistics or the coordinate logic, which does not. Repair had put
+the delay where the hold path left the last driver that it shares with the
+other paths, which was the tree's stem. A first fix that moved the
+critical loads back to the stem and ran the repair again put the cells
+back on the same stems (hold15438 and hold15441, 0.31 and 0.48 ns), so
+the flow now moves the loads with under the limit's setup slack back to
+the stem, removes hold cells left without loads, and puts a delay cell on
+its own net in front of each endpoint left under the hold margin
+(flow/hold_branches.tcl, after each hold repair). The interpolator-to-
+statistics class went from 0.416 ns to 0.916 ns in the final layout, and the
+coordinates class from 0.470 ns to 0.505 ns.
+
+At a limit of 1.0 ns on the estimates, the hold report on sign-off's
+extraction found three shared stems left, with 0.917 to 0.947 ns of setup
+slack (hold15258 in front of u_pp3/A_BM[25], hold15265 in front of
+u_pp0/A_DIN[34], hold15270 in front of u_ring3/B_ADDR[1]), so the grade
+takes 1.5 ns.
+
+The same run also restored the port buffers that repair behind the tree
+had taken out of scan_in[3] and scan_in[7] (``port buffers restored 2``).
+
+The sign-off run of the layout at the 1.5 ns limit (commit 36fdd27)
+failed on the frozen pins, undriven nets and the gate-level simulation::
+
+    FAIL  structure    6 of 7 items passed, 86 s
+            fail undriven: 2 undriven nets and pins not listed under [[allow]] what = "undriven": res_tdata[42], res_tdata[56]
+    FAIL  frozen       2 of 4 items passed, 481 s
+            fail pins: 2 changes: res_tdata[42] (removed), res_tdata[56] (removed)
+
+The pass had taken two hold cells in front of those output ports for idle,
+because it counted only cell pins as loads, and removed them with their
+nets, the ports' pins with them. Every layout since the first stem pass
+had lost the two pins (196 pins in place of 198), so the slack of those
+runs is of a netlist without two output bits. A port now counts as a load,
+and the pass stops if a port loses its net (commit 30dd784). The rebuilt
+layout has the base's 198 pins, shape for shape, and the sign-off checks
+frozen, structure, sdc and electrical passed on it ahead of the whole run.
+
+4 Final layout
+==============
+
+Classes under 2.0 ns of the layout at 30dd784 (``make GRADE=150 paths
+PATHS_STAGE=final PATHS_THRESHOLD=2.0``):
+
+::
+
+    final, setup at the slow corner, endpoints under 2.00 ns of slack
+    class                        endpoints worst (ns)  worst path
+    ring read                          128      0.373  u_ring3/u_macro/B_DOUT[2] -> u_bank_crossbar/rdata_q[3][2]/D
+    ping-pong read                     256      0.404  u_pingpong/u_pp0/u_macro/A_DOUT[19] -> u_pingpong/read_capture[0][19]/D
+    interpolators                       36      0.502  g_lane[2].u_interp/h1_q[0]/Q -> g_lane[2].u_interp/w_q[21]/D
+    coordinates                        330      0.505  u_coord_gen/y_span_q[1]/Q -> u_coord_gen/y_span_q[31]/D
+    normalize and compare              259      0.526  u_pingpong/rd_sram[0]/Q -> u_norm_compare/p2_product[2][22]/D
+    tolerance inputs                   135      0.574  tol_tdata[48] -> u_tol_parser/head_data[48]/D
+    other                              690      0.601  res_tready -> u_result_packer/res_tdata[4]/D
+    statistics and solver              564      0.610  u_gain_solver/operand_a[2]/Q -> u_gain_solver/product[31]/D
+    interpolator to statistics          19      0.916  g_lane[2].u_interp/w_q[15]/Q -> u_region_stats/group_sumsq_high[16]/D
+    ring address/data                    8      1.014  u_ring_writer/rows_written[0]/Q -> u_ring0/u_macro/B_MEN
+    result packer                        5      1.197  u_result_packer/fifo_count[2]/Q -> u_pingpong/read_half/D
+    arbitration loop                     8      1.340  u_coord_gen/lane_y[51]/Q -> u_fetch_arbiter/c1_group_done/D
+    ping-pong address/data              14      1.370  u_pingpong/read_half/Q -> u_pingpong/u_pp2/u_macro/A_MEN
+    tolerance parser                   152      1.414  u_tol_parser/head_kind[0]/Q -> u_tol_parser/fifo_data[6][29]/D
+    result outputs                      13      1.755  u_result_packer/res_tdata[12]/Q -> res_tdata[12]
+    total                             2617
+
+Hold report of the same layout on the sign-off run's extraction (``make
+GRADE=150 hold-report``), with the three hold cells of least setup slack.
+Every one of the 271 hold cells sits on a branch whose loads need its
+delay: 236 stand in front of SRAM input pins, 33 in front of the live
+FIFO's input registers and 2 in front of result ports. The report leaves
+131 drivers without parasitics in the sign-off SPEF unjudged as loads (the
+ring banks' outputs, two port buffers and one repair buffer), the same 131
+as at the released levels.
+
+::
+
+    Hold delay cells and the setup paths through them, by scripts/hold_report.tcl
+    layout                 build/g150/flow/final.def
+    slow parasitics        build/signoff/mirandela_150/parasitics/slow_1p08V_125C.spef
+    fast parasitics        build/signoff/mirandela_150/parasitics/fast_1p32V_m40C.spef
+    constraints            constraints/func_150.sdc
+    setup threshold        1.000 ns
+    ...
+    cell                        master                delay   setup    hold  class   hold endpoint
+    u_pingpong/u_pp0/hold15268  sg13g2_buf_1          0.409   1.204   0.219  branch  u_pingpong/u_pp3/u_macro/A_ADDR[1]
+    u_pingpong/u_pp1/hold15409  sg13g2_dlygate4sd1_1  0.232   1.818   0.170  branch  u_pingpong/u_pp1/u_macro/A_MEN
+    hold15299                   sg13g2_buf_1          0.548   2.046   0.265  branch  u_pingpong/u_pp0/u_macro/A_DIN[63]
+    ...
+    class             cells worst setup (ns)
+    branch              271            1.204
+    tight branch          0             none
+    shared stem           0             none
+    worst setup slack at the slow corner            0.376
+    worst hold slack at the fast corner             0.069
+    PASS
+
+5 Sign-off
+==========
+
+The whole sign-off run of the layout at 30dd784 (``signoff run
+signoff/mirandela_150.toml --record``, kit's extra DRC rules included)
+passed every check up to and with LVS. It was stopped during the DRC with
+the extra rules, to leave memory for the release run, and a run of every
+group but the decks (``--record --only function,logic,timing,layout,
+project``) wrote the grade's figures to runs/signoff.csv::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  goals        2 of 2 items passed
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PARTIAL mirandela_150 (not signed off): 28 passed; not applicable: rebuilt, levels, faults, record; not run: drc, lvs
+
+The table gives the worst slack of each mode and corner of that run.
+
+====== ================ ============ ===========
+Mode   Corner           Setup (ns)   Hold (ns)
+====== ================ ============ ===========
+func   slow_1p08V_125C  +0.376       +0.247
+func   typ_1p20V_25C    +1.247       +0.137
+func   fast_1p32V_m40C  +1.623       +0.069
+shift  slow_1p08V_125C  +15.310      +0.247
+shift  typ_1p20V_25C    +17.125      +0.137
+shift  fast_1p32V_m40C  +18.141      +0.069
+====== ================ ============ ===========
+
+Power over the workload window (one stripe period at 150 MHz, typical
+corner) is 115.3 mW, against 100.2 mW for the base at 133 MHz, and the
+static IR drop from the chip's strap feed is 0.146% (1.76 mV). The clock
+tree's mean latency at the slow corner is 1.587 ns with 0.144 ns of skew,
+and the port skew 0.059 ns.
+
+The project's own checks passed on the same layout (``make GRADE=150
+grade-checks``): scan shift through all eight chains (7,623 flops), the
+four-state reset check on the patched RTL and the synthesized netlist,
+the starting utilization (48.12%), the floorplan and scan check of the
+final DEF, and the proof of the final netlist against the patched RTL
+(EQUIVALENT, no undecided point).
+
+The release 1.1 run (``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout at 5ae7b50) rebuilt the grade's layout equal to this one (DEF
+md5 0246e170f842) and gave::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  drc          3 of 3 items passed
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  goals        2 of 2 items passed
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS mirandela_150: 31 passed; not applicable: rebuilt, levels, faults
+
+with the same figures as those recorded. The grade's own checks passed in
+the same run.
+
+6 Not checked
+=============
+
+- The bench runs clk and isp_clk at exactly 6.666 ns with one phase
+  offset, so the live FIFO is never simulated with the clocks drifting
+  (doc/design_review.rst, row G12).
+- The kit's extra DRC rules: the release run leaves them out, and the
+  grade's own DRC run with them had not ended when this was written.
+- No skew was scheduled at the macros, so the specification's fallback for
+  the read paths (section 10.2) was not tried.
+- The slack of the runs between the first stem pass and commit 30dd784 is
+  of a netlist without two result bits (section 3).
+
+The layout picture below is the flow's (``make GRADE=150 final_picture``,
+flow/picture.tcl) of the layout at 30dd784, scaled to 640 pixels.
+
+.. image:: grade_150.png
+   :width: 480
