@@ -258,7 +258,9 @@ md5 0246e170f842) and gave::
     SIGNOFF PASS mirandela_150: 31 passed; not applicable: rebuilt, levels, faults
 
 with the same figures as those recorded. The grade's own checks passed in
-the same run.
+the same run. The kit's extra DRC rules, which a release of this size
+leaves out, passed in a run of their own on the same layout
+(``signoff run signoff/mirandela_150.toml --only drc``, 65 minutes).
 
 6 Not checked
 =============
@@ -266,8 +268,7 @@ the same run.
 - The bench runs clk and isp_clk at exactly 6.666 ns with one phase
   offset, so the live FIFO is never simulated with the clocks drifting
   (doc/design_review.rst, row G12).
-- The kit's extra DRC rules: the release run leaves them out, and the
-  grade's own DRC run with them had not ended when this was written.
+- Metal density: no DRC run checks it.
 - No skew was scheduled at the macros, so the specification's fallback for
   the read paths (section 10.2) was not tried.
 - The slack of the runs between the first stem pass and commit 30dd784 is
