@@ -168,7 +168,8 @@ $(FLOW_DIR)/3_power.odb: $(call stamps,$(FLOW_DIR)/2_scan.odb $(SETTINGS) flow/p
 $(FLOW_DIR)/4_global_place.odb: $(call stamps,$(FLOW_DIR)/3_power.odb $(SDC) $(SETTINGS) flow/global_place.tcl)
 	$(call stage,4_global_place,flow/global_place.tcl)
 
-$(FLOW_DIR)/5_detail_place.odb: $(call stamps,$(FLOW_DIR)/4_global_place.odb $(SDC) $(SETTINGS) flow/detail_place.tcl)
+$(FLOW_DIR)/5_detail_place.odb: $(call stamps,$(FLOW_DIR)/4_global_place.odb $(SDC) $(SETTINGS) flow/detail_place.tcl \
+                                  $(if $(GRADE),flow/spares.tcl))
 	$(call stage,5_detail_place,flow/detail_place.tcl)
 
 # Chains are stitched after placement, ahead of the clock tree.
@@ -442,7 +443,8 @@ ci-base:
 ci-grades:
 	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) detail_place && \
 	    $(SIGNOFF) run signoff/$(DESIGN)_$(grade).toml --early build/g$(grade)/flow/5_detail_place.def \
-	        --out $(BUILD)/signoff/ci_early_$(grade) &&) true
+	        --out $(BUILD)/signoff/ci_early_$(grade) && \
+	    $(MAKE) GRADE=$(grade) spare-check spare-check-broken SPARE_DEF=build/g$(grade)/flow/5_detail_place.def &&) true
 
 ci-ecos:
 	$(MAKE) $(addsuffix -synth,$(ECO_LEVELS))

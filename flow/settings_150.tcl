@@ -14,3 +14,37 @@
 # At a limit of 1.0 ns on the estimates three stems kept 0.92 to 0.95 ns on
 # the extraction, under the hold report's 1.0 ns, so the flow takes 1.5 ns.
 set hold_branch_limit 1.5
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Groups of the same mix are set out over the placed logic until every cell
+# of the units where late changes are expected lies within spare_reach of a
+# group's centre (doc/spec.rst, section 10).
+set spare_units      {g_lane u_region_stats u_norm_compare u_result_packer}
+set spare_tags       {g_lane lane u_region_stats stats u_norm_compare cmp u_result_packer pack}
+set spare_reach      215.0
+set spare_bin        30.0
+set spare_bin_cells  8
+set spare_row_width  30.0
+set spare_flop       sg13g2_sdfrbpq_1
+set spare_tie_cell   sg13g2_tielo
+set spare_tie_pin    L_LO
+set spare_tie_fanout 8
+set spare_mix {
+    sg13g2_inv_1         2
+    sg13g2_buf_2         1
+    sg13g2_nand2_1       2
+    sg13g2_nor2_1        1
+    sg13g2_and2_1        1
+    sg13g2_or2_1         1
+    sg13g2_xor2_1        1
+    sg13g2_a21oi_1       1
+    sg13g2_a22oi_1       1
+    sg13g2_o21ai_1       1
+    sg13g2_mux2_1        2
+    sg13g2_dlygate4sd3_1 1
+    sg13g2_tiehi         1
+    sg13g2_tielo         1
+}
