@@ -267,6 +267,35 @@ hold-report:
 	 grep -E '^(PASS|FAIL|class|branch|tight|shared|unconstrained|worst|the same)' $(FLOW_DIR)/reports/hold_cells.rpt; \
 	 exit $$status
 
+# A copy of the fast extraction without the ring read net of u_ring0's
+# B_DOUT[0] must fail the report on that net.
+HOLD_BROKEN := $(FLOW_DIR)/broken
+
+.PHONY: hold-report-broken
+hold-report-broken:
+	@mkdir -p $(HOLD_BROKEN) $(LOG_DIR)
+	awk -v inst=u_ring0/u_macro -v pin='B_DOUT[0]' ' \
+	    /^\*NAME_MAP/ { map = 1 } \
+	    /^\*D_NET/ { map = 0; block = ""; hit = 0 } \
+	    map && $$2 == inst { inst = $$1 } \
+	    /^\*D_NET/, /^\*END/ { \
+	        block = block $$0 "\n"; if ($$1 == "*I" && $$2 == inst ":" pin) hit = 1; \
+	        if ($$1 == "*END") { if (hit) dropped++; else printf "%s", block } \
+	        next } \
+	    { print } \
+	    END { exit dropped != 1 }' \
+	    $(HOLD_PARASITICS)/fast_1p32V_m40C.spef > $(HOLD_BROKEN)/fast_1p32V_m40C.spef
+	@if HOLD_LAYOUT=$(FLOW_DIR)/final.def HOLD_SLOW_SPEF=$(HOLD_PARASITICS)/slow_1p08V_125C.spef \
+	    HOLD_FAST_SPEF=$(HOLD_BROKEN)/fast_1p32V_m40C.spef HOLD_SDC=$(SDC_MAIN) \
+	    HOLD_REPORT=$(HOLD_BROKEN)/hold_cells.rpt \
+	    $(call view_status,scripts/hold_report.tcl,$(LOG_DIR)/hold_report_broken.log); then \
+	    echo "the hold report passed a broken extraction"; exit 1; \
+	fi
+	@cat $(HOLD_BROKEN)/hold_cells.rpt
+	@grep -q '^[^ ]* *u_ring0/u_macro/B_DOUT\[0\] *fast$$' $(HOLD_BROKEN)/hold_cells.rpt \
+	    || { echo "the broken copy did not fail on the ring read net"; exit 1; }
+	@echo "the hold report failed on the broken copy, as it must"
+
 include eco/eco.mk
 include grade/grade.mk
 

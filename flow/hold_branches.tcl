@@ -109,7 +109,11 @@ proc worst_hold_cell_setup {} {
     list $worst $cell
 }
 
-# A delay cell for a hold deficit, in ns at the corner where hold binds
+# A delay cell for a hold deficit, in ns at the corner where hold binds.
+# Each limit lies halfway between the fast-corner delays of two neighbouring
+# cells (buf_1 0.048, dlygate4sd1 0.097, dlygate4sd2 0.136 and dlygate4sd3
+# 0.258 ns at 0.03 ns input slew and 5.7 fF, the hold cells' median), so a
+# deficit gets the cell whose delay is nearest to it.
 proc hold_delay_cell {deficit} {
     foreach {limit cell} {0.20 sg13g2_dlygate4sd3_1 0.12 sg13g2_dlygate4sd2_1 0.07 sg13g2_dlygate4sd1_1} {
         if {$deficit > $limit} { return $cell }

@@ -87,13 +87,64 @@ foreach {corner spef} [list slow $slow_spef fast $fast_spef] {
     sta::set_path_divider /
 }
 
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count]} {
-    error "report_parasitic_annotation gave no count of unannotated drivers"
-}
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# The annotation report covers the command scene alone, so it is taken once
+# per corner.
 set unannotated {}
-foreach line [split $annotation \n] {
-    if {[regexp {^\s+(\S+)$} $line -> pin]} { dict set unannotated $pin 1 }
+set command_scene [sta::cmd_scene]
+foreach corner $corners {
+    sta::set_cmd_scene [sta::find_scene $corner]
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n?(.*)$} \
+            $annotation -> count listed partial partly]} {
+        error "report_parasitic_annotation at the $corner corner has no counts"
+    }
+    set listed [regexp -all -inline {\S+} $listed]
+    if {[llength $listed] != $count} { error "$count unannotated drivers at the $corner corner, [llength $listed] listed" }
+    if {$partial} { error "$partial partly annotated drivers at the $corner corner: [string trim $partly]" }
+    foreach pin $listed { dict lappend unannotated [string map {\\ {}} $pin] $corner }
+}
+sta::set_cmd_scene $command_scene
+
+# A driver without loads has no wire, so extraction writes no net for it (the
+# ring banks' unused port A outputs). Every other net must be annotated.
+set unloaded {}
+set bare {}
+set found {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    set loads 0
+    foreach term [$net getITerms] {
+        lappend pins [$term getName]
+        incr loads [expr {[$term getIoType] in {INPUT INOUT}}]
+    }
+    foreach port [$net getBTerms] {
+        lappend pins [$port getName]
+        incr loads [expr {[$port getIoType] in {OUTPUT INOUT}}]
+    }
+    foreach pin $pins {
+        set pin [string map {\\ {}} $pin]
+        if {![dict exists $unannotated $pin]} continue
+        dict set found $pin 1
+        if {$loads} {
+            lappend bare [list [string map {\\ {}} [$net getName]] $pin [join [dict get $unannotated $pin] ", "]]
+        } else {
+            lappend unloaded $pin
+        }
+    }
+}
+set lost [lmap pin [dict keys $unannotated] { if {[dict exists $found $pin]} continue; set pin }]
+if {[llength $lost]} { error "[llength $lost] unannotated drivers are on no net of $layout: [lrange $lost 0 9]" }
+if {[llength $bare]} {
+    set file [open $report_path a]
+    puts $file [format "%-32s %-40s %s" "net without parasitics" driver corners]
+    foreach item $bare { puts $file [format "%-32s %-40s %s" {*}$item] }
+    close $file
+    error "loaded nets without parasitics: [llength $bare]"
 }
 
 set slow_scene [sta::find_scene slow]
@@ -311,7 +362,7 @@ puts $file [format "%-22s %s" "slow parasitics" $slow_spef]
 puts $file [format "%-22s %s" "fast parasitics" $fast_spef]
 puts $file [format "%-22s %s" constraints $sdc]
 puts $file [format "%-22s %s ns" "setup threshold" [ns $threshold]]
-puts $file [format "%-22s %s" "unannotated drivers" $unannotated_count]
+puts $file [format "%-22s %s" "drivers without loads" [llength $unloaded]]
 puts $file ""
 puts $file "Delay and setup slack are at the slow corner, hold slack at the fast"
 puts $file "corner, all in ns on the worst path through the cell's output. A cell"
