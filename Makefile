@@ -14,6 +14,7 @@ DESIGN    := mirandela
 GRADE ?=
 GRADES := 150
 GRADE_LEVELS := $(foreach grade,$(GRADES),$(DESIGN)_$(grade))
+GRADE_ECO_LEVELS := $(foreach grade,$(GRADES),$(DESIGN)_$(grade)_eco3)
 ifneq ($(filter-out $(GRADES),$(GRADE)),)
 $(error GRADE=$(GRADE) is not one of the grades: $(GRADES))
 endif
@@ -479,6 +480,9 @@ ci-ecos:
 	$(MAKE) $(addsuffix -synth,$(ECO_LEVELS))
 	$(foreach level,$(ECO_LEVELS),$(SIGNOFF) run signoff/$(DESIGN)_$(level).toml --early $($(level)_netlist) \
 	    --out $(BUILD)/signoff/ci_early_$(level) &&) true
+	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) eco3-synth && \
+	    $(SIGNOFF) run signoff/$(DESIGN)_$(grade)_eco3.toml --early build/g$(grade)/eco3/synth/$(DESIGN).v \
+	        --out $(BUILD)/signoff/ci_early_$(grade)_eco3 &&) true
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -492,13 +496,15 @@ ci-ecos:
 # a hand-off never starts a layout run: their content stamp stands in for
 # them as a prerequisite.
 HANDOFF_DIR     := $(BUILD)/handoff
-HANDOFF_LEVELS  ?= $(DESIGN) $(DESIGN)_eco2 $(GRADE_LEVELS)
+HANDOFF_LEVELS  ?= $(DESIGN) $(DESIGN)_eco2 $(GRADE_LEVELS) $(GRADE_ECO_LEVELS)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_spef.tcl scripts/port_timing.tcl \
                    scripts/pin_table.py
 
-level_flow = $(if $(filter $(DESIGN),$(1)),$(FLOW_DIR),$(if $(filter $(GRADE_LEVELS),$(1)),build/g,$(BUILD)/)$(patsubst $(DESIGN)_%,%,$(1))/flow)
+level_flow = $(if $(filter $(DESIGN),$(1)),$(FLOW_DIR),$(if $(filter $(GRADE_ECO_LEVELS),$(1)),$(call grade_eco_flow,$(1)),$(if $(filter $(GRADE_LEVELS),$(1)),build/g,$(BUILD)/)$(patsubst $(DESIGN)_%,%,$(1))/flow))
+grade_eco_flow = build/g$(word 2,$(subst _, ,$(1)))/eco3/flow
+grade_of = $(if $(filter $(GRADE_LEVELS) $(GRADE_ECO_LEVELS),$(1)),$(word 2,$(subst _, ,$(1))))
 
 # $(call handoff_level,LEVEL) sets the level's folders and inputs.
 define handoff_level
@@ -507,7 +513,7 @@ $$($(1)_TARGETS): LEVEL_NAME  := $(1)
 $$($(1)_TARGETS): LEVEL_FLOW  := $(call level_flow,$(1))
 $$($(1)_TARGETS): LEVEL_VIEWS := $(HANDOFF_DIR)/$(1)
 $$($(1)_TARGETS): LEVEL_WORK  := $(HANDOFF_DIR)/work/$(1)
-$$($(1)_TARGETS): LEVEL_FUNC  := $(if $(filter $(GRADE_LEVELS),$(1)),func_$(patsubst $(DESIGN)_%,%,$(1)),func)
+$$($(1)_TARGETS): LEVEL_FUNC  := $(if $(call grade_of,$(1)),func_$(call grade_of,$(1)),func)
 $(HANDOFF_DIR)/$(1)/views.txt: $(HANDOFF_DIR)/work/$(1)/routed.md5 $(call stamps,$(SDC) $(SETTINGS) $(HANDOFF_SCRIPTS)) \
                                $(KIT_STAMP) $(FAST_STAMP)
 $(HANDOFF_DIR)/work/$(1)/measured: $(HANDOFF_DIR)/$(1)/views.txt $(call stamps,scripts/check_views.tcl)
@@ -586,7 +592,9 @@ BASE_LEF := $(HANDOFF_DIR)/$(DESIGN)/$(DESIGN).lef
 # $(call check_views,LEVEL,VIEWS,WORK)
 check_views = python3 -B scripts/check_views.py --name $(1) --def $(call level_flow,$(1))/final.def \
               --views $(2) --work $(3) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
-              $(if $(filter $(GRADE_LEVELS),$(1)),--same-pins-as $(BASE_LEF))
+              $(if $(call grade_of,$(1)),--same-pins-as base=$(BASE_LEF)) \
+              $(if $(filter $(GRADE_ECO_LEVELS),$(1)),--same-pins-as \
+                  grade=$(HANDOFF_DIR)/$(DESIGN)_$(call grade_of,$(1))/$(DESIGN)_$(call grade_of,$(1)).lef)
 
 .PHONY: check-views check-views-broken
 check-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/work/$(level)/measured)
@@ -622,7 +630,7 @@ check-views-broken: $(HANDOFF_DIR)/work/$(BROKEN_NAME)/measured
 	CHECK_SPEF=$(HANDOFF_DIR)/$(BROKEN_NAME)/$(BROKEN_NAME)_slow.spef \
 	CHECK_SDC=$(BROKEN_VIEWS)/views/$(BROKEN_NAME)_func_slow.sdc CHECK_OUT=$(BROKEN_VIEWS)/work/check_func_slow.slacks \
 	    $(call view,scripts/check_views.tcl,$(BROKEN_VIEWS)/work/check_func_slow.log)
-	@if $(call check_views,$(BROKEN_NAME),$(BROKEN_VIEWS)/views,$(BROKEN_VIEWS)/work) --same-pins-as $(BASE_LEF) \
+	@if $(call check_views,$(BROKEN_NAME),$(BROKEN_VIEWS)/views,$(BROKEN_VIEWS)/work) --same-pins-as base=$(BASE_LEF) \
 	        > $(BROKEN_VIEWS)/check.log; then \
 	    cat $(BROKEN_VIEWS)/check.log; echo "the view check passed broken views"; exit 1; \
 	fi
@@ -641,7 +649,7 @@ check-views-broken: $(HANDOFF_DIR)/work/$(BROKEN_NAME)/measured
 # each level's netlist and layout. Each part runs even when one before it
 # fails, and the target fails if any part failed. SIGNOFF_FLAGS=--release
 # gives the release run.
-LEVELS        := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_eco2 $(GRADE_LEVELS)
+LEVELS        := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_eco2 $(GRADE_LEVELS) $(GRADE_ECO_LEVELS)
 SIGNOFF_FLAGS ?=
 
 # A sign-off run of one level peaks at about 14 GB, so no more than three run
@@ -652,6 +660,7 @@ SIGNOFF_JOBS ?= 3
 signoff:
 	$(MAKE) route stitch eco1 eco2
 	$(MAKE) $(GRADE_LEVELS)
+	$(MAKE) $(GRADE_ECO_LEVELS)
 	@status=0; \
 	 $(MAKE) signoff-runs || status=1; \
 	 $(MAKE) own-checks || status=1; \
@@ -688,7 +697,8 @@ own-checks:
 	    $(MAKE) utilization UTIL_NETLIST=$($(level)_netlist) || status=1; \
 	    $(MAKE) check-floorplan CHECK_DEF=$($(level)_flow)/final.def || status=1; \
 	    $(MAKE) $(level)-equiv || status=1;) \
-	 $(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) grade-checks || status=1;) \
+	 $(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) grade-checks || status=1; \
+	    $(MAKE) GRADE=$(grade) eco3-checks || status=1;) \
 	 exit $$status
 
 # ------------------------------------------------------------------------------

@@ -560,6 +560,58 @@ checked, and fails when any count is zero. The other runs send no mask. The
 run ends with a stripe of faint regions, whose roots lie between 512 and
 1,024, so that the lowest radicand bits of the solver reach the gain.
 
+8.3 ECO 3, label regions
+------------------------
+
+The revision mirandela_150_eco3 adds the label regions of the interface
+specification, section 8.3, to the 150 MHz grade (section 10), whose
+function is that of mirandela_eco2. It is made as a metal-only change on the
+grade's routed layout. ECO 3 was not planned, and it is small because the
+base keeps every reserved bit of the headers in the packer's echo registers.
+The table gives the one changed expression.
+
+================ ==========================================================
+Module           Expression in mirandela_150_eco3
+================ ==========================================================
+result_packer    defect_clear = (echo[in_region][0] || echo[in_region][1])
+                 ? 64'h0200_0200_0200_0200 : '0
+================ ==========================================================
+
+The echo registers hold all 16 reserved bits of the eight headers of the row
+in readout, loaded from the header file when its readout starts
+(rr_echo_load), so the label is already in a register. The change adds no
+flip-flop, clock-tree cell or clock gate, and the scan chains stay as they
+are. A label leaves
+the statistics, the solver and the compare as they are, so mirandela,
+pingpong_ctrl and region_stats do not change. The label is selected by
+in_region as the mask is, so each pixel beat meets the label of its own row
+for the reason given in section 8.2.
+
+By count of the expressions the change is about ten gates: a multiplexer
+tree over echo[k][1] of the eight regions, selected as bit 0 is, and one OR
+gate into ECO 2's defect clear. On the grade's layout it takes eight spare
+cells (section 10.5). The registers whose fan-in cones change are the defect
+bits of the eight result FIFO entries, fifo_data[0] to fifo_data[7] bits 9,
+25, 41 and 57 in result_packer (bit 16j + 9 for lane j). No other cone
+changes.
+
+The bench run test=eco sends a stripe whose labels come and go between rows
+(regions 1 and 2 in row 0, with region 2 also masked, regions 0, 1, 6 and 7
+in row 1 beside a masked region 4, and regions 0 and 5 in row 2), a stripe
+whose one region row is labelled in every region, two stripes with one
+region in four masked and one in four labelled at random behind a stalling
+consumer, and labels in the first region row after a core reset and after an
+ISP reset, where region 4 is also masked. The stimulus of ECO 2 fills the
+reserved bits above bit 0 at random. The bench of ECO 3 clears bit 1
+wherever a run does not set it on purpose, so that the other runs keep their
+defect checks, and its reference model applies the label in every run. In a stripe with a label, every beat is also compared
+with a prediction with bit 1 clear, which is ECO 2's, with the defect flags
+of the label regions cleared and the label echoed in the records. The bench
+prints how many label records, records with both bits, defects cleared where
+ECO 2 flags one, residuals kept beside them, labels set and released between
+rows, label pixel beats held by res_tready and label records in the first
+row after each reset were checked, and fails when any count is zero.
+
 9 Verification
 ==============
 
@@ -730,3 +782,140 @@ utilization follows from the grade's synthesis (48.12% at its first
 synthesis, inside the base's window of 47.5% to 48.5%). The power grid, the
 scan chains and the clock tree are built as the base's are, and the static
 IR drop is judged again with the grade's own activity at 150 MHz.
+
+10.4 Spare cells
+----------------
+
+The grade is the revision that the chip takes to its next tapeout, and a
+change after that tapeout must be made in the metal masks alone. The grade
+therefore carries spare cells: gates whose inputs are tied low and whose
+outputs are open, and scan flops, set out in groups over the logic where
+section 8 expects late changes.
+
+Every group has the same mix, chosen from the gates that the three late
+changes have needed. ECO 1 added 202 cells, mostly NOR, AOI and OAI gates,
+AND and OR gates, inverters, buffers and an XOR and XNOR pair for each
+rounding carry. ECO 2 added 115, mostly OAI and NAND gates and AOI22 gates
+for its multiplexers. ECO 3 (section 8.3) needs AOI22, AND, NAND and OR
+gates. The table gives one group.
+
+====================== ===== ==============================================
+Cell                   Count Use
+====================== ===== ==============================================
+sg13g2_inv_1           2     inversion, buffering of short nets
+sg13g2_buf_2           1     buffering
+sg13g2_nand2_1         2     logic
+sg13g2_nor2_1          1     logic
+sg13g2_and2_1          1     logic, carry generate
+sg13g2_or2_1           1     logic
+sg13g2_xor2_1          1     sums of a carry chain
+sg13g2_a21oi_1         1     carry propagate, gating
+sg13g2_a22oi_1         1     two-input multiplexing with decoded selects
+sg13g2_o21ai_1         1     gating
+sg13g2_mux2_1          2     multiplexers
+sg13g2_dlygate4sd3_1   1     hold delay
+sg13g2_tiehi           1     a constant high
+sg13g2_tielo           1     a constant low
+sg13g2_sdfrbpq_1       1     a new register, scan flop with reset
+sg13g2_tielo (ties)    5     tie the group's spare inputs, eight at most
+                             each, the kit's fanout limit
+====================== ===== ==============================================
+
+Groups are set out after global placement by a greedy cover: among 30 um
+bins that hold logic, the centre that reaches the most cells of the
+interpolators, the statistics, the compare and the result packer not yet
+reached, within 215 um, is taken until every cell of those four units is
+reached. Other logic gets no groups of its own, because these four units'
+cells already spread over both logic bands and the east strip. The first
+routed run gave 40 groups, 720 spares and 200 tie cells, 10,814 um2 in all,
+1.30% of the synthesized standard-cell area (833,878 um2 with flops counted
+as scan flops) and 1.18% of the placed one.
+
+About 1% is the share that keeps the starting utilization inside the base's
+window while giving every unit of section 8 enough spares for a change of
+ECO 2's size. A change near one unit reaches four to eight groups, 72 to 144
+spares. A goal of 150 um from every cell to a spare of each type would need
+about 90 groups (2.8% of the area, from the same cover at a reach of 130 um
+on the grade's placement of release 1.1), so the plan's goal is 250 um.
+At 150 MHz a spare 250 um away adds about 500 um of Metal2 and Metal3 wire
+to a path, about 70 fF and 0.2 ns at the slow corner through a drive-1
+gate, which the packer's and the statistics' paths have to spare.
+
+scripts/spare_check.py measures, on the placed or routed DEF, the distance
+from every cell of the four units in the netlist ahead of placement to the
+nearest spare of each type, and fails above 250 um. Cells that the layout
+adds later (buffers and hold cells in the units' hierarchy) are measured and
+reported, but not held to the goal, because a change rewires the units'
+logic, not them. It also fails when a group's mix differs from the table,
+when a spare gate's input is on anything but its group's tie nets or its
+output drives a net, when a tie net has more than eight loads, or when a
+spare flop's clock, reset or scan enable is open.
+
+Spare gates, their tie cells and tie nets are dont_touch from their
+creation, so no repair resizes, buffers, moves or removes them, and every
+spare keeps its site from legal placement on. Spare flops stay free for the
+clock tree, which refuses dont_touch sinks. A spare flop takes the clock,
+reset and scan enable of the nearest register on a clock gate of its unit
+within the group's reach, or else of the nearest core register on the free
+clock, and its D input is tied low. It joins the scan chains when they are
+stitched by place, so a change that uses it keeps the clock tree and full
+scan. The only clock gates of the design are the statistics' eight, one per
+region's accumulators (section 8), so only groups of the statistics can
+take a gated clock. The table gives each group's flop clock, from the
+report of the first routed run (build/g150/flow/reports/spares.rpt).
+
+============== ============================================================
+Groups         Flop clock
+============== ============================================================
+stats_02       u_region_stats/g_region[6].u_gate
+stats_09       u_region_stats/g_region[5].u_gate
+stats_14       u_region_stats/g_region[1].u_gate
+stats_23       u_region_stats/g_region[7].u_gate
+stats_27       u_region_stats/g_region[3].u_gate
+stats_34       u_region_stats/g_region[6].u_gate
+stats_36       u_region_stats/g_region[4].u_gate
+stats_16, 17,  clk, no gated register of the statistics within 215 um
+18, 20, 28,
+33, 37
+lane, cmp and  clk, because the interpolators, the compare and the packer
+pack groups    have no clock gate
+(26 groups)
+============== ============================================================
+
+The starting utilization is judged, as for the base, on the synthesized
+netlist without spares (48.12%). With the spares, the placed cells and
+macros fill 50.7% of the core.
+
+10.5 ECO 3 in metal
+-------------------
+
+ECO 3 is made on the routed, signed-off grade with spares, in the metal
+masks alone: no cell is added, removed, moved or resized, fill included, and
+the clock tree, ports, pins, outline and power grid stay as they are.
+
+The mapping is the project's own, because no tool computes a functional
+patch. Synthesis of the ECO 2 revision builds echo[in_region][0] as a NAND4
+(u_result_packer/_3509_) of four AOI22 gates, each selecting two regions'
+bit 0 with decoded region selects, and gates the pixel beats' defect flags
+with it in one NOR2 (u_result_packer/_3634_, input B). ECO 3 (flow/eco3.tcl)
+gives each of the four AOI22 gates a twin on a spare AOI22 with the same
+selects and the echo registers' bit 1, joins the twins' outputs in two
+spare AND2 gates and a spare NAND2 (echo[in_region][1]), and ORs that with
+bit 0 in a spare OR2, whose output takes the NOR2's input B. That is eight
+spares. The script checks the structure before it changes anything, takes
+for each new gate the free spare of its type nearest to its inputs, and
+moves the spares' inputs from their tie nets to the logic.
+
+The changed nets are routed on Metal2 and Metal3 in a scratch session from
+the grade's final DEF (flow/eco3_route.tcl), in which every other net's
+wires are held as special wires, which the router neither moves nor
+crosses. New nets and nets that lost pins (the tie nets and bit 0's net) are
+routed anew. A net that only gained pins keeps its old wires, and only a
+branch is routed, from its new pins to a 2 um tap cut into its Metal2 or
+Metal3 segment nearest to them. scripts/def_splice.py writes the changed
+nets' routes into the old DEF text, the branches after the old wiring, and
+fails unless every other net's lines come back unchanged. The spliced DEF
+is read back (flow/eco3_finish.tcl), its connections compared with the
+edit's, and its antennas checked. The frozen check of sign-off then holds
+the result to the grade's base layers, clock tree, ports, pins and outline,
+and every layer from Via3 up unchanged.

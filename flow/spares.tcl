@@ -95,7 +95,7 @@ proc spare_centres {cells reach bin occupied_var} {
 proc spare_tie_net {group index} {
     set block [ord::get_db_block]
     set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::spare_tie_cell] ${group}_tie$index]
-    set net [odb::dbNet_create $block ${group}_tie$index]
+    set net [odb::dbNet_create $block ${group}_low$index]
     [$tie findITerm $::spare_tie_pin] connect $net
     return [list $tie $net]
 }

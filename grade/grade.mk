@@ -106,11 +106,99 @@ $(ECO3_NETLIST): $(call stamps,$(ECO3_RTL) $(ECO3_JSON) $(SDC) $(SYNTH_SCRIPT)) 
 	RTL="$(ECO3_RTL)" SYNTH_DIR=$(@D) $(call synthesize,$(@D)/synth.log)
 	@cat $(@D)/reports/cells_by_unit.rpt
 
+# The layout: spares rewired on the grade's routed database (eco3.tcl), the
+# changed nets routed with every other wire held (eco3_route.tcl), their
+# routes spliced into the old DEF (def_splice.py), and the result read back
+# as the final database (eco3_finish.tcl).
+ECO3_FLOW    := $(ECO3_DIR)/flow
+
+# The pin whose driver the change replaces: the defect clear's NOR input
+ECO3_CHANGED_PIN := u_result_packer/_3634_/B
+ECO3_OUTPUTS := edited.def edit.v edit.connections changed_nets.txt spares_used.txt
+
+.PHONY: eco3 eco3-checks eco3-equiv eco3-scan-sim
+eco3: $(ECO3_FLOW)/final.gds
+
+$(addprefix $(ECO3_FLOW)/,$(ECO3_OUTPUTS)) &: $(call stamps,$(FLOW_DIR)/final.odb flow/eco3.tcl flow/eco3_connections.tcl)
+	@mkdir -p $(ECO3_FLOW)/logs $(ECO3_FLOW)/reports
+	ECO_BASE=$(FLOW_DIR) ECO_OUT=$(ECO3_FLOW) $(call layout,flow/eco3.tcl,$(ECO3_FLOW)/logs/edit.log)
+	@grep '^eco3:' $(ECO3_FLOW)/logs/edit.log
+
+$(ECO3_FLOW)/eco3_routed.def: $(call stamps,$(ECO3_FLOW)/edited.def $(ECO3_FLOW)/changed_nets.txt $(SETTINGS) \
+                                flow/eco3_route.tcl)
+	FLOW_DIR=$(ECO3_FLOW) ECO_OUT=$(ECO3_FLOW) $(call layout,flow/eco3_route.tcl,$(ECO3_FLOW)/logs/route.log)
+	@grep '^eco3_route:' $(ECO3_FLOW)/logs/route.log
+
+$(ECO3_FLOW)/spliced.def: $(call stamps,$(ECO3_FLOW)/eco3_routed.def scripts/def_splice.py)
+	python3 scripts/def_splice.py --base $(ECO3_FLOW)/edited.def --routes $(ECO3_FLOW)/eco3_routed.def \
+	    --changed $(ECO3_FLOW)/changed_nets.txt --out $@ --report $(ECO3_FLOW)/reports/splice.rpt
+
+$(ECO3_FLOW)/final.odb: $(call stamps,$(ECO3_FLOW)/spliced.def $(ECO3_FLOW)/edit.connections \
+                          flow/eco3_finish.tcl flow/eco3_connections.tcl)
+	FLOW_DIR=$(ECO3_FLOW) ECO_OUT=$(ECO3_FLOW) $(call layout,flow/eco3_finish.tcl,$(ECO3_FLOW)/logs/finish.log)
+
+$(ECO3_FLOW)/final.def $(ECO3_FLOW)/final.v: $(ECO3_FLOW)/final.odb ;
+
+$(ECO3_FLOW)/final.gds: $(call stamps,$(ECO3_FLOW)/final.def scripts/merge_gds.py) $(GDS_STAMP)
+	$(call stream,scripts/merge_gds.py,$(ECO3_FLOW)/final.def,$@,$(ECO3_FLOW)/logs/gds.log)
+
+# The project's own checks of ECO 3: scan shift through every chain, the
+# four-state reset check on the patched RTL and its netlist, the starting
+# utilization, the floorplan and scan check, the wiring of the spares left,
+# and the proof of the layout netlist against the patched RTL.
+eco3-checks:
+	@status=0; \
+	 $(MAKE) eco3-scan-sim || status=1; \
+	 $(MAKE) xcheck XCHECK_RTL="$(ECO3_RTL)" XCHECK_NETLIST=$(ECO3_NETLIST) XCHECK_DIR=$(ECO3_DIR)/xcheck || status=1; \
+	 $(MAKE) utilization UTIL_NETLIST=$(ECO3_NETLIST) || status=1; \
+	 $(MAKE) check-floorplan CHECK_DEF=$(ECO3_FLOW)/final.def || status=1; \
+	 $(MAKE) spare-check SPARE_DEF=$(ECO3_FLOW)/final.def SPARE_REPORT=$(ECO3_FLOW)/reports/spares_check.rpt \
+	     SPARE_USED="$$(awk '{print $$1}' $(ECO3_FLOW)/spares_used.txt | paste -sd,)" || status=1; \
+	 $(MAKE) eco3-equiv || status=1; \
+	 exit $$status
+
+eco3-scan-sim: $(ECO3_FLOW)/final.v
+	@mkdir -p $(ECO3_DIR)/scan
+	$(call scan_shift,$<,$(ECO3_DIR)/scan/scan_sim.log) || { tail -30 $(ECO3_DIR)/scan/scan_sim.log; exit 1; }
+	@grep -E '^(PASS|FAIL|SCAN)' $(ECO3_DIR)/scan/scan_sim.log
+	@grep -qx 'SCAN PASS' $(ECO3_DIR)/scan/scan_sim.log
+
+# Worst setup (slow) and hold (fast) through the change, before on the
+# grade's layout and after on ECO 3's, each with its sign-off extraction
+ECO3_PARASITICS = $(ECO3_DIR)/$(1)/parasitics/slow_1p08V_125C.spef
+
+$(call ECO3_PARASITICS,before): $(call stamps,$(FLOW_DIR)/final.def signoff/$(DESIGN)_$(GRADE).toml)
+	$(SIGNOFF) run signoff/$(DESIGN)_$(GRADE).toml --only parasitics --out $(ECO3_DIR)/before
+
+$(call ECO3_PARASITICS,after): $(call stamps,$(ECO3_FLOW)/final.def signoff/$(DESIGN)_$(GRADE)_eco3.toml)
+	$(SIGNOFF) run signoff/$(DESIGN)_$(GRADE)_eco3.toml --only parasitics --out $(ECO3_DIR)/after
+
+.PHONY: eco3-paths
+eco3-paths: $(call ECO3_PARASITICS,before) $(call ECO3_PARASITICS,after) $(ECO3_FLOW)/final.odb
+	PATHS_ODB=$(FLOW_DIR)/final.odb PATHS_PARASITICS=$(ECO3_DIR)/before/parasitics PATHS_SDC=$(SDC_MAIN) \
+	PATHS_THROUGH="$(ECO3_CHANGED_PIN)" PATHS_REPORT=$(ECO3_FLOW)/reports/paths_before.rpt \
+	    $(call layout,scripts/eco_paths.tcl,$(ECO3_FLOW)/logs/paths_before.log)
+	PATHS_ODB=$(ECO3_FLOW)/final.odb PATHS_PARASITICS=$(ECO3_DIR)/after/parasitics PATHS_SDC=$(SDC_MAIN) \
+	PATHS_THROUGH="$(ECO3_CHANGED_PIN)" PATHS_CELLS=$(ECO3_FLOW)/spares_used.txt \
+	PATHS_REPORT=$(ECO3_FLOW)/reports/paths_after.rpt \
+	    $(call layout,scripts/eco_paths.tcl,$(ECO3_FLOW)/logs/paths_after.log)
+	@sed -n '1,/^$$/p' $(ECO3_FLOW)/reports/paths_before.rpt $(ECO3_FLOW)/reports/paths_after.rpt
+
+eco3-equiv: $(ECO3_FLOW)/final.v $(ECO3_NETLIST)
+	RTL="$(ECO3_RTL)" SYNTH_DIR=$(ECO3_DIR)/synth EQUIV_REMOVE_PORTS="$(ECO_SCAN_OUTPUTS)" \
+	    $(call equivalence,$<,$(ECO3_DIR)/equiv)
+
 else
 
 # The base's floorplan gives each grade its outline and pins.
 .PHONY: $(GRADE_LEVELS)
 $(GRADE_LEVELS): $(DESIGN)_%: floorplan
 	$(MAKE) GRADE=$* route
+
+# ECO 3 stands on a grade's routed layout.
+.PHONY: $(GRADE_ECO_LEVELS)
+$(GRADE_ECO_LEVELS): $(DESIGN)_%_eco3: floorplan
+	$(MAKE) GRADE=$* route
+	$(MAKE) GRADE=$* eco3
 
 endif

@@ -108,7 +108,7 @@ def check_lef(lef_path, def_path):
             + (f", {len(wrong)} pins differ: " + " | ".join(wrong[:5]) if wrong else ""))
 
 
-def check_same_pins(lef_path, base_path):
+def check_same_pins(lef_path, label, base_path):
     ours, base = lef_macro(lef_path), lef_macro(base_path)
     differ = []
     for key in ("name", "size", "origin"):
@@ -116,11 +116,11 @@ def check_same_pins(lef_path, base_path):
             differ.append(f"{key} {ours[key]} against {base[key]}")
     for name in sorted(set(ours["pins"]) | set(base["pins"])):
         if name not in ours["pins"] or name not in base["pins"]:
-            differ.append(f"pin {name} only in {'the base' if name in base['pins'] else 'this view'}")
+            differ.append(f"pin {name} only in {'the ' + label if name in base['pins'] else 'this view'}")
         elif ours["pins"][name] != base["pins"][name]:
             differ.append(f"pin {name}")
     shapes = sum(sum(pin["shapes"].values()) for pin in base["pins"].values())
-    verdict("lef.base", not differ,
+    verdict(f"lef.{label}", not differ,
             f"{len(ours['pins'])} pins and {shapes} shapes against {base_path}"
             + (f", {len(differ)} differ: " + " | ".join(differ[:5]) if differ else ""))
 
@@ -382,13 +382,17 @@ def main():
     parser.add_argument("--name", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
-    parser.add_argument("--same-pins-as", help="a LEF whose name, outline and pins this one must equal")
+    parser.add_argument("--same-pins-as", action="append", default=[], metavar="LABEL=LEF",
+                        help="a LEF whose name, outline and pins this one must equal; may repeat")
     arguments = parser.parse_args()
 
     views, work = Path(arguments.views), Path(arguments.work)
     check_lef(views / f"{arguments.name}.lef", arguments.def_file)
-    if arguments.same_pins_as:
-        check_same_pins(views / f"{arguments.name}.lef", arguments.same_pins_as)
+    for same in arguments.same_pins_as:
+        label, _, path = same.partition("=")
+        if not path:
+            raise SystemExit(f"--same-pins-as needs LABEL=LEF, not {same}")
+        check_same_pins(views / f"{arguments.name}.lef", label, path)
     for corner in arguments.corners:
         check_liberty(corner, views / f"{arguments.name}_{corner}.lib", work / f"arcs_{corner}.tsv",
                       views / f"{arguments.name}_func_{corner}.sdc")

@@ -19,6 +19,7 @@ from collections import defaultdict
 
 SPARE = re.compile(r'^spare_([a-z]+)_(\d+)_([a-z0-9]+?)([a-z])?$')
 TIE = re.compile(r'^spare_([a-z]+)_(\d+)_tie(\d+)$')
+LOW = re.compile(r'^spare_([a-z]+)_(\d+)_low(\d+)$')
 
 
 def fail(message):
@@ -167,12 +168,12 @@ def main():
                             problems.append(f'{name}/{pin}: open')
                     elif master == flop and pin == 'SCD':
                         continue
-                    elif net is None or not TIE.match(net):
+                    elif net is None or not LOW.match(net):
                         problems.append(f'{name}/{pin}: on {net}, not on a tie net')
                 elif direction == 'OUTPUT' and master != flop and net is not None:
                     problems.append(f'{name}/{pin}: drives {net}')
     for net, pins in net_pins.items():
-        if TIE.match(net) and len([pin for pin in pins if pin[0] != net]) > 8:
+        if LOW.match(net) and len(pins) > 9:
             problems.append(f'{net}: {len(pins) - 1} loads, over a fanout of 8')
 
     # Cells of the synthesized netlist, by instance name

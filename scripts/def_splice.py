@@ -1,0 +1,118 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# def_splice.py : changed nets' routes spliced into a routed DEF
+# ==============================================================================
+
+"""Takes the DEF of a metal-only change with the old wiring (eco3.tcl) and
+the scratch DEF in which only the changed nets were routed (eco3_route.tcl),
+and writes a DEF in which every other line is the old one. New nets and nets
+that lost pins take their new routes; nets that only gained pins keep their
+old wiring and get the routed branch after it. Exits 1 on anything it cannot
+read or place."""
+
+import argparse
+import re
+import sys
+
+
+def fail(message):
+    print(f'def_splice: {message}', file=sys.stderr)
+    sys.exit(1)
+
+
+def nets_section(text, path):
+    start = re.search(r'^NETS \d+ ;\n', text, re.M)
+    end = re.search(r'^END NETS\n', text, re.M)
+    if not start or not end:
+        fail(f'no NETS section in {path}')
+    return start.end(), end.start()
+
+
+def split_entries(section, path):
+    """Entries of a NETS section, by net name, as (header, routing)."""
+    entries = {}
+    order = []
+    for entry in re.split(r'\n(?=    - )', section.rstrip('\n')):
+        if not entry.strip():
+            continue
+        match = re.match(r'    - (\S+) ', entry)
+        if not match or not entry.endswith(';'):
+            fail(f'unreadable net entry in {path}: {entry[:80]}')
+        name = match.group(1)
+        routed = entry.find('\n      + ROUTED ')
+        if routed < 0:
+            header, routing = entry[:-1], ''
+        else:
+            header, routing = entry[:routed], entry[routed:-1]
+        entries[name] = (header, routing)
+        order.append(name)
+    return entries, order
+
+
+def vias(text):
+    match = re.search(r'^VIAS \d+ ;\n(.*?)^END VIAS', text, re.M | re.S)
+    return set(re.findall(r'^\s*- (\S+)', match.group(1), re.M)) if match else set()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--base', required=True, help='DEF with the change and the old wiring')
+    parser.add_argument('--routes', required=True, help='scratch DEF with the changed nets routed')
+    parser.add_argument('--changed', required=True, help='KIND NET [PINS] per line')
+    parser.add_argument('--out', required=True)
+    parser.add_argument('--report', required=True)
+    args = parser.parse_args()
+
+    base_text = open(args.base).read()
+    routes_text = open(args.routes).read()
+    base_start, base_end = nets_section(base_text, args.base)
+    routes_start, routes_end = nets_section(routes_text, args.routes)
+    base, order = split_entries(base_text[base_start:base_end], args.base)
+    routes, _ = split_entries(routes_text[routes_start:routes_end], args.routes)
+
+    # The section must come back unchanged from its entries
+    def joined():
+        return '\n'.join(base[name][0] + base[name][1] + ';' for name in order) + '\n'
+    if joined() != base_text[base_start:base_end]:
+        fail(f'the NETS section of {args.base} does not come back from its entries')
+
+    # Vias that the new routes use must be the kit's or the base DEF's
+    known = vias(base_text)
+    for name in vias(routes_text) - known:
+        fail(f'the routes define via {name}, which the base DEF lacks')
+
+    changed = {}
+    for line in open(args.changed):
+        fields = line.split()
+        if len(fields) < 2 or fields[0] not in ('new', 'gain', 'lose'):
+            fail(f'unreadable line in {args.changed}: {line.strip()}')
+        changed[fields[1]] = fields[0]
+
+    report = []
+    for name, kind in sorted(changed.items()):
+        if name not in base:
+            fail(f'net {name} is not in {args.base}')
+        if name not in routes or not routes[name][1]:
+            fail(f'net {name} has no route in {args.routes}')
+        header, old = base[name]
+        new = routes[name][1]
+        if kind == 'gain':
+            if not old:
+                fail(f'net {name} gained pins but had no wiring')
+            routing = old + new.replace('\n      + ROUTED ', '\n      NEW ', 1)
+        else:
+            routing = new
+        base[name] = (header, routing)
+        layers = sorted(set(re.findall(r'(?:ROUTED|NEW) (\w+)', new)))
+        report.append(f'{kind:5s} {name} {" ".join(layers)}')
+
+    section = joined()
+    with open(args.out, 'w') as out:
+        out.write(base_text[:base_start] + section + base_text[base_end:])
+    with open(args.report, 'w') as out:
+        out.write('\n'.join(report) + '\n')
+    print(f'def_splice: {len(changed)} nets spliced into {args.out}')
+
+
+if __name__ == '__main__':
+    main()
