@@ -18,7 +18,15 @@ synthesis and placement. Rows K1 to K3 come from a reading of the signed-off
 base design, where a verdict rested on a narrower measurement than the
 requirement. Rows L1 and L2 come from the reading of release 1.0. Rows G1 to
 G12 come from a review of the 150 MHz grade's budgets (specification,
-section 10) by a reader who had only that section and the requirements.
+section 10) by a reader who had only that section and the requirements. Rows
+E1 to E9 come from a review of ECO 3's interface text (interface
+specification, sections 8.2 and 8.3 and the header table of section 4.4) by
+a reader who had only that text and the requirements. That review raised 19
+points, and each row names the points it answers. Section numbers in these
+rows are those of the interface specification, and their counts are printed
+by test=eco of the ECO 3 bench. Rows P1 to P4 come from the making of ECO 3
+on the grade's routed layout, and rows F1 and F2 from the reading of release
+1.1.
 
 .. list-table::
    :header-rows: 1
@@ -184,4 +192,78 @@ section 10) by a reader who had only that section and the requirements.
      - medium
      - The FIFO's Gray pointers and two-flop synchronizers hold for any ratio; the bench and model stay as released, because a speed grade changes no test. This stays a known gap of the bench
      - sign-off crossings check of mirandela_150 (structural); no simulation covers drift
-
+   * - E1
+     - Point 1. The revision names do not show that mirandela_150_eco3 contains ECO 1 and ECO 2, and the software cannot tell which revision it drives, while bit 33 does nothing before ECO 3
+     - low
+     - Section 8.3 states that ECO 3 keeps sections 8.1 and 8.2 and that bit 33 has no effect in the earlier revisions; section 8 states that no port or result identifies the revision
+     - documentation only
+   * - E2
+     - Points 2, 3 and 5. "Bit 1 of the reserved field" read against the 47:33 row of section 8.2 gives header bit 34; the record's label bit was left to the reader; "the label has no further effect" is false for the record, which echoes it
+     - medium
+     - Bit 33 named as bit 1 of header bits 47:32; record bits 15:0 given as header bits 47:32 with the mask in bit 0 and the label in bit 1; the rows above the defined bits renamed spare; the mask-and-label row now gives the echo
+     - test=eco: 26 label region records and 2 labelled and masked records compared with the label echoed
+   * - E3
+     - Points 4, 6 and 18. The label row and the opening kept a masked label region in the statistics; the outcome table listed only the statistics, gain and offset; S and Q cannot be seen at the ports
+     - medium
+     - "Unless mask = 1" added to both; the outcome row is every result as in section 5 but the defects; the port fields that must match (residual, oof, gain, offset, oof_count, region, flat) named
+     - test=eco: every beat of a label stripe compared with the prediction with bit 1 clear; defects cleared by a label 4126, residuals kept 4126
+   * - E4
+     - Point 7. The defect field was not named per lane, and three terms were used for it
+     - low
+     - The rule given per pixel, on bit 16j + 9 of pixel j (section 6.2), stated as the only defect report, in the field or not
+     - test=eco: bit 16j + 9 of each of the four lanes checked in every label pixel beat
+   * - E5
+     - Points 9, 10 and 11. The row that a pixel beat takes its header from was defined circularly, region k was not tied to the header's position, and the row-change sentences left out the region
+     - medium
+     - Section 8.2 defines region row n (golden rows 16n to 16n + 15, header group Hn), region k by the header's position whatever its region field, and the pixel beats by tolerance-beat order; section 8.3 refers to it and names region k in both row-change sentences
+     - test=eco: labels set between rows 7, released between rows 9
+   * - E6
+     - Points 12 and 13. "Whatever the order" of header groups and results was untestable, and only res_tready back-pressure was covered
+     - medium
+     - Stated that the header file holds the groups of at most two further rows, a later group waits with tol_tready low, the label is read from the echo registers loaded at readout start, and no stall on any port or bank conflict changes the header
+     - test=eco: label pixel beats held by res_tready 236, the next stripe's header groups sent early, label stripes at -2.0 and 1.6 degrees, whose lane groups repeat on bank conflicts. Not covered by any test: gaps on the live and tolerance inputs with label regions
+   * - E7
+     - Point 14. Resets were covered only for the first region row after them, not for rows in flight with labels held
+     - medium
+     - Section 8.3 states from section 7.3 that either reset ends every row in flight, that both empty the header slots, and that the echo registers, which are not cleared, are reloaded from each row's own headers before its first pixel beat
+     - test=eco: label records in the first row after a core reset 2, after an ISP reset 2. Not covered by any test: a reset in mid-traffic with labels held
+   * - E8
+     - Point 15. No outcome was given for a short, split or missing header group
+     - low
+     - Stated that the block has no error outcome, counts header beats eight to a group whatever tol_tlast (section 4.1), keeps a shifted count until a reset, and starts no row whose group is incomplete (section 7.2)
+     - documentation only; no run sends a malformed header group
+   * - E9
+     - Point 19. The requirements list labels among the masked regions, and the text did not say when to use each bit
+     - low
+     - Section 8.3 says that the mask suits a region whose pixels must not set the gain and offset and the label one whose brightness belongs to its normalization
+     - documentation only
+   * - P1
+     - An incremental route on the routed database moves neighbouring wires and clock trunks, so a metal-only change could touch masks beyond its own nets
+     - high
+     - The 33 changed nets are routed in a scratch session from the DEF, with every other net's wires held as special wires; a net that only gained pins keeps its wiring and gets a branch to a two-micron tap cut into its nearest Metal2 or Metal3 segment; the routes are spliced into the old DEF text (scripts/def_splice.py), which fails unless the untouched nets' text comes back byte for byte
+     - frozen check of mirandela_150_eco3 (base_layers, clock_tree, ports, pins, pin_order, outline, and layers Via3 to TopMetal2 unchanged: PASS 14 of 14 in a --only frozen run); DRC and LVS of the full sign-off run of mirandela_150_eco3
+   * - P2
+     - The mutant draw comes from each expression's own text and cannot be steered onto one expression, and no mutant landed on ECO 3's new expression
+     - medium
+     - Two [[fault]] entries in the sign-off configuration of mirandela_150_eco3: bit 1 left out of the clear (eco/faults/label_not_cleared.patch) and bit 1 taken from region in_region ^ 1 (eco/faults/label_wrong_region.patch). The faults patch the patched copy in build/g150/eco3/src, so they rely on that copy being current (make GRADE=150 eco3-src)
+     - each fault fails the bench (BENCH FAIL, 23 and 22 errors); faults check PASS 2 of 2 in a --only faults run
+   * - P3
+     - A spare flip-flop used by a later change must keep the clock tree and full scan, and its clock must be one that the change can use
+     - medium
+     - Each group's flop takes the clock, reset and scan enable of the nearest register on a clock gate of the statistics (the only clock gates of the design, one per region accumulator, u_region_stats/g_region[k].u_gate) within the group's reach, or else the nearest core register's free clock, and joins the scan chains when they are stitched; the table of the specification, section 10, names the gate of each group
+     - scan shift through every chain of the layout netlist (make GRADE=150 grade-checks); clock-tree and frozen checks of sign-off; scripts/spare_check.py (every spare flop's CLK, RESET_B and SCE connected, D tied)
+   * - P4
+     - The released stimulus fills the reserved field above bit 0 at random in every run, so in ECO 3's bench bit 1 would be set at random and every run would see label regions
+     - medium
+     - The ECO 3 patch sets bit 1 only on purpose (clear in every run but test=eco's label cases), and the model applies bit 1 in every run, so the other runs keep their defect checks
+     - all twelve bench runs on the ECO 3 sources (sign-off bench PASS 16 of 16); test=eco's label counts
+   * - F1
+     - scripts/hold_report.tcl read 131 drivers without parasitics from the sign-off SPEF, among them all 128 ring-bank read outputs, while the sign-off parasitics check passed
+     - medium
+     - The 131 are drivers without loads: the ring banks' 128 port A read outputs (port A only writes), two port buffers and one repair buffer, each a one-pin net with no wire, which extraction leaves out. The port B read nets are annotated (the sign-off SPEF holds all 54,448 nets with loads) and timed with their wire: the worst ring read path (u_ring3/u_macro/B_DOUT[2] to u_bank_crossbar/rdata_q[3][2], +0.376 ns at the slow corner) carries 11.2 fF and 141 ohm, 1.1 ps, on its SRAM output net. The report had checked the slow extraction only, because the timer's annotation report covers one corner; it now checks both and fails on any loaded net without parasitics
+     - make hold-report-broken (a fast extraction without the net of u_ring0/u_macro B_DOUT[0] fails the report on that net)
+   * - F2
+     - flow/hold_branches.tcl chose the delay cell by deficit thresholds of 0.20, 0.12 and 0.07 ns that nothing explained
+     - low
+     - The thresholds are the midpoints between neighbouring cells' fast-corner delays (buf_1 0.048, dlygate4sd1 0.097, dlygate4sd2 0.136, dlygate4sd3 0.258 ns at 0.03 ns input slew and 5.7 fF, the hold cells' median load), so a deficit gets the cell whose delay is nearest; now stated beside them
+     - documentation only (the values are unchanged, so the released layouts rebuild byte for byte)

@@ -154,7 +154,10 @@ Bits    Field      Meaning
 ======= ========== =========================================================
 15:0    mean       golden mean, unsigned, 8 fraction bits
 31:16   dev        golden deviation, unsigned, 8 fraction bits
-47:32   reserved   stored whole and echoed in the region record
+47:32   reserved   stored whole and echoed in the region record (bit 32
+                   is the region mask of section 8.2 in mirandela_eco2,
+                   mirandela_150 and mirandela_150_eco3, and bit 33 the
+                   label of section 8.3 in mirandela_150_eco3 alone)
 50:48   region     region index k
 63:51   unused     ignored
 ======= ========== =========================================================
@@ -409,10 +412,13 @@ to the last pixel beat of the last, with the streams in the order of section
 8 ECO revisions
 ===============
 
-Sections 1 to 7 describe the base revision, mirandela. Two later revisions
+Sections 1 to 7 describe the base revision, mirandela. Three later revisions
 change the arithmetic and the use of the region header, and keep every port,
 beat format and stream rule. mirandela_eco1 makes the changes of section 8.1.
-mirandela_eco2 makes those of sections 8.1 and 8.2.
+mirandela_eco2 makes those of sections 8.1 and 8.2, and so does the 150 MHz
+grade mirandela_150. mirandela_150_eco3 makes those of sections 8.1 to 8.3.
+No port or result identifies the revision, so the software that writes the
+region headers must know which revision it drives.
 
 8.1 Rounding and bounds (mirandela_eco1)
 ----------------------------------------
@@ -437,9 +443,9 @@ defect, and one with min > max flags every in-field pixel.
 
 Bit 32 of a region header, bit 0 of the reserved field of section 4.4, is
 the region mask. A region whose header has mask = 1 is left out of the
-statistics of its region row and raises no defect in it. The rest of the
-reserved field stays reserved, and the region record still echoes all 16
-bits, the mask included. In this revision the header reads as in the table
+statistics of its region row and raises no defect in it. Bits 47:33 have no
+effect, and the region record still echoes all 16 bits of the reserved
+field, the mask included. In this revision the header reads as in the table
 below.
 
 ======= ========== =========================================================
@@ -449,7 +455,7 @@ Bits    Field      Meaning
 31:16   dev        golden deviation, unsigned, 8 fraction bits
 32      mask       1 leaves region k of this region row out of the
                    statistics and clears its defect flags
-47:33   reserved   stored whole and echoed in the region record
+47:33   spare      no effect, stored whole and echoed in the region record
 50:48   region     region index k
 63:51   unused     ignored
 ======= ========== =========================================================
@@ -478,15 +484,101 @@ Bits    Field      Value for a masked region
 63      flat       1
 ======= ========== =========================================================
 
-A mask acts on one region of one region row. The statistics of every region
-restart at each region-row boundary, so nothing carries from one row to the
-next. A region masked in row n and not in row n+1 has the full statistics of
-row n+1, and a region not masked in row n and masked in row n+1 has
-S = Q = 0 in row n+1. Each region row takes its masks from its own header
-group. A mask changes no result of any other region, whose pixel beats and
-records are the same as with the mask clear.
+A mask acts on one region of one region row. Region row n holds golden rows
+16n to 16n + 15 and takes header group Hn of section 4.6. The header in
+position k of the group (section 4.4) applies to region k, golden columns
+32k to 32k + 31, whatever its region field holds. Pixel beat i of the row's
+packet covers the four pixels of tolerance beat i (sections 4.5 and 6.1),
+which always lie in one region. The statistics of region k, its pixel beats
+and its region record all take the mask from that one header.
+
+The statistics of every region restart at each region-row boundary, so
+nothing carries from one row to the next. A region masked in row n and not
+in row n+1 has the full statistics of row n+1, and a region not masked in
+row n and masked in row n+1 has S = Q = 0 in row n+1. A mask changes no
+result of any other region, whose pixel beats and records are the same as
+with the mask clear.
 
 After a core reset, and after an ISP reset with its restart configuration
 (section 7.3), the first region row takes its masks from its own headers like
 any other row. Its statistics start from zero, so a masked region of that row
 gives the values above.
+
+8.3 Label regions (mirandela_150_eco3)
+--------------------------------------
+
+Bit 33 of a region header, bit 1 of the reserved field of section 4.4
+(header bits 47:32), marks a label region, such as a printed label or a part
+marking. Unless the region is also masked, its pixels stay in the statistics
+of section 5.2, so its brightness still sets the gain and offset of the
+region, but none of them is reported as a defect. mirandela_150_eco3 keeps
+the rounding and bounds of section 8.1 and the mask of section 8.2 in bit 0.
+The mask suits a region whose pixels must not set the gain and offset, such
+as a connector body, and the label one whose brightness belongs to the
+normalization of its region. In the earlier revisions bit 33 has no effect,
+and a label region reports its defects. In this revision the header reads
+as in the table below.
+
+======= ========== =========================================================
+Bits    Field      Meaning
+======= ========== =========================================================
+15:0    mean       golden mean, unsigned, 8 fraction bits
+31:16   dev        golden deviation, unsigned, 8 fraction bits
+32      mask       section 8.2
+33      label      1 clears the defect flags of region k of this region
+                   row, which stays in the statistics unless mask = 1
+47:34   spare      no effect, stored whole and echoed in the region record
+50:48   region     region index k
+63:51   unused     ignored
+======= ========== =========================================================
+
+In a label region with mask = 0, the defect bit of every pixel (bit 16j + 9
+of a pixel beat for pixel j, section 6.2) is 0, whether the pixel is in the
+field or not. This bit is the only defect report of the block. Bits 15:0 of
+the region record are header bits 47:32, with the mask in bit 0 and the
+label in bit 1. The label leaves S and Q unchanged, so every other field of
+the region's results is that of the same region without the label: the
+residual and oof bits of each pixel, and the gain, offset, oof_count, region
+and flat fields of the record. A label changes no result of any other
+region.
+
+The two bits combine as the table below shows.
+
+==== ===== =================================================================
+Mask Label Outcome for region k of the region row
+==== ===== =================================================================
+0    0     as in section 5, defects reported
+0    1     every result as in section 5, except defect = 0 for every pixel
+1    0     masked as in section 8.2
+1    1     masked as in section 8.2, with the label echoed in record bit 1
+==== ===== =================================================================
+
+A label binds to its region and region row as the mask does (section 8.2).
+A label set for region k in row n and clear for it in row n+1 clears the
+defects of region k in row n alone, and a label clear in row n and set in
+row n+1 clears those of row n+1 alone. The result packer reads the label
+from its echo registers, which are loaded with the eight headers of a region
+row when the readout of that row starts. The header file holds the groups
+of at most two further region rows (section 7.2), and a later group waits
+with tol_tready low, so no header group accepted during the readout of a row
+reaches its results. No stall or back-pressure on any port, and no repeat of
+a lane group on a bank conflict, changes which header applies.
+
+Either reset ends every region row in flight (section 7.3). After a core
+reset no result of a row whose headers arrived before the reset is sent.
+After an ISP reset alone the abort record closes the open results packet
+and the remaining results of the aborted stripes are dropped. Both resets
+empty the header slots. The stored header bits and the echo registers are
+not cleared, but the readout of a row loads the echo registers from its own
+headers before its first pixel beat, so no label from before a reset
+reaches a later row. After a core reset, and after an ISP reset with its
+restart configuration, the first region row takes its labels from its own
+headers like any other row.
+
+The block has no error outcome for a malformed header group. It counts the
+header beats, eight to a group, whatever tol_tlast and the beats of other
+kinds between them hold (section 4.1), and each region takes the label of
+the header that lands in its position. A short group is therefore completed
+by the first headers of the next one, and every later group stays shifted
+until a reset restarts the count. A region row whose group is incomplete is
+not started (section 7.2).
