@@ -117,7 +117,7 @@ ECO3_CHANGED_PIN := u_result_packer/_3634_/B
 ECO3_OUTPUTS := edited.def edit.v edit.connections changed_nets.txt spares_used.txt
 
 .PHONY: eco3 eco3-checks eco3-equiv eco3-scan-sim
-eco3: $(ECO3_FLOW)/final.gds
+eco3: $(ECO3_FLOW)/final.gds $(ECO3_FLOW)/reports/eco3.png
 
 $(addprefix $(ECO3_FLOW)/,$(ECO3_OUTPUTS)) &: $(call stamps,$(FLOW_DIR)/final.odb flow/eco3.tcl flow/eco3_connections.tcl)
 	@mkdir -p $(ECO3_FLOW)/logs $(ECO3_FLOW)/reports
@@ -183,6 +183,27 @@ eco3-paths: $(call ECO3_PARASITICS,before) $(call ECO3_PARASITICS,after) $(ECO3_
 	PATHS_REPORT=$(ECO3_FLOW)/reports/paths_after.rpt \
 	    $(call layout,scripts/eco_paths.tcl,$(ECO3_FLOW)/logs/paths_after.log)
 	@sed -n '1,/^$$/p' $(ECO3_FLOW)/reports/paths_before.rpt $(ECO3_FLOW)/reports/paths_after.rpt
+
+# The routes of the changed nets in red and the spares taken in yellow, over
+# the layout around the result packer
+ECO3_PICTURE_BOX ?= 1700,300,2246,1000
+
+.PHONY: eco3-picture
+eco3-picture: $(ECO3_FLOW)/reports/eco3.png
+
+$(ECO3_FLOW)/reports/eco3.png: $(call stamps,$(ECO3_FLOW)/final.gds $(ECO3_FLOW)/eco3_routed.def scripts/eco_picture.py)
+	$(GDS_TOOL) -zz -r scripts/eco_picture.py -rd gds=$(ECO3_FLOW)/final.gds -rd routes=$(ECO3_FLOW)/eco3_routed.def \
+	    -rd nets=$(ECO3_FLOW)/changed_nets.txt -rd cells=$(ECO3_FLOW)/spares_used.txt -rd png=$@ \
+	    -rd box=$(ECO3_PICTURE_BOX) > $(ECO3_FLOW)/logs/picture.log 2>&1 || { tail -20 $(ECO3_FLOW)/logs/picture.log; exit 1; }
+
+# The layers whose shapes differ between the grade's GDS and ECO 3's
+.PHONY: eco3-layers
+eco3-layers: $(ECO3_FLOW)/reports/layers.rpt
+
+$(ECO3_FLOW)/reports/layers.rpt: $(call stamps,$(FLOW_DIR)/final.gds $(ECO3_FLOW)/final.gds scripts/layer_diff.py)
+	$(GDS_TOOL) -zz -r scripts/layer_diff.py -rd before=$(FLOW_DIR)/final.gds -rd after=$(ECO3_FLOW)/final.gds \
+	    -rd report=$@ > $(ECO3_FLOW)/logs/layers.log 2>&1 || { rm -f $@; tail -20 $(ECO3_FLOW)/logs/layers.log; exit 1; }
+	@tail -1 $@
 
 eco3-equiv: $(ECO3_FLOW)/final.v $(ECO3_NETLIST)
 	RTL="$(ECO3_RTL)" SYNTH_DIR=$(ECO3_DIR)/synth EQUIV_REMOVE_PORTS="$(ECO_SCAN_OUTPUTS)" \

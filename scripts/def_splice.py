@@ -49,6 +49,31 @@ def split_entries(section, path):
     return entries, order
 
 
+def route_length(routing, units):
+    """Wire length of a routing text in um, and its layers and vias."""
+    length = 0
+    layers, cuts = set(), set()
+    for statement in re.split(r'\+ ROUTED |\n\s*NEW ', routing)[1:]:
+        layer = statement.split()[0]
+        points = re.findall(r'\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)', statement)
+        if 'RECT' in statement:
+            points = points[:1]
+        corners, x, y = [], None, None
+        for px, py in points:
+            x = x if px == '*' else int(px)
+            y = y if py == '*' else int(py)
+            corners.append((x, y))
+        if len(corners) == 2:
+            length += abs(corners[1][0] - corners[0][0]) + abs(corners[1][1] - corners[0][1])
+            layers.add(layer)
+        via = re.search(r'\)\s+(\w+)\s*$', statement.strip())
+        if via and len(corners) == 1 and 'RECT' not in statement:
+            cuts.add(via.group(1))
+        elif len(corners) == 1:
+            layers.add(layer)
+    return length / units, sorted(layers), sorted(cuts)
+
+
 def vias(text):
     match = re.search(r'^VIAS \d+ ;\n(.*?)^END VIAS', text, re.M | re.S)
     return set(re.findall(r'^\s*- (\S+)', match.group(1), re.M)) if match else set()
@@ -88,7 +113,8 @@ def main():
             fail(f'unreadable line in {args.changed}: {line.strip()}')
         changed[fields[1]] = fields[0]
 
-    report = []
+    units = float(re.search(r'UNITS DISTANCE MICRONS (\d+)', base_text).group(1))
+    report = [f'{"kind":5s} {"net":34s} {"new wire":>11s}  layers  vias']
     for name, kind in sorted(changed.items()):
         if name not in base:
             fail(f'net {name} is not in {args.base}')
@@ -103,8 +129,8 @@ def main():
         else:
             routing = new
         base[name] = (header, routing)
-        layers = sorted(set(re.findall(r'(?:ROUTED|NEW) (\w+)', new)))
-        report.append(f'{kind:5s} {name} {" ".join(layers)}')
+        length, layers, cuts = route_length(new, units)
+        report.append(f'{kind:5s} {name:34s} {length:8.1f} um  {" ".join(layers)}  {" ".join(cuts)}')
 
     section = joined()
     with open(args.out, 'w') as out:
