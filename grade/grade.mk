@@ -144,15 +144,17 @@ $(ECO3_FLOW)/final.gds: $(call stamps,$(ECO3_FLOW)/final.def scripts/merge_gds.p
 
 # The project's own checks of ECO 3: scan shift through every chain, the
 # four-state reset check on the patched RTL and its netlist, the starting
-# utilization, the floorplan and scan check, the wiring of the spares left,
-# and the proof of the layout netlist against the patched RTL.
+# utilization, the floorplan and scan check, the wiring of the spares left
+# with their reach (reported: the goal of 250 um is the grade's plan before any
+# change, and ECO 3 takes four of the packer's AOI22 spares), and the proof of
+# the layout netlist against the patched RTL.
 eco3-checks:
 	@status=0; \
 	 $(MAKE) eco3-scan-sim || status=1; \
 	 $(MAKE) xcheck XCHECK_RTL="$(ECO3_RTL)" XCHECK_NETLIST=$(ECO3_NETLIST) XCHECK_DIR=$(ECO3_DIR)/xcheck || status=1; \
 	 $(MAKE) utilization UTIL_NETLIST=$(ECO3_NETLIST) || status=1; \
 	 $(MAKE) check-floorplan CHECK_DEF=$(ECO3_FLOW)/final.def || status=1; \
-	 $(MAKE) spare-check SPARE_DEF=$(ECO3_FLOW)/final.def SPARE_REPORT=$(ECO3_FLOW)/reports/spares_check.rpt \
+	 $(MAKE) spare-check SPARE_DEF=$(ECO3_FLOW)/final.def SPARE_REPORT=$(ECO3_FLOW)/reports/spares_check.rpt SPARE_GOAL=none \
 	     SPARE_USED="$$(awk '{print $$1}' $(ECO3_FLOW)/spares_used.txt | paste -sd,)" || status=1; \
 	 $(MAKE) eco3-equiv || status=1; \
 	 exit $$status
@@ -216,10 +218,11 @@ else
 $(GRADE_LEVELS): $(DESIGN)_%: floorplan
 	$(MAKE) GRADE=$* route
 
-# ECO 3 stands on a grade's routed layout.
+# ECO 3 stands on a grade's routed layout. Its sign-off also reads the
+# patched sources and their synthesized netlist.
 .PHONY: $(GRADE_ECO_LEVELS)
 $(GRADE_ECO_LEVELS): $(DESIGN)_%_eco3: floorplan
 	$(MAKE) GRADE=$* route
-	$(MAKE) GRADE=$* eco3
+	$(MAKE) GRADE=$* eco3 eco3-synth
 
 endif

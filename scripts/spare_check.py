@@ -116,7 +116,8 @@ def main():
     parser.add_argument('--lef', required=True)
     parser.add_argument('--settings', required=True, help='settings file with spare_mix')
     parser.add_argument('--units', required=True, help='late-change units, comma separated')
-    parser.add_argument('--goal', type=float, required=True, help='largest distance in um')
+    parser.add_argument('--goal', required=True,
+                        help="largest distance in um, or 'none' to report the reach without holding it")
     parser.add_argument('--used', default='', help='spares that a change has taken, comma separated')
     parser.add_argument('--synth', required=True, help='flat netlist ahead of placement')
     parser.add_argument('--report', required=True)
@@ -127,6 +128,7 @@ def main():
     mix, flop = read_mix(args.settings)
     units = set(args.units.split(','))
     used = set(filter(None, args.used.split(',')))
+    goal = None if args.goal == 'none' else float(args.goal)
     problems = []
 
     def centre(name):
@@ -227,14 +229,15 @@ def main():
         worst_all = max(worst_all, worst[0])
         worst_added = max(worst_added, farthest_added)
         rows.append((master, len(places), worst[0], worst[1], farthest_added))
-        if worst[0] > args.goal:
+        if goal is not None and worst[0] > goal:
             problems.append(f'{master}: a cell at ({worst[1][0]:.1f}, {worst[1][1]:.1f}) lies {worst[0]:.1f} um from the nearest')
 
     with open(args.report, 'w') as report:
         report.write(f'layout {args.def_file}\n')
         report.write(f'groups {len(groups)}, spares {sum(len(n) for n in spares.values())}, used {len(used)}\n')
         report.write(f'cells of {args.units}: {len(logic)} synthesized, {len(added)} added by the layout; '
-                     f'goal {args.goal:.0f} um for the synthesized cells\n\n')
+                     + (f'goal {goal:.0f} um for the synthesized cells\n\n' if goal is not None
+                        else 'reach reported, no goal held\n\n'))
         report.write(f'{"type":24s} {"free":>5s} {"farthest um":>12s}  {"cell":22s} {"added cells um":>14s}\n')
         for master, count, distance, where, distance_added in rows:
             place = f'({where[0]:.1f}, {where[1]:.1f})'
@@ -243,7 +246,8 @@ def main():
         for problem in problems:
             report.write(f'problem {problem}\n')
         verdict = 'FAIL' if problems else 'PASS'
-        report.write(f'{verdict} spares: farthest {worst_all:.1f} um of {args.goal:.0f} '
+        bound = f'of {goal:.0f}' if goal is not None else '(no goal held)'
+        report.write(f'{verdict} spares: farthest {worst_all:.1f} um {bound} '
                      f'(cells added by the layout {worst_added:.1f} um), {len(problems)} problems\n')
     print(open(args.report).read(), end='')
     sys.exit(1 if problems else 0)
