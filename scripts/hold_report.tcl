@@ -137,8 +137,22 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
-set lost [lmap pin [dict keys $unannotated] { if {[dict exists $found $pin]} continue; set pin }]
-if {[llength $lost]} { error "[llength $lost] unannotated drivers are on no net of $layout: [lrange $lost 0 9]" }
+# An output pin on no net (an unused spare gate's) has no wire and no load
+# either. A listed driver that is neither is a pin this session cannot find.
+set open_outputs {}
+set lost {}
+foreach pin [dict keys $unannotated] {
+    if {[dict exists $found $pin]} continue
+    set slash [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+    if {$term ne "NULL" && [$term getNet] eq "NULL" && [$term isOutputSignal]} {
+        lappend open_outputs $pin
+    } else {
+        lappend lost $pin
+    }
+}
+if {[llength $lost]} { error "[llength $lost] unannotated drivers are neither on a net nor open outputs of $layout: [lrange $lost 0 9]" }
 if {[llength $bare]} {
     set file [open $report_path a]
     puts $file [format "%-32s %-40s %s" "net without parasitics" driver corners]
@@ -159,10 +173,17 @@ if {abs($level_setup) > 1e6} { error "no constrained setup path at the slow corn
 
 set hold_cells  {}
 set other_delay {}
+set spare_delay 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     set cell [sta::find_instance [$inst getName]]
     if {$cell eq "NULL"} { error "[$inst getName] is in the layout and not in the timing graph" }
+    # A spare delay cell that no change has taken drives nothing
+    if {[string match spare_* [$inst getName]] && [string match sg13g2_dlygate* $master]
+            && [[$inst findITerm X] getNet] eq "NULL"} {
+        incr spare_delay
+        continue
+    }
     if {[hold_cell [name $cell]]} {
         lappend hold_cells [list $cell $master]
     } elseif {[string match sg13g2_dlygate* $master]} {
@@ -363,6 +384,8 @@ puts $file [format "%-22s %s" "fast parasitics" $fast_spef]
 puts $file [format "%-22s %s" constraints $sdc]
 puts $file [format "%-22s %s ns" "setup threshold" [ns $threshold]]
 puts $file [format "%-22s %s" "drivers without loads" [llength $unloaded]]
+puts $file [format "%-22s %s" "outputs on no net" [llength $open_outputs]]
+puts $file [format "%-22s %s" "unused spare delays" $spare_delay]
 puts $file ""
 puts $file "Delay and setup slack are at the slow corner, hold slack at the fast"
 puts $file "corner, all in ns on the worst path through the cell's output. A cell"
