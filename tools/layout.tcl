@@ -21,3 +21,9 @@ proc eco_setup_options {} {
 proc eco_sizing_options {} {
     list -sequence size
 }
+
+# laypnr's detailed router cures the antennas that it sees with diodes, new
+# cells, unless told to leave them. A metal-only change adds no cell.
+proc route_no_new_cells_options {} {
+    list -skip_antennas
+}
