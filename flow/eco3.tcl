@@ -64,6 +64,46 @@ proc behind_buffers {net} {
     }
 }
 
+# A net of the same value with room for one more load within the library's
+# fanout limit of 8: the net itself, or else the input of the buffer that
+# drives it, or the input of a pair of inverters in series that drives it.
+# The loads that the twins will add are counted as they are planned.
+set fanout_limit 8
+set planned {}
+proc loads_of {net} {
+    global planned
+    set loads 0
+    foreach iterm [$net getITerms] { incr loads [$iterm isInputSignal] }
+    foreach port [$net getBTerms] { incr loads [expr {[$port getIoType] eq "OUTPUT"}] }
+    if {[dict exists $planned [$net getName]]} { incr loads [dict get $planned [$net getName]] }
+    return $loads
+}
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+proc with_room {net} {
+    global fanout_limit planned
+    set start [$net getName]
+    while {[loads_of $net] >= $fanout_limit} {
+        set driver [driver_of $net]
+        if {$driver ne "" && [regexp {^sg13g2_(buf|dlygate)} [master_of $driver]]} {
+            set net [net_on $driver A]
+        } elseif {$driver ne "" && [regexp {^sg13g2_inv_} [master_of $driver]]
+                  && [set first [driver_of [net_on $driver A]]] ne ""
+                  && [regexp {^sg13g2_inv_} [master_of $first]]} {
+            set net [net_on $first A]
+        } else {
+            error "eco3: $start has [loads_of [$::block findNet $start]] loads and no equal net with room for one more"
+        }
+    }
+    if {[$net getName] ne $start} { puts "eco3: $start is full, its load taken from [$net getName]" }
+    dict incr planned [$net getName]
+    return $net
+}
+
 # Each AOI gate of bit 0 gets a twin on bit 1: the same selects, the echo
 # registers' bit 1 in place of bit 0.
 set twins {}
@@ -86,7 +126,7 @@ foreach pin {A B C D} {
             if {![regexp {^u_result_packer/echo\\?\[([0-7])\\?\]\\?\[0\\?\]$} $echo]} continue
             set bit1 [$block findNet [regsub {0(\\?\])$} $echo {1\1}]]
             if {$bit1 eq "NULL"} { error "eco3: no bit 1 beside $echo" }
-            lappend inputs $data $bit1 $select [net_on $driver $select]
+            lappend inputs $data [with_room $bit1] $select [with_room [net_on $driver $select]]
             set found 1
             break
         }

@@ -195,12 +195,20 @@ close $report
 
 set_routing_layers -signal $bottom_layer-$top_layer
 set_thread_count $route_threads
+set cells_before [llength [$block getInsts]]
 global_route -allow_congestion -verbose
 
+# The router would cure an antenna it sees on a branch with a diode, a new
+# cell, and the splice takes wires alone. Here a branch's old wiring is a
+# held pin, so the router cannot see the driver that protects the branch;
+# the antennas are judged on the spliced layout (eco3_finish.tcl, sign-off).
 set drc_report [file join $out_dir eco3_route.drc.rpt]
 file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1 \
+detailed_route -output_drc $drc_report -verbose 1 {*}[route_no_new_cells_options] \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+if {[llength [$block getInsts]] != $cells_before} {
+    error "eco3_route: the router added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+}
 
 # The held wires' conversion leaves the router's final check with off-grid
 # and spacing reports among held shapes, which keep their original wiring in
