@@ -26,19 +26,19 @@ mirandela_150,bench_rotated_rate_pct,90.81
 mirandela_150,bench_rotated_stripe_rate_pct,92.89
 mirandela_150,bench_workload_from_ns,132067
 mirandela_150,bench_workload_to_ns,253248
-mirandela_150,cell_area_um2,907808
+mirandela_150,cell_area_um2,918538
 mirandela_150,core_area_um2,3.30788e+06
 mirandela_150,die_area_um2,3.38879e+06
-mirandela_150,excepted_endpoints,5488
+mirandela_150,excepted_endpoints,5536
 mirandela_150,exceptions,12
-mirandela_150,hold_slack_ns,0.068606
+mirandela_150,hold_slack_ns,0.067711
 mirandela_150,max_delays_ns,69.999
 mirandela_150,period_ns,6.666
-mirandela_150,power_mw,115.272
-mirandela_150,setup_slack_ns,0.375769
+mirandela_150,power_mw,116.099
+mirandela_150,setup_slack_ns,0.344672
 mirandela_150,synth_cells,45424
-mirandela_150,timed_endpoints,37481
-mirandela_150,wire_length_um,3.02955e+06
+mirandela_150,timed_endpoints,37609
+mirandela_150,wire_length_um,3.03433e+06
 mirandela_eco1,bench_aligned_rate_pct,97.28
 mirandela_eco1,bench_aligned_stripe_rate_pct,97.85
 mirandela_eco1,bench_cycles,74112
