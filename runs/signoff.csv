@@ -39,6 +39,27 @@ mirandela_150,setup_slack_ns,0.344672
 mirandela_150,synth_cells,45424
 mirandela_150,timed_endpoints,37609
 mirandela_150,wire_length_um,3.03433e+06
+mirandela_150_eco3,bench_aligned_rate_pct,97.28
+mirandela_150_eco3,bench_aligned_stripe_rate_pct,97.85
+mirandela_150_eco3,bench_cycles,74112
+mirandela_150_eco3,bench_rotated_rate_pct,90.81
+mirandela_150_eco3,bench_rotated_stripe_rate_pct,92.89
+mirandela_150_eco3,bench_workload_from_ns,132067
+mirandela_150_eco3,bench_workload_to_ns,253248
+mirandela_150_eco3,cell_area_um2,918538
+mirandela_150_eco3,core_area_um2,3.30788e+06
+mirandela_150_eco3,die_area_um2,3.38879e+06
+mirandela_150_eco3,eco_cells_changed,0
+mirandela_150_eco3,excepted_endpoints,5536
+mirandela_150_eco3,exceptions,12
+mirandela_150_eco3,hold_slack_ns,0.067711
+mirandela_150_eco3,max_delays_ns,69.999
+mirandela_150_eco3,period_ns,6.666
+mirandela_150_eco3,power_mw,116.14
+mirandela_150_eco3,setup_slack_ns,0.344672
+mirandela_150_eco3,synth_cells,45651
+mirandela_150_eco3,timed_endpoints,37609
+mirandela_150_eco3,wire_length_um,3.04005e+06
 mirandela_eco1,bench_aligned_rate_pct,97.28
 mirandela_eco1,bench_aligned_stripe_rate_pct,97.85
 mirandela_eco1,bench_cycles,74112
