@@ -24,7 +24,7 @@ specification, sections 8.2 and 8.3 and the header table of section 4.4) by
 a reader who had only that text and the requirements. That review raised 19
 points, and each row names the points it answers. Section numbers in these
 rows are those of the interface specification, and their counts are printed
-by test=eco of the ECO 3 bench. Rows P1 to P4 come from the making of ECO 3
+by test=eco of the ECO 3 bench. Rows P1 to P6 come from the making of ECO 3
 on the grade's routed layout, and rows F1 and F2 from the reading of release
 1.1.
 
@@ -257,10 +257,20 @@ on the grade's routed layout, and rows F1 and F2 from the reading of release
      - medium
      - The ECO 3 patch sets bit 1 only on purpose (clear in every run but test=eco's label cases), and the model applies bit 1 in every run, so the other runs keep their defect checks
      - all twelve bench runs on the ECO 3 sources (sign-off bench PASS 16 of 16); test=eco's label counts
+   * - P5
+     - Each spare group holds one AOI22, and ECO 3 takes four of them around the result packer, so the AOI22 spares left no longer reach every cell of the four units within the plan's 250 um
+     - medium
+     - Stated as a limit of the plan: after ECO 3 a packer cell lies 335.1 um from the nearest AOI22 left, so a further multiplexer change there takes AOI22 gates from farther groups or builds each from two NAND2 spares and an AND2 spare, which still reach within 202 and 226 um. The grade's own spare check holds the goal (210.7 um); the ECO 3 level's check holds the wiring of the 712 spares left and reports their reach
+     - make GRADE=150 eco3-checks (spare report of the ECO 3 layout); its first run with the goal held failed at 335.1 um
+   * - P6
+     - The ECO 3 level's make target built its layout but not its patched sources and synthesized netlist, which its sign-off reads, so a sign-off run from an empty build folder stopped on missing files
+     - high
+     - make mirandela_150_eco3 now also runs eco3-synth, which makes the patched copy of the sources on the way
+     - make signoff from a clean checkout with an empty build folder (release 1.2 run)
    * - F1
      - scripts/hold_report.tcl read 131 drivers without parasitics from the sign-off SPEF, among them all 128 ring-bank read outputs, while the sign-off parasitics check passed
      - medium
-     - The 131 are drivers without loads: the ring banks' 128 port A read outputs (port A only writes), two port buffers and one repair buffer, each a one-pin net with no wire, which extraction leaves out. The port B read nets are annotated (the sign-off SPEF holds all 54,448 nets with loads) and timed with their wire: the worst ring read path (u_ring3/u_macro/B_DOUT[2] to u_bank_crossbar/rdata_q[3][2], +0.376 ns at the slow corner) carries 11.2 fF and 141 ohm, 1.1 ps, on its SRAM output net. The report had checked the slow extraction only, because the timer's annotation report covers one corner; it now checks both and fails on any loaded net without parasitics
+     - The 131 are drivers without loads: the ring banks' 128 port A read outputs (port A only writes), two port buffers and one repair buffer, each a one-pin net with no wire, which extraction leaves out. The port B read nets are annotated (the sign-off SPEF holds all 54,448 nets with loads) and timed with their wire: the worst ring read path (u_ring3/u_macro/B_DOUT[2] to u_bank_crossbar/rdata_q[3][2], +0.376 ns at the slow corner) carries 11.2 fF and 141 ohm, 1.1 ps, on its SRAM output net. The report had checked the slow extraction only, because the timer's annotation report covers one corner; it now checks both and fails on any loaded net without parasitics. On the grade with spares it also finds the 680 spare gates' outputs, which lie on no net, and counts them as open outputs; a listed driver that is neither on a net nor an open output still stops it
      - make hold-report-broken (a fast extraction without the net of u_ring0/u_macro B_DOUT[0] fails the report on that net)
    * - F2
      - flow/hold_branches.tcl chose the delay cell by deficit thresholds of 0.20, 0.12 and 0.07 ns that nothing explained

@@ -904,7 +904,10 @@ spare AND2 gates and a spare NAND2 (echo[in_region][1]), and ORs that with
 bit 0 in a spare OR2, whose output takes the NOR2's input B. That is eight
 spares. The script checks the structure before it changes anything, takes
 for each new gate the free spare of its type nearest to its inputs, and
-moves the spares' inputs from their tie nets to the logic.
+moves the spares' inputs from their tie nets to the logic. A twin's input
+that would give its net a ninth load, over the library's fanout limit of 8,
+takes the same value from the input of the buffer, or of the pair of
+inverters, that drives that net.
 
 The changed nets are routed on Metal2 and Metal3 in a scratch session from
 the grade's final DEF (flow/eco3_route.tcl), in which every other net's
@@ -912,7 +915,10 @@ wires are held as special wires, which the router neither moves nor
 crosses. New nets and nets that lost pins (the tie nets and bit 0's net) are
 routed anew. A net that only gained pins keeps its old wires, and only a
 branch is routed, from its new pins to a 2 um tap cut into its Metal2 or
-Metal3 segment nearest to them. scripts/def_splice.py writes the changed
+Metal3 segment nearest to them. The router adds no cell: it would cure an
+antenna that it sees on a branch with a diode, but there the branch's old
+wiring is a held pin that hides the driver protecting it, so the antennas
+are judged on the spliced layout. scripts/def_splice.py writes the changed
 nets' routes into the old DEF text, the branches after the old wiring, and
 fails unless every other net's lines come back unchanged. The spliced DEF
 is read back (flow/eco3_finish.tcl), its connections compared with the
