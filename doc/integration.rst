@@ -626,3 +626,44 @@ unchanged. The chip must run the grade's clk at no more than 150 MHz and
 time it with the grade's own views, since its arcs and insertion delays
 differ from the base's.
 
+
+12 Spare cells and ECO 3
+========================
+
+mirandela_150 carries 720 spare cells and 200 tie cells in 40 groups
+(doc/spec.rst, section 10.4), about 1.3% of its standard-cell area. Each
+group holds two inverters, a drive-2 buffer, two NAND2, a NOR2, an AND2, an
+OR2, an XOR2, an A21OI, an A22OI, an O21AI, two MUX2, a delay cell
+(dlygate4sd3), a tie-high and a tie-low cell, and a scan flop with reset,
+with five tie-low cells that hold the spare gates' inputs. The groups stand
+over the logic of the interpolators (8 groups), the statistics (14), the
+compare (11) and the result packer (7); no standard cell of those four units
+lies farther than 210.7 um from a spare of each type. The spare flops sit in
+the scan chains (7,663 scan flops in all, against 7,623 without spares) and
+are clocked from the statistics' clock gates or from clk. They change
+nothing at the boundary: pins, outline, supply and the chains' ports are
+those of section 3 to 8.
+
+mirandela_150_eco3 is ECO 3 (interface specification, section 8.3) made on
+mirandela_150's final layout in the metal masks alone. It takes eight
+spares (four A22OI, two AND2, a NAND2 and an OR2, in three of the result
+packer's groups and one of the compare's) and wires them on Metal2 and
+Metal3. The masks that change are Via1, Metal2, Via2 and Metal3, in the
+comparison of the two GDS files (runs/eco3.rst); the base layers, Metal1
+and every layer from Via3 up, the clock tree, the pins and the outline are
+equal to mirandela_150's, the latter as the sign-off frozen check holds. A
+chip that took mirandela_150 to tapeout takes ECO 3 as a new set of those
+four masks.
+
+Its abstract LEF equals the grade's and the base's in name, size and every
+pin shape (``check-views``, items lef.base and lef.grade). Its views are in
+build/handoff/mirandela_150_eco3, from its own layout, and its timing
+differs from the grade's only in the paths through the change. The table
+gives its figures beside the grade's, from the sign-off runs of both
+levels (TBD run).
+
+============================ ======================= =======================
+Item                         mirandela_150           mirandela_150_eco3
+============================ ======================= =======================
+TBD
+============================ ======================= =======================

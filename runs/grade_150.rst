@@ -262,7 +262,98 @@ the same run. The kit's extra DRC rules, which a release of this size
 leaves out, passed in a run of their own on the same layout
 (``signoff run signoff/mirandela_150.toml --only drc``, 65 minutes).
 
-6 Not checked
+6 Spare cells
+=============
+
+The grade's spare cells (doc/spec.rst, section 10.4) came in at commit
+c2145d3: 40 groups of 18 spares and 5 tie cells, set out after global
+placement by a cover of the four late-change units, placed and held from
+legal placement on (flow/spares.tcl). Two runs came before it, in the
+working tree. The first set the groups at a reach of 230 um; its spare
+check measured every cell of the four units, the buffers and hold cells
+that the layout adds among them, and found a cell 249.9 um from the
+nearest spare of one type, at the 250 um goal. The goal is now held for
+the cells of the netlist ahead of placement, which a change rewires, the
+layout's own cells are reported only, and the reach is 215 um. A sign-off
+run of the next layout stopped because a tie net and its tie cell had the
+same name; tie cells are now named _tie<k> and their nets _low<k>.
+
+The layout at c2145d3 was rebuilt from an empty build folder at commit
+1ab57b7 (final DEF md5 1441d62f154b, equal to the earlier working build's)
+and gave:
+
+=================================== ====================================
+Item                                Figure
+=================================== ====================================
+spares, tie cells                   720 in 40 groups, 200
+spare area                          10,814 um2, 1.30% of the synthesized
+                                    standard-cell area
+placed cells                        54,867 (53,972 at release 1.1)
+placed utilization                  50.7% (cells 918,538 um2 and macros
+                                    757,789 um2 in the core)
+starting utilization, no spares     48.12%
+setup, slow corner (flow)           +0.335 ns
+hold, fast corner (flow)            +0.068 ns (isp_clk), +0.089 ns (clk)
+router and antenna violations       0
+farthest cell from a spare type     210.7 um (AOI22; every other type
+                                    within 207 um); 273.6 um counting
+                                    the layout's own cells
+scan                                8 chains, 7,663 flops with the 40
+                                    spare flops
+=================================== ====================================
+
+The whole sign-off run of that layout (``signoff run
+signoff/mirandela_150.toml --record``, the kit's extra DRC rules included,
+90 minutes in all) gave SIGNOFF PASS with 30 checks passed, frozen 4
+of 4 and goals 2 of 2 among them, and wrote the figures to
+runs/signoff.csv. That file was reverted by mistake afterwards, and the
+grade's rows were written back from the same run's report.json, with the
+values it had written. The worst slack of each mode and corner:
+
+====== ================ ============ ===========
+Mode   Corner           Setup (ns)   Hold (ns)
+====== ================ ============ ===========
+func   slow_1p08V_125C  +0.345       +0.264
+func   typ_1p20V_25C    +1.262       +0.141
+func   fast_1p32V_m40C  +1.635       +0.068
+shift  slow_1p08V_125C  +14.890      +0.264
+shift  typ_1p20V_25C    +16.874      +0.141
+shift  fast_1p32V_m40C  +17.992      +0.068
+====== ================ ============ ===========
+
+The worst setup path is a ping-pong read (u_pingpong/u_pp0/u_macro/
+A_DOUT[19] to u_pingpong/read_capture[0][19]), 31 ps worse than at release
+1.1, and the worst hold path the live FIFO's input (live_tdata[25] to
+u_live_fifo/in_word_q[25]). Power over the workload window is 116.1 mW
+(115.3 mW at release 1.1), the static IR drop from the strap feed 0.090%
+(1.08 mV), the clock's mean latency at the slow corner 1.573 ns with 0.170
+ns of skew. The shift mode's setup figure is the recovery check of rst_n
+in that mode.
+
+The grade's own checks passed on it (``make GRADE=150 grade-checks``):
+scan shift through all eight chains (7,663 flops), the four-state reset
+check on the patched RTL and the synthesized netlist, the starting
+utilization (48.12%), the floorplan and scan check, the proof of the final
+netlist against the patched RTL (EQUIVALENT, no undecided point) and the
+spare check (210.7 um of the 250 um goal), whose broken copy without the
+packer's groups fails.
+
+The hold report of the same layout on its sign-off extraction (``make
+GRADE=150 hold-report``, after commit 66d17ac) counts 291 hold cells, all
+on branches, worst setup through any of them 1.392 ns, worst setup 0.345
+ns and hold 0.070 ns. It had first stopped on the 680 spare gates'
+outputs, which lie on no net; it now counts them as open outputs, and the
+40 unused spare delay cells apart from the hold cells. Its copy with one
+ring read net removed from the fast extraction still fails on that net.
+
+The picture below is the flow's (``make GRADE=150 final_picture``) of the
+layout with spares, scaled to 640 pixels; the earlier one of release 1.1's
+layout is runs/grade_150_1p1.png.
+
+.. image:: grade_150.png
+   :width: 480
+
+7 Not checked
 =============
 
 - The bench runs clk and isp_clk at exactly 6.666 ns with one phase
@@ -274,8 +365,8 @@ leaves out, passed in a run of their own on the same layout
 - The slack of the runs between the first stem pass and commit 30dd784 is
   of a netlist without two result bits (section 3).
 
-The layout picture below is the flow's (``make GRADE=150 final_picture``,
-flow/picture.tcl) of the layout at 30dd784, scaled to 640 pixels.
+The layout picture of release 1.1's layout at 30dd784 (``make GRADE=150
+final_picture``, flow/picture.tcl), scaled to 640 pixels.
 
-.. image:: grade_150.png
+.. image:: grade_150_1p1.png
    :width: 480
