@@ -241,7 +241,7 @@ on the grade's routed layout, and rows F1 and F2 from the reading of release
      - An incremental route on the routed database moves neighbouring wires and clock trunks, so a metal-only change could touch masks beyond its own nets
      - high
      - The 33 changed nets are routed in a scratch session from the DEF, with every other net's wires held as special wires; a net that only gained pins keeps its wiring and gets a branch to a two-micron tap cut into its nearest Metal2 or Metal3 segment; the routes are spliced into the old DEF text (scripts/def_splice.py), which fails unless the untouched nets' text comes back byte for byte
-     - frozen check of mirandela_150_eco3 (base_layers, clock_tree, ports, pins, pin_order, outline, and layers Via3 to TopMetal2 unchanged: PASS 14 of 14 in a --only frozen run); DRC and LVS of the full sign-off run of mirandela_150_eco3
+     - frozen check of mirandela_150_eco3 (base_layers, clock_tree, ports, pins, pin_order, outline, and layers Via3 to TopMetal2 unchanged: PASS 14 of 14 in a --only frozen run); DRC and LVS of the release 1.2 run of mirandela_150_eco3 (SIGNOFF PASS), and its layer comparison (make GRADE=150 eco3-layers: only Via1, Metal2, Via2 and Metal3 differ). The first whole run found a Metal1 piece that a router's diode had left behind, outside the held nets' wiring; the stage now stops if the router adds a cell (runs/eco3.rst, section 6)
    * - P2
      - The mutant draw comes from each expression's own text and cannot be steered onto one expression, and no mutant landed on ECO 3's new expression
      - medium

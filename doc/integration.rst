@@ -567,41 +567,44 @@ the pins and the outline are the base's, and its abstract equals the base's
 in name, size and every pin shape (``check-views``, item lef.base), so the
 chip can place either at the same instance. ``make handoff`` writes its
 views into build/handoff/mirandela_150 from build/g150/flow, with the
-grade's functional constraints (constraints/func_150.sdc). Every item of
-``check-views`` passes on them. The largest gap of an arc is 7.6 ps (hold
-of tol_tdata[59], falling clk, slow corner), and the hold arc of
-tol_tvalid that misses its tolerance in the base's and ECO 2's views lies
-within it here.
+grade's functional constraints (constraints/func_150.sdc). The figures of
+this section are those of the grade with its spare cells (section 12),
+from the working build at commit 1ab57b7, whose layout the release 1.2 run
+rebuilt. Every item of ``check-views`` passes on its views. The largest
+gap of an arc is 7.7 ps (hold of tol_tdata[46], falling clk, slow corner),
+and the hold arc of tol_tvalid that misses its tolerance in the base's and
+ECO 2's views lies within it here.
 
 The flow's clock report of the grade's layout (build/g150/flow/reports/
 final.clocks.rpt) gives the registers' arrivals below. The tree is deeper
-than the base's by about 0.08 ns at the slow corner, and its skew is
-0.145 ns against 0.107 ns. The SRAMs' clock pins lie between 0.001 and
-0.062 ns ahead of the registers' mean at the slow corner.
+than the base's by about 0.06 ns at the slow corner (mean 1.572 against
+1.510 ns), and its skew is 0.169 ns against 0.107 ns. The SRAMs' clock
+pins lie between 0.009 and 0.090 ns ahead of the registers' mean at the
+slow corner.
 
 ========= ====== ==================== ======= ====================
 Clock     Corner Register latency, ns Skew    SRAM clock pins, ns
 ========= ====== ==================== ======= ====================
-clk       slow   1.521 to 1.666       0.145   1.526 to 1.589
-clk       fast   0.647 to 0.724       0.078   0.649 to 0.712
-isp_clk   slow   0.576 to 0.589       0.013
-isp_clk   fast   0.250 to 0.261       0.011
+clk       slow   1.490 to 1.660       0.169   1.483 to 1.563
+clk       fast   0.635 to 0.712       0.077   0.633 to 0.691
+isp_clk   slow   0.640 to 0.661       0.021
+isp_clk   fast   0.273 to 0.287       0.014
 ========= ====== ==================== ======= ====================
 
 The timing views carry the insertion delays below, read as those of
 section 5. The hand-off constraints count each port delay from the
-reference arrivals that their headers name: clk 1.5077 and 1.6664 ns at the
-slow corner and 0.6464 and 0.7144 ns at the fast corner, early and late.
+reference arrivals that their headers name: clk 1.4944 and 1.6517 ns at the
+slow corner and 0.6391 and 0.7063 ns at the fast corner, early and late.
 
 ========= ====== ======================== ========================
 Clock     Corner min_clock_tree_path, ns  max_clock_tree_path, ns
 ========= ====== ======================== ========================
-clk       slow   1.363                    1.508
-clk       typ    0.876                    0.978
-clk       fast   0.601                    0.678
-isp_clk   slow   0.504                    0.517
-isp_clk   typ    0.324                    0.336
-isp_clk   fast   0.226                    0.237
+clk       slow   1.313                    1.490
+clk       typ    0.848                    0.962
+clk       fast   0.583                    0.662
+isp_clk   slow   0.531                    0.552
+isp_clk   typ    0.343                    0.358
+isp_clk   fast   0.239                    0.254
 ========= ====== ======================== ========================
 
 The table gives what differs from the base at the chip level.
@@ -611,12 +614,13 @@ Item                         mirandela               mirandela_150
 ============================ ======================= =======================
 clk period                   7.518 ns                6.666 ns
 function                     the base                mirandela_eco2
-power, workload, typical     100.2 mW                115.3 mW
-static IR drop, strap feed   0.094%                  0.146% (1.76 mV)
-clk skew at the registers,   0.107 ns                0.145 ns
+power, workload, typical     100.2 mW                116.1 mW
+static IR drop, strap feed   0.094%                  0.090% (1.08 mV)
+clk skew at the registers,   0.107 ns                0.169 ns
 slow corner
-setup slack, slow corner     +0.743 ns               +0.376 ns
-hold slack, fast corner      +0.075 ns               +0.069 ns
+setup slack, slow corner     +0.743 ns               +0.345 ns
+hold slack, fast corner      +0.075 ns               +0.068 ns
+spare cells                  none                    720, section 12
 ============================ ======================= =======================
 
 The power and IR figures are those of the sign-off run recorded in
@@ -637,8 +641,9 @@ OR2, an XOR2, an A21OI, an A22OI, an O21AI, two MUX2, a delay cell
 (dlygate4sd3), a tie-high and a tie-low cell, and a scan flop with reset,
 with five tie-low cells that hold the spare gates' inputs. The groups stand
 over the logic of the interpolators (8 groups), the statistics (14), the
-compare (11) and the result packer (7); no standard cell of those four units
-lies farther than 210.7 um from a spare of each type. The spare flops sit in
+compare (11) and the result packer (7); no cell of those four units'
+synthesized logic lies farther than 210.7 um from a spare of each type
+(273.6 um counting the buffers and hold cells that the layout added). The spare flops sit in
 the scan chains (7,663 scan flops in all, against 7,623 without spares) and
 are clocked from the statistics' clock gates or from clk. They change
 nothing at the boundary: pins, outline, supply and the chains' ports are
@@ -660,10 +665,28 @@ pin shape (``check-views``, items lef.base and lef.grade). Its views are in
 build/handoff/mirandela_150_eco3, from its own layout, and its timing
 differs from the grade's only in the paths through the change. The table
 gives its figures beside the grade's, from the sign-off runs of both
-levels (TBD run).
+levels recorded in runs/signoff.csv, which the release 1.2 run
+repeated, and from the hand-off views.
 
 ============================ ======================= =======================
 Item                         mirandela_150           mirandela_150_eco3
 ============================ ======================= =======================
-TBD
+function                     mirandela_eco2          mirandela_eco2 with
+                                                     label regions
+setup slack, slow corner     +0.345 ns               +0.345 ns
+hold slack, fast corner      +0.068 ns               +0.068 ns
+setup through the change     +2.244 ns               +0.991 ns
+power, workload, typical     116.1 mW                116.1 mW
+static IR drop, strap feed   0.090%                  0.090%
+clk insertion, slow corner   1.313 to 1.490 ns       1.313 to 1.490 ns
+largest arc gap of the views 7.7 ps                  7.7 ps
+spare cells left             720                     712
+masks against mirandela_150  none                    Via1, Metal2, Via2,
+                                                     Metal3
 ============================ ======================= =======================
+
+The clock tree, the pins and every arc's clock insertion are the grade's,
+so the chip's timing of the grade serves ECO 3 except on the paths through
+the change, which keep 0.99 ns of setup slack at the slow corner. The spare
+flops are not used by ECO 3, so both revisions have 7,663 scan flops on the
+same chains in the same order.

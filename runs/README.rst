@@ -178,3 +178,43 @@ them. The record of each run is the file named in the last column.
      - 0
      - 0.902 / 0.904 / 0.905 / 0.908
      - signoff_report.txt
+   * - 150 MHz spares
+     - c2145d3
+     - routed with 720 spares, rebuilt at 1ab57b7; whole sign-off run with record, SIGNOFF PASS
+     - +0.345 (sign-off)
+     - 0
+     - +0.068
+     - 0
+     - 0 (extra rules included)
+     - 0.919
+     - grade_150.rst
+   * - ECO 3 first
+     - 7abd972
+     - metal-only ECO on the grade; whole sign-off run failed electrical (fanout), routing and DRC (Metal1 area)
+     - slack check passed; through the change +0.990
+     - 0
+     - +0.620 through the change
+     - 0
+     - 1 (M1.d)
+     - 0.919
+     - eco3.rst
+   * - ECO 3
+     - e94a51a
+     - metal-only ECO on the grade; frozen run, then every group but the decks with record
+     - +0.345 (sign-off); +0.991 through the change
+     - 0
+     - +0.068
+     - 0
+     - release run
+     - 0.919
+     - eco3.rst
+   * - clean release 1.2
+     - fae2a85
+     - make signoff --release from a clean checkout, five levels, SIGNOFF PASS at each
+     - +0.743 / +0.086 / +0.088 / +0.345 / +0.345
+     - 0
+     - +0.075 / +0.075 / +0.075 / +0.068 / +0.068
+     - 0
+     - 0
+     - 0.902 / 0.904 / 0.905 / 0.919 / 0.919
+     - signoff_report.txt

@@ -256,7 +256,17 @@ IR drop 0.090% (1.08 mV), the cells and the cell area the grade's (54,867
 placed, 918,538 um2), the wire 3,040,049 um (the grade 3,034,331 um), and
 the synthesized ECO 3 netlist has 45,651 cells.
 
-TBD release
+The release 1.2 run (``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout at commit fae2a85, runs/signoff_report.txt) rebuilt the
+grade and ECO 3 equal to these layouts (DEF md5 1441d62f154b and
+79a9da9ff12f) and gave SIGNOFF PASS at mirandela_150_eco3 with 32 checks
+passed, among them drc (the main rules; a release leaves out the kit's
+extra rules), lvs, frozen, goals, faults and record (23 of 23 figures
+within 2% of the rows above), and the own checks of the level passed in the
+same run. The kit's extra DRC rules ran on the same layout in a run of
+their own: PASS, 3 of 3 items (``signoff run
+signoff/mirandela_150_eco3.toml --only drc``, 80 minutes,
+runs/signoff_report.txt).
 
 7 Own checks
 ============

@@ -330,6 +330,11 @@ u_live_fifo/in_word_q[25]). Power over the workload window is 116.1 mW
 ns of skew. The shift mode's setup figure is the recovery check of rst_n
 in that mode.
 
+The release 1.2 run (``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout at commit fae2a85) rebuilt this layout byte for byte and
+gave SIGNOFF PASS at mirandela_150 with 31 checks passed, record among
+them against the rows above (runs/signoff_report.txt).
+
 The grade's own checks passed on it (``make GRADE=150 grade-checks``):
 scan shift through all eight chains (7,663 flops), the four-state reset
 check on the patched RTL and the synthesized netlist, the starting
