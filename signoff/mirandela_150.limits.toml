@@ -82,3 +82,11 @@ min    = 87.5
 [[goal]]
 figure = "die_area_um2"
 max    = 3400000
+
+# ------------------------------------------------------------------------------
+# Power on the sustained workload, typical corner, at 150 MHz
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "power_mw"
+max    = 104.0
