@@ -925,3 +925,125 @@ is read back (flow/eco3_finish.tcl), its connections compared with the
 edit's, and its antennas checked. The frozen check of sign-off then holds
 the result to the grade's base layers, clock tree, ports, pins and outline,
 and every layer from Via3 up unchanged.
+
+10.6 Power recovery
+-------------------
+
+Release 1.2 of the grade takes 116.1 mW on the sustained workload at the
+typical corner, and its goal is at most 104.0 mW. In that run the flip-flops
+take 46.7 mW, the clock network 20.7 mW, the eight SRAM macros 36.5 mW and
+the combinational logic 12.2 mW (runs/power.rst gives the breakdown by class
+and unit). A flip-flop that holds its value costs 5.1 to 5.3 uW there, all
+of it in the clock pin, against 1.1 to 1.2 uW for an accumulator behind one
+of the statistics' gates, which open on 11% of the cycles. Of 7,663
+flip-flops only those 336 sit behind a gate, while 5,722 load only under an
+enable. Clock gating of the holding registers is therefore the measure, and
+each closed cycle of a flip-flop is taken to save 6.0 uW: 4.5 uW in the cell
+and about 1.5 uW in its leaf of the clock tree (7 fF at 1.2 V and 150 MHz).
+A gate (sg13g2_slgcp_1) is taken to cost 5 uW, about one clock pin and its
+enable logic.
+
+The gates use the clock_gate wrapper, with the test enable on scan_en, and
+are added by the grade's own RTL patch on top of ECO 1 and ECO 2. Every
+register behind a gate keeps its load condition inside its process, and the
+gate's enable is that condition, or a superset of it, so the function is
+unchanged. A group that has an asynchronous reset also has a term in its
+enable that holds the gate open from the reset until the first clock edge
+after its release (a flop reset_open per unit, set by the reset, as the
+statistics' gate_open_in_reset), so that its registers take the reset on a
+clock edge as well. Groups without a reset have no reset value to keep, and
+are read only after their first load, so they have no such term. The
+packer's counts keep their synchronous clear (flush or abort) in the enable.
+
+The table lists every new gate, with the share of the workload's power
+window (18,179 cycles of the workload run) in which its enable is high, from
+a simulation of the patched RTL, and the saving expected from it. A row with
+several gates gives the figures of one gate and the mean share.
+
+================ ================================= ===== ===== ====== ======= ======
+Unit             Group                             Gates Flops Enable Open    Saving
+================ ================================= ===== ===== ====== ======= ======
+tol_parser       configuration shadow (cfg\_*)     1     279   a      0.02%   1.7 mW
+tol_parser       skid entry                        1     66    b      0.58%   0.4 mW
+tol_parser       header file, one a slot           2     384   c      0.35%   4.6 mW
+tol_parser       tolerance FIFO, one an entry      8     64    d      11.27%  2.7 mW
+result_packer    echo registers                    1     128   e      0.09%   0.8 mW
+result_packer    result FIFO, one an entry         8     67    f      11.35%  2.8 mW
+result_packer    out-of-field counts, one a region 8     10    g, p   11.35%  0.4 mW
+live_fifo        FIFO words, one a word (isp_clk)  16    33    h, p   5.79%   2.9 mW
+pingpong_ctrl    column bounds, one a half and row 32    17    i      2.82%   3.0 mW
+pingpong_ctrl    read capture, one an SRAM         4     64    j      22.53%  1.2 mW
+gain_solver      gain, flat and offset, one a half 16    35    k      0.09%   3.3 mW
+                 and region
+gain_solver      header copies (mean_q, dev_q)     1     257   l      0.09%   1.5 mW
+gain_solver      datapath (multiplier, root,       1     184   m      7.57%   1.0 mW
+                 divider)
+region_stats     snapshot (snap_sum, snap_sumsq)   1     336   n      0.09%   2.0 mW
+coord_gen        stripe constants                  1     172   o, p   0.01%   1.0 mW
+Total                                              101   5,206                29.2 mW
+================ ================================= ===== ===== ====== ======= ======
+
+The enables are:
+
+a. consume and is_config, the four configuration beats.
+b. tol_tready, head_valid and not consume: a beat could enter the skid. The
+   load condition also needs tol_tvalid, which is left out because an input
+   port reaches the gate too late (the port budget leaves 2.5 ns).
+c. header_take and header_slot equal to the gate's slot.
+d. tolerance_push and fifo_write equal to the entry.
+e. rr_echo_load.
+f. push and fifo_write equal to the entry.
+g. drop_all, or in_valid with in_region equal to the gate's region.
+h. in_push and the write address equal to the word.
+i. wr_valid, write_half and wr_row equal to the gate's half and row.
+j. p1_valid, not p1_record, and the SRAM of p1_row[3] and p1_half equal to
+   the gate's: the cycle after that SRAM was read. The capture registers
+   loaded on every cycle before, but only this word is used.
+k. finish_load or offset_write, with solve_half and finish_region equal to
+   the gate's half and region.
+l. snap_valid.
+m. busy. The product register loaded on every cycle before, and is read
+   only while the solver is busy.
+n. row_end.
+o. go_start, or the first setup step.
+p. or reset_open, the held-open term.
+
+Every enable comes from registers of its own unit through a few gates. The
+enable of a gate must arrive before the gate's clock rises, and the gate
+takes its clock earlier than the registers behind it, by the delay of the
+tree below it. At the slow corner, with 5% OCV and the setup uncertainty of
+0.25 ns, an enable launched by a flop whose clock arrives at 1.57 ns (the
+tree's latency in release 1.2) and captured at a gate whose clock arrives
+0.35 ns earlier than its sinks has 6.666 - 0.25 - 0.26 (the gate's setup at
+the slowest slews) - (1.05 x 1.57 - 0.95 x 1.22) = 5.65 ns. The enables
+above need at most a third of that. The live FIFO's gates take isp_clk and
+their enable comes from the write side's own registers.
+
+Registers left without a gate, and why:
+
+- Pipeline registers that load on every beat (the interpolators', the
+  crossbar's c1 to c3 stages, the compare's p2 to p4, the ping-pong's p1
+  and readout stage, the ring writer's data, the coordinate lanes, the
+  live FIFO's input and read registers, the tolerance parser's head entry
+  and the packer's output register). They hold valid beats on 90% to 98% of
+  the cycles of the workload, so a gate would save at most a tenth of their
+  clock power.
+- Control flops (counters, states, valids), a few each, which load on most
+  cycles or form groups below the smallest group worth a gate.
+
+The smallest group worth a gate is set at eight flip-flops that are idle on
+at least half of the cycles: a gate costs about one clock pin and its enable
+logic (5 uW), and each closed cycle of a flop saves 6.0 uW, so such a group
+saves 24 uW or more. Below that the gate's 31 um2 and its branch of the
+tree outweigh the saving. The packer's per-region counts (ten flops, closed
+on 89% of the cycles) are the smallest gated group.
+
+The other measures that the breakdown offers are smaller. The 291 hold
+cells take about 0.2 mW in all, so fewer of them would not change the
+figure. Sizing recovery on paths with slack would act on the combinational
+logic (12.2 mW), and leaves the interpolators, the statistics, the compare
+and the packer alone, because their slack is the margin that a metal-only
+change spends (ECO 3 took 1.253 ns of the 2.244 ns on its path) and metal
+cannot resize a cell. The expected result of the gating is about 87 mW,
+16 mW under the goal, so sizing recovery is used only if the gated layout
+misses the goal.
