@@ -112,9 +112,10 @@ $(ECO3_NETLIST): $(call stamps,$(ECO3_RTL) $(ECO3_JSON) $(SDC) $(SYNTH_SCRIPT)) 
 # as the final database (eco3_finish.tcl).
 ECO3_FLOW    := $(ECO3_DIR)/flow
 
-# The pin whose driver the change replaces: the defect clear's NOR input
-ECO3_CHANGED_PIN := u_result_packer/_3634_/B
-ECO3_OUTPUTS := edited.def edit.v edit.connections changed_nets.txt spares_used.txt
+# The pin whose driver the change replaces, the defect clear's input of the
+# gate of the defect flags, as the edit found it
+ECO3_CHANGED_PIN = $(or $(file < $(ECO3_FLOW)/changed_pin.txt),$(error $(ECO3_FLOW)/changed_pin.txt is missing or empty))
+ECO3_OUTPUTS := edited.def edit.v edit.connections changed_nets.txt spares_used.txt changed_pin.txt
 
 .PHONY: eco3 eco3-checks eco3-equiv eco3-scan-sim
 eco3: $(ECO3_FLOW)/final.gds $(ECO3_FLOW)/reports/eco3.png
@@ -141,6 +142,24 @@ $(ECO3_FLOW)/final.def $(ECO3_FLOW)/final.v: $(ECO3_FLOW)/final.odb ;
 
 $(ECO3_FLOW)/final.gds: $(call stamps,$(ECO3_FLOW)/final.def scripts/merge_gds.py) $(GDS_STAMP)
 	$(call stream,scripts/merge_gds.py,$(ECO3_FLOW)/final.def,$@,$(ECO3_FLOW)/logs/gds.log)
+
+# The edit must refuse a copy of the grade's database whose defect clear is
+# not the cone it traces: one AOI22 gate reading bit 1 in place of bit 0, or
+# the NAND4 made a NOR4.
+.PHONY: eco3-cone-broken
+eco3-cone-broken: $(FLOW_DIR)/final.odb
+	@for fault in echo nand; do \
+	    broken=$(BUILD)/broken/eco3_$$fault; \
+	    mkdir -p $$broken/edit; \
+	    BROKEN_BASE=$(FLOW_DIR) BROKEN_OUT=$$broken CONE_BREAK=$$fault \
+	        $(call layout,scripts/eco3_cone_broken.tcl,$$broken/break.log); \
+	    if (ECO_BASE=$$broken ECO_OUT=$$broken/edit $(call layout,flow/eco3.tcl,$$broken/edit.log)) > /dev/null; then \
+	        echo "eco3-cone-broken: the edit took the cone with the $$fault fault"; exit 1; \
+	    fi; \
+	    grep '^Error.* eco3: ' $$broken/edit.log || { tail -5 $$broken/edit.log; \
+	        echo "eco3-cone-broken: the edit stopped on the $$fault fault without its own error"; exit 1; }; \
+	 done; \
+	 echo "eco3-cone-broken: refused as it must"
 
 # The project's own checks of ECO 3: scan shift through every chain, the
 # four-state reset check on the patched RTL and its netlist, the starting
