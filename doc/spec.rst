@@ -941,36 +941,31 @@ enable. Clock gating of the holding registers is therefore the measure, and
 each closed cycle of a flip-flop is taken to save 6.0 uW: 4.5 uW in the cell
 and about 1.5 uW in its leaf of the clock tree (7 fF at 1.2 V and 150 MHz).
 A gate (sg13g2_slgcp_1) is taken to cost 5 uW, about one clock pin and its
-enable logic.
+enable logic. The grade is built again from synthesis with the gates in,
+and ECO 3 is then made again on the new layout (section 10.5), so every
+layout figure below that comes from release 1.2 is measured again on the
+new build.
 
 The gates use the clock_gate wrapper, with the test enable on scan_en, and
-are added by the grade's own RTL patch on top of ECO 1 and ECO 2. Every
-register behind a gate keeps its load condition inside its process, and the
-gate's enable is that condition, or a superset of it, so the function is
-unchanged. A group that has an asynchronous reset also has a term in its
-enable that holds the gate open from the reset until the first clock edge
-after its release (a flop reset_open per unit, set by the reset, as the
-statistics' gate_open_in_reset), so that its registers take the reset on a
-clock edge as well. Groups without a reset have no reset value to keep, and
-are read only after their first load, so they have no such term. The
-packer's counts keep their synchronous clear (flush or abort) in the enable.
-
-The table lists every new gate, with the share of the workload's power
-window (18,179 cycles of the workload run) in which its enable is high, from
-a simulation of the patched RTL, and the saving expected from it. A row with
-several gates gives the figures of one gate and the mean share.
+are added by the grade's own RTL patch (grade/rtl_150.patch) on top of
+ECO 1 and ECO 2. The table lists every new gate, with the share of the
+workload's power window (18,179 cycles of the workload run) in which its
+enable is high, from a simulation of the patched RTL, and the saving
+expected from it. A row with several gates gives the flops of one gate and
+the mean share.
 
 ================ ================================= ===== ===== ====== ======= ======
 Unit             Group                             Gates Flops Enable Open    Saving
 ================ ================================= ===== ===== ====== ======= ======
-tol_parser       configuration shadow (cfg\_*)     1     279   a      0.02%   1.7 mW
+tol_parser       configuration shadow, one a beat  4     54    a      0.01%   1.3 mW
 tol_parser       skid entry                        1     66    b      0.58%   0.4 mW
-tol_parser       header file, one a slot           2     384   c      0.35%   4.6 mW
+tol_parser       header file, one a slot and       16    48    c      0.04%   4.5 mW
+                 region
 tol_parser       tolerance FIFO, one an entry      8     64    d      11.27%  2.7 mW
 result_packer    echo registers                    1     128   e      0.09%   0.8 mW
 result_packer    result FIFO, one an entry         8     67    f      11.35%  2.8 mW
 result_packer    out-of-field counts, one a region 8     10    g, p   11.35%  0.4 mW
-live_fifo        FIFO words, one a word (isp_clk)  16    33    h, p   5.79%   2.9 mW
+live_fifo        FIFO words, one a word (isp_clk)  16    33    h      5.79%   2.9 mW
 pingpong_ctrl    column bounds, one a half and row 32    17    i      2.82%   3.0 mW
 pingpong_ctrl    read capture, one an SRAM         4     64    j      22.53%  1.2 mW
 gain_solver      gain, flat and offset, one a half 16    35    k      0.09%   3.3 mW
@@ -980,44 +975,106 @@ gain_solver      datapath (multiplier, root,       1     184   m      7.57%   1.
                  divider)
 region_stats     snapshot (snap_sum, snap_sumsq)   1     336   n      0.09%   2.0 mW
 coord_gen        stripe constants                  1     172   o, p   0.01%   1.0 mW
-Total                                              101   5,206                29.2 mW
+Total                                              118   5,142                28.8 mW
 ================ ================================= ===== ===== ====== ======= ======
 
-The enables are:
+The configuration beats hold 64, 64, 64 and 23 flops. The enables are:
 
-a. consume and is_config, the four configuration beats.
+a. consume and is_config, with config_beat equal to the gate's beat.
 b. tol_tready, head_valid and not consume: a beat could enter the skid. The
-   load condition also needs tol_tvalid, which is left out because an input
-   port reaches the gate too late (the port budget leaves 2.5 ns).
-c. header_take and header_slot equal to the gate's slot.
+   load condition also needs tol_tvalid, which is left out because the port
+   arrives too late: after its budget of 4.1 ns from the mean register
+   clock, the gate's clock advance, the setup uncertainty and the gate's
+   setup leave about 1.7 ns.
+c. header_take, with header_slot and header_beat equal to the gate's slot
+   and region.
 d. tolerance_push and fifo_write equal to the entry.
 e. rr_echo_load.
 f. push and fifo_write equal to the entry.
-g. drop_all, or in_valid with in_region equal to the gate's region.
+g. drop_all (the abort), or in_valid with in_region equal to the gate's
+   region. The region's record beat is such a beat, and it clears the count
+   for the next row, so the gate opens 129 times a row, as the result FIFO's
+   entries do.
 h. in_push and the write address equal to the word.
 i. wr_valid, write_half and wr_row equal to the gate's half and row.
 j. p1_valid, not p1_record, and the SRAM of p1_row[3] and p1_half equal to
-   the gate's: the cycle after that SRAM was read. The capture registers
-   loaded on every cycle before, but only this word is used.
+   the gate's: the cycle after that SRAM was read.
 k. finish_load or offset_write, with solve_half and finish_region equal to
    the gate's half and region.
 l. snap_valid.
-m. busy. The product register loaded on every cycle before, and is read
-   only while the solver is busy.
+m. busy.
 n. row_end.
 o. go_start, or the first setup step.
 p. or reset_open, the held-open term.
 
-Every enable comes from registers of its own unit through a few gates. The
-enable of a gate must arrive before the gate's clock rises, and the gate
+Where the enable is exactly the registers' load condition (a, c, d, e, f,
+h, j, l and n), the registers load on every edge that the gate passes, and
+synthesis drops their hold multiplexers. Elsewhere the enable is wider than
+the condition, which stays in the registers' process, so they still load
+only under it. Two groups loaded on every cycle before and now load only
+in some, and their values are read only then:
+
+- The read capture (j) feeds the readout stage, whose registers load on
+  every cycle: the word captured after a read of an SRAM is used in the
+  next cycle, by the beat that read it, and record beats use no pixel. The
+  readout pipeline has no stall, since the packer grants credits for every
+  beat in flight.
+- The solver's datapath (m) is read only in cycles in which busy is high
+  (root_load, divide_load, finish_load and offset_write all need it). Each
+  of its loads needs busy too, except the product, which loaded on every
+  cycle. The product is read at root_load and at offset_write, two phases
+  after the operands are loaded in the same slot, and so always after an
+  edge at which busy was high. Busy rises at the edge after snap_valid and
+  falls at the edge of the last offset write, at which the gate is still
+  open.
+
+Assertions in the patched RTL check both: each read of the product follows
+a cycle in which busy was high, and each pixel beat of the readout stage
+follows a capture of its SRAM.
+
+The reset of each group is:
+
+- Asynchronous, with no other clear: the live FIFO's words and the stripe
+  constants. The words are read only after the synchronized write pointer
+  has passed them, so their reset value is never read and their gates have
+  no held-open term. The stripe constants are read only after go_start has
+  loaded them, but keep the term.
+- Asynchronous, with the abort as a synchronous clear: the packer's
+  out-of-field counts. The abort (drop_all) is in their enable, and the
+  held-open term too, since a count's reset value is read by the first
+  beat of its region.
+- None: every other group. Their processes have no clear, and they are read
+  only after their first load (the column bounds are written on every row's
+  first group, from row_begin, before a readout reads them).
+
+An asynchronous reset needs no clock edge, so the held-open term is not
+what resets these registers. It keeps the gate's latch at a known value
+while the reset is held, so that the gated clock is known from the first
+edge after the release in a gate-level run from random register and latch
+values. The term is a flop reset_open in the gate's own unit and clock
+domain, set by that domain's synchronized reset and cleared at the first
+edge after its release, as the statistics' gate_open_in_reset. Because the
+reset value of every gated group is written without a clock, the bench
+cannot reach a gate that leaves the term out (section 9).
+
+Every enable comes from registers of its own unit through a few gates,
+except the abort in g, which comes from the core's synchronizer of the ISP
+reset. The live FIFO's gates take isp_clk and their enables come from the
+write side's own registers (the input valid and ready flops and the write
+pointer). Each word is launched by a gated clock, about one buffer stage
+later than the ungated write pointer, and is read at least two read-clock
+edges after the pointer has crossed, so the crossing keeps its margin.
+
+The enable of a gate must arrive before the gate's clock rises, and the gate
 takes its clock earlier than the registers behind it, by the delay of the
 tree below it. At the slow corner, with 5% OCV and the setup uncertainty of
 0.25 ns, an enable launched by a flop whose clock arrives at 1.57 ns (the
 tree's latency in release 1.2) and captured at a gate whose clock arrives
 0.35 ns earlier than its sinks has 6.666 - 0.25 - 0.26 (the gate's setup at
 the slowest slews) - (1.05 x 1.57 - 0.95 x 1.22) = 5.65 ns. The enables
-above need at most a third of that. The live FIFO's gates take isp_clk and
-their enable comes from the write side's own registers.
+above need at most a third of that. Sign-off times every gate's enable as a
+clock-gating check in both modes and every corner, and runs/grade_150.rst
+gives the worst per unit on the layout.
 
 Registers left without a gate, and why:
 
@@ -1031,12 +1088,24 @@ Registers left without a gate, and why:
 - Control flops (counters, states, valids), a few each, which load on most
   cycles or form groups below the smallest group worth a gate.
 
-The smallest group worth a gate is set at eight flip-flops that are idle on
-at least half of the cycles: a gate costs about one clock pin and its enable
-logic (5 uW), and each closed cycle of a flop saves 6.0 uW, so such a group
-saves 24 uW or more. Below that the gate's 31 um2 and its branch of the
-tree outweigh the saving. The packer's per-region counts (ten flops, closed
-on 89% of the cycles) are the smallest gated group.
+By power alone a gate pays once its flops times their closed share exceed
+0.83 (5 uW against 6.0 uW a closed flop cycle), so even one flop closed on
+90% of the cycles would pay. The floor is set by area and by the tree
+instead: a gate takes 31 um2, its enable logic and a branch of the tree of
+its own, which the tree builder balances against the free clock, so the
+smallest group gated here is eight flip-flops idle on at least half of the
+cycles (at least 19 uW net). The packer's per-region counts (ten flops,
+closed on 89% of the cycles) are the smallest gated group. The pipeline
+registers left above would pay by power too (a 64-flop stage idle on 10% of
+the cycles would save about 33 uW), but they load on every cycle today and
+would each need a new enable from their valid, as j and m did. With the
+goal met by the groups in the table, they are left for a later revision.
+
+The gates make faults on their enables untestable by scan where the enable
+is wider than the load condition, and an enable mutated to always open is
+not seen by the bench where the registers keep their condition. Neither is
+measured here: the project has no test pattern generator, and sign-off's
+mutants are drawn from the whole RTL.
 
 The other measures that the breakdown offers are smaller. The 291 hold
 cells take about 0.2 mW in all, so fewer of them would not change the
@@ -1045,5 +1114,5 @@ logic (12.2 mW), and leaves the interpolators, the statistics, the compare
 and the packer alone, because their slack is the margin that a metal-only
 change spends (ECO 3 took 1.253 ns of the 2.244 ns on its path) and metal
 cannot resize a cell. The expected result of the gating is about 87 mW,
-16 mW under the goal, so sizing recovery is used only if the gated layout
+17 mW under the goal, so sizing recovery is used only if the gated layout
 misses the goal.
