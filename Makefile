@@ -413,6 +413,24 @@ scan-sim-broken: $(SCAN_NETLIST)
 	@grep -qx 'SCAN FAIL' $(SCAN_DIR)/scan_sim_broken.log || { echo "the broken copy did not fail on its chains"; exit 1; }
 	@echo "the scan shift check failed on the broken copy, as it must"
 
+# A copy in which the test enable of one of the packer's FIFO-entry clock
+# gates is tied low must fail: that entry's flops get no shift clock.
+SCAN_GATE_BROKEN ?= u_result_packer/g_fifo_entry[3]
+
+.PHONY: scan-sim-gate-broken
+scan-sim-gate-broken: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)
+	awk '/^ *sg13g2_slgcp_1 / && index($$2, "$(SCAN_GATE_BROKEN)") && !done { inside = 1 } \
+	     inside && /\.SCE\(/ { sub(/\.SCE\([^)]*\)/, ".SCE(1'"'"'b0)"); inside = 0; done = 1 } 1' $< > $(SCAN_DIR)/gate_broken.v
+	@if cmp -s $< $(SCAN_DIR)/gate_broken.v; then echo "no clock gate's test enable was tied low in the copy of $<"; exit 1; fi
+	@diff $< $(SCAN_DIR)/gate_broken.v | grep '^>' || true
+	@if $(call scan_shift,$(SCAN_DIR)/gate_broken.v,$(SCAN_DIR)/scan_sim_gate_broken.log); then \
+	    echo "the scan shift check passed a netlist with a clock gate closed in shift"; exit 1; \
+	fi
+	@grep -E '^(FAIL|SCAN)' $(SCAN_DIR)/scan_sim_gate_broken.log | head -5
+	@grep -qx 'SCAN FAIL' $(SCAN_DIR)/scan_sim_gate_broken.log || { echo "the broken copy did not fail on its chains"; exit 1; }
+	@echo "the scan shift check failed with a gate's test enable tied low, as it must"
+
 # The RTL and the netlist both run, and both must pass.
 xcheck: $(XCHECK_NETLIST)
 	@mkdir -p $(XCHECK_DIR)
@@ -474,7 +492,7 @@ ci-grades:
 	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) detail_place && \
 	    $(SIGNOFF) run signoff/$(DESIGN)_$(grade).toml --early build/g$(grade)/flow/5_detail_place.def \
 	        --out $(BUILD)/signoff/ci_early_$(grade) && \
-	    $(MAKE) GRADE=$(grade) spare-check spare-check-broken SPARE_DEF=build/g$(grade)/flow/5_detail_place.def &&) true
+	    $(MAKE) GRADE=$(grade) spare-check spare-check-broken spare-check-flop-broken SPARE_DEF=build/g$(grade)/flow/5_detail_place.def &&) true
 
 ci-ecos:
 	$(MAKE) $(addsuffix -synth,$(ECO_LEVELS))

@@ -20,10 +20,13 @@ if {[info exists spare_mix]} {
 buffer_ports
 repair_design
 
+# Spares keep their legal sites before the placement is improved, which
+# would otherwise pull the spare flops, whose only wires are the clock, the
+# reset and the scan enable, up to 90 um from their groups.
 detailed_placement
+if {[info exists spare_mix]} { fix_spares }
 improve_placement
 check_placement -verbose
-if {[info exists spare_mix]} { fix_spares }
 
 estimate_parasitics -placement
 report_stage 5_detail_place

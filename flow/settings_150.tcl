@@ -32,6 +32,14 @@ set spare_flop       sg13g2_sdfrbpq_1
 set spare_tie_cell   sg13g2_tielo
 set spare_tie_pin    L_LO
 set spare_tie_fanout 8
+
+# Groups of the packer and the compare carry two more AOI22 gates, so that
+# the spares left after a change of ECO 3's size (four AOI22 twins) still
+# reach those units' cells within the plan's 250 um.
+set spare_mix_extra {
+    pack sg13g2_a22oi_1 2
+    cmp  sg13g2_a22oi_1 2
+}
 set spare_mix {
     sg13g2_inv_1         2
     sg13g2_buf_2         1

@@ -116,8 +116,11 @@ proc place_spares {} {
         if {[info exists occupied($key)]} { incr occupied($key) } else { set occupied($key) 1 }
         set unit [spare_unit [$inst getName]]
         if {$unit in $spare_units} { lappend late [list {*}$centre $unit] }
-        if {[$master findMTerm SCE] ne "NULL" && ![info exists isp([$inst getName])]} {
-            lappend flops [list {*}$centre $inst [llength [spare_driver [[$inst findITerm CLK] getNet]]]]
+        if {[$master findMTerm SCE] ne "NULL" && [$master findMTerm RESET_B] ne "NULL"
+            && ![info exists isp([$inst getName])]
+            && [llength [spare_driver [[$inst findITerm CLK] getNet]]] == 0
+            && [spare_reset_works $inst]} {
+            lappend flops [list {*}$centre $inst]
         }
     }
     set centres [spare_centres $late $spare_reach $spare_bin occupied]
@@ -145,28 +148,31 @@ proc place_spares {} {
         incr group_index
 
         # The flop takes the clock, reset and scan enable of the nearest core
-        # register on a clock gate of the unit within reach, or else of the
-        # nearest core register on the free clock.
+        # register on the free clock whose reset works. No clock gate opens
+        # on every valid beat of its unit, and a flop behind the gate of one
+        # FIFO entry or of a load once a row would hardly ever be clocked.
         set nearest ""
-        foreach gated {1 0} {
-            set distance 1e9
-            foreach entry $flops {
-                lassign $entry x y inst on_gate
-                if {$on_gate != $gated} continue
-                if {$gated && [spare_unit [$inst getName]] ne $unit} continue
-                set d [expr {hypot($x - $cx, $y - $cy)}]
-                if {$d < $distance && (!$gated || $d <= $spare_reach)} { set nearest $inst; set distance $d }
-            }
-            if {$nearest ne ""} break
+        set distance 1e9
+        foreach entry $flops {
+            lassign $entry x y inst
+            set d [expr {hypot($x - $cx, $y - $cy)}]
+            if {$d < $distance} { set nearest $inst; set distance $d }
         }
+        if {$nearest eq ""} { error "spares: no register on the free clock with a working reset" }
 
         # Cells in rows of about spare_row_width around the centre; the
         # legal placement that follows finds their sites.
         set cells {}
-        foreach {master number} $spare_mix {
+        set mix $spare_mix
+        foreach {tag master number} $::spare_mix_extra {
+            if {$tag eq [dict get $spare_tags $unit]} { lappend mix $master $number }
+        }
+        array unset made
+        foreach {master number} $mix {
             for {set k 0} {$k < $number} {incr k} {
                 set type [regsub {_[0-9]+$} [regsub {^sg13g2_} $master {}] {}]
-                lappend cells $master ${group}_${type}[format %c [expr {97 + $k}]]
+                set index [incr made($type)]
+                lappend cells $master ${group}_${type}[format %c [expr {96 + $index}]]
             }
         }
         lappend cells $spare_flop ${group}_flop
@@ -209,10 +215,7 @@ proc place_spares {} {
             }
         }
 
-        set clock [lindex [spare_driver [[$nearest findITerm CLK] getNet]] 0]
-        if {$clock eq ""} {
-            set clock [expr {$unit eq "u_region_stats" ? "clk, no gated register within reach" : "clk, no clock gate in the unit"}]
-        }
+        set clock "clk, from [string map {\\ {}} [$nearest getName]]"
         puts $report [format "%-14s %9.1f %9.1f %-16s %s" $group $cx $cy $unit $clock]
         incr created [llength $ties]
     }
@@ -233,6 +236,25 @@ proc spare_driver {net} {
         }
     }
     return {}
+}
+
+# A reset pin that a tie cell holds inactive, through any buffers and
+# inverters that repair put on the tie net, does not work
+proc spare_reset_works {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { return 0 }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return [llength [$net getBTerms]] }
+        set master [[$driver getMaster] getName]
+        if {[string match *tie* $master]} { return 0 }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} { return 1 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
 }
 
 # Spares keep their sites from here on. Gates and ties are dont_touch from

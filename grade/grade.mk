@@ -63,7 +63,7 @@ SPARE_REPORT  ?= $(FLOW_DIR)/reports/spares_check.rpt
 spare_check = python3 scripts/spare_check.py --def $(1) --lef $(CELL_LEF) --settings $(GRADE_SETTINGS) --synth $(FLOW_DIR)/2_scan.v \
                   --units $(SPARE_UNITS) --goal $(SPARE_GOAL) --used '$(SPARE_USED)' --report $(2)
 
-.PHONY: spare-check spare-check-broken
+.PHONY: spare-check spare-check-broken spare-check-flop-broken
 spare-check: $(SPARE_DEF)
 	@mkdir -p $(dir $(SPARE_REPORT))
 	$(call spare_check,$<,$(SPARE_REPORT))
@@ -75,6 +75,20 @@ spare-check-broken: $(SPARE_DEF)
 	    echo "spare-check-broken: the check passed a layout without the packer's spares"; exit 1; \
 	 else grep -E '^(problem|FAIL)' $(BUILD)/broken/spares_check.rpt | head -5; \
 	      echo "spare-check-broken: failed as it must"; fi
+
+# The second broken copy hangs one spare flop of the packer on the clock
+# gate of one result FIFO entry, which the check must refuse.
+SPARE_FLOP_BROKEN := u_result_packer/g_fifo_entry\[3\].u_gate/u_cell/GCLK
+
+spare-check-flop-broken: $(SPARE_DEF)
+	@mkdir -p $(BUILD)/broken
+	python3 scripts/def_move_pin.py --def $< --out $(BUILD)/broken/spare_flop.def \
+	    --move $$(grep -o -m1 'spare_pack_[0-9]*_flop CLK' $< | head -1 | tr ' ' /) --to '$(SPARE_FLOP_BROKEN)'
+	@if $(call spare_check,$(BUILD)/broken/spare_flop.def,$(BUILD)/broken/spare_flop_check.rpt) > /dev/null; then \
+	    echo "spare-check-flop-broken: the check passed a spare flop on a FIFO entry's gate"; exit 1; \
+	 else grep -E '^problem .*_flop: clocked' $(BUILD)/broken/spare_flop_check.rpt || \
+	      { echo "spare-check-flop-broken: the check failed, but not on the flop's clock"; exit 1; }; \
+	      echo "spare-check-flop-broken: failed as it must"; fi
 
 # ------------------------------------------------------------------------------
 # ECO 3 of the grade
@@ -164,16 +178,16 @@ eco3-cone-broken: $(FLOW_DIR)/final.odb
 # The project's own checks of ECO 3: scan shift through every chain, the
 # four-state reset check on the patched RTL and its netlist, the starting
 # utilization, the floorplan and scan check, the wiring of the spares left
-# with their reach (reported: the goal of 250 um is the grade's plan before any
-# change, and ECO 3 takes four of the packer's AOI22 spares), and the proof of
-# the layout netlist against the patched RTL.
+# with their reach, held to the plan's 250 um (the packer's and the compare's
+# groups carry three AOI22 gates, of which ECO 3 takes four in all), and the
+# proof of the layout netlist against the patched RTL.
 eco3-checks:
 	@status=0; \
 	 $(MAKE) eco3-scan-sim || status=1; \
 	 $(MAKE) xcheck XCHECK_RTL="$(ECO3_RTL)" XCHECK_NETLIST=$(ECO3_NETLIST) XCHECK_DIR=$(ECO3_DIR)/xcheck || status=1; \
 	 $(MAKE) utilization UTIL_NETLIST=$(ECO3_NETLIST) || status=1; \
 	 $(MAKE) check-floorplan CHECK_DEF=$(ECO3_FLOW)/final.def || status=1; \
-	 $(MAKE) spare-check SPARE_DEF=$(ECO3_FLOW)/final.def SPARE_REPORT=$(ECO3_FLOW)/reports/spares_check.rpt SPARE_GOAL=none \
+	 $(MAKE) spare-check SPARE_DEF=$(ECO3_FLOW)/final.def SPARE_REPORT=$(ECO3_FLOW)/reports/spares_check.rpt \
 	     SPARE_USED="$$(awk '{print $$1}' $(ECO3_FLOW)/spares_used.txt | paste -sd,)" || status=1; \
 	 $(MAKE) eco3-equiv || status=1; \
 	 exit $$status

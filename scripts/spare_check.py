@@ -107,7 +107,41 @@ def read_mix(path):
     for master, count in zip(words[0::2], words[1::2]):
         masters[master] += int(count)
     masters[flop.group(1)] += 1
-    return dict(masters), flop.group(1)
+    extra = defaultdict(dict)
+    more = re.search(r'set spare_mix_extra\s*\{(.*?)\}', text, re.S)
+    if more:
+        words = more.group(1).split()
+        if len(words) % 3:
+            fail(f'spare_mix_extra in {path} is not a list of tag, cell and count')
+        for tag, master, count in zip(words[0::3], words[1::3], words[2::3]):
+            extra[tag][master] = int(count)
+    return dict(masters), flop.group(1), extra
+
+
+CLOCK_PASS = re.compile(r'^sg13g2_(buf|inv|dlygate)')
+
+
+def clock_source(net, components, lef_pins, pin_net, net_pins):
+    """The clock gate or port behind a clock net, through the tree's buffers"""
+    inverted = False
+    for _ in range(64):
+        drivers = [(inst, pin) for inst, pin in net_pins.get(net, ())
+                   if inst == 'PIN' or lef_pins[components[inst][0]].get(pin) == 'OUTPUT']
+        if len(drivers) != 1:
+            return f'{len(drivers)} drivers on {net}', inverted
+        inst, pin = drivers[0]
+        if inst == 'PIN':
+            return f'port {pin}', inverted
+        master = components[inst][0]
+        if 'GCLK' in lef_pins[master]:
+            return f'gate {inst}', inverted
+        if not CLOCK_PASS.match(master):
+            return f'cell {inst} ({master})', inverted
+        inverted ^= master.startswith('sg13g2_inv')
+        net = pin_net.get((inst, 'A'))
+        if net is None:
+            return f'open input of {inst}', inverted
+    return f'a loop behind {net}', inverted
 
 
 def main():
@@ -125,7 +159,7 @@ def main():
 
     sizes, lef_pins = read_lef(args.lef)
     components, pin_net, net_pins = read_def(args.def_file)
-    mix, flop = read_mix(args.settings)
+    mix, flop, extra = read_mix(args.settings)
     units = set(args.units.split(','))
     used = set(filter(None, args.used.split(',')))
     goal = None if args.goal == 'none' else float(args.goal)
@@ -154,8 +188,29 @@ def main():
         fail('no spare cells in the layout')
     for group, masters in sorted(groups.items()):
         counts = {master: len(names) for master, names in masters.items()}
-        if counts != mix:
-            problems.append(f'{group}: mix {counts} differs from the plan {mix}')
+        planned = dict(mix)
+        for master, count in extra.get(group.split('_')[1], {}).items():
+            planned[master] = planned.get(master, 0) + count
+        if counts != planned:
+            problems.append(f'{group}: mix {counts} differs from the plan {planned}')
+
+    # Spare flops on the free clock, with a reset that a reset pin drives.
+    # No clock gate of the design opens on every valid beat of its unit, so
+    # a flop on any gate fails: it would be clocked only with one FIFO entry
+    # or one load a row.
+    flop_clocks = []
+    for name in sorted(spares.get(flop, [])):
+        clock_net = pin_net.get((name, 'CLK'))
+        reset_net = pin_net.get((name, 'RESET_B'))
+        if clock_net is None or reset_net is None:
+            continue
+        clock, inverted = clock_source(clock_net, components, lef_pins, pin_net, net_pins)
+        reset, _ = clock_source(reset_net, components, lef_pins, pin_net, net_pins)
+        flop_clocks.append((name, clock, reset))
+        if clock != 'port clk' or inverted:
+            problems.append(f'{name}: clocked by {clock}{" inverted" if inverted else ""}, not by the free clock clk')
+        if not reset.startswith('cell ') or 'tie' in reset:
+            problems.append(f'{name}: reset from {reset}, not from a reset synchronizer')
 
     # Wiring of every spare not taken by a change
     for master, names in spares.items():
@@ -242,6 +297,10 @@ def main():
         for master, count, distance, where, distance_added in rows:
             place = f'({where[0]:.1f}, {where[1]:.1f})'
             report.write(f'{master:24s} {count:5d} {distance:12.1f}  {place:22s} {distance_added:14.1f}\n')
+        report.write('\n')
+        report.write(f'{"spare flop":24s} {"clock":40s} reset\n')
+        for name, clock, reset in flop_clocks:
+            report.write(f'{name:24s} {clock:40s} {reset}\n')
         report.write('\n')
         for problem in problems:
             report.write(f'problem {problem}\n')
