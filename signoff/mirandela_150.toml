@@ -32,3 +32,16 @@ sdc  = ["constraints/shift.sdc"]
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
+
+# ------------------------------------------------------------------------------
+# Clock gating errors that the bench must catch
+# ------------------------------------------------------------------------------
+
+# The patch acts on the patched copy that the bench reads. A gate that
+# leaves out its reset-held term is not among these: the registers behind
+# every such gate have an asynchronous reset, which the bench's simulation
+# applies without a clock edge, so the bench cannot reach that error
+# (specification 10.6).
+[[fault]]
+patch = "grade/faults/header_write_missed.patch"
+fails = "bench"
