@@ -964,18 +964,17 @@ tol_parser       header file, one a slot and       16    48    c      0.04%   4.
 tol_parser       tolerance FIFO, one an entry      8     64    d      11.27%  2.7 mW
 result_packer    echo registers                    1     128   e      0.09%   0.8 mW
 result_packer    result FIFO, one an entry         8     67    f      11.35%  2.8 mW
-result_packer    out-of-field counts, one a region 8     10    g, p   11.35%  0.4 mW
+result_packer    out-of-field counts, one a region 8     10    g, o   11.35%  0.4 mW
 live_fifo        FIFO words, one a word (isp_clk)  16    33    h      5.79%   2.9 mW
 pingpong_ctrl    column bounds, one a half and row 32    17    i      2.82%   3.0 mW
-pingpong_ctrl    read capture, one an SRAM         4     64    j      22.53%  1.2 mW
-gain_solver      gain, flat and offset, one a half 16    35    k      0.09%   3.3 mW
+gain_solver      gain, flat and offset, one a half 16    35    j      0.09%   3.3 mW
                  and region
-gain_solver      header copies (mean_q, dev_q)     1     257   l      0.09%   1.5 mW
-gain_solver      datapath (multiplier, root,       1     184   m      7.57%   1.0 mW
+gain_solver      header copies (mean_q, dev_q)     1     257   k      0.09%   1.5 mW
+gain_solver      datapath (multiplier, root,       1     184   l      7.57%   1.0 mW
                  divider)
-region_stats     snapshot (snap_sum, snap_sumsq)   1     336   n      0.09%   2.0 mW
-coord_gen        stripe constants                  1     172   o, p   0.01%   1.0 mW
-Total                                              118   5,142                28.8 mW
+region_stats     snapshot (snap_sum, snap_sumsq)   1     336   m      0.09%   2.0 mW
+coord_gen        stripe constants                  1     172   n, o   0.01%   1.0 mW
+Total                                              114   4,886                27.6 mW
 ================ ================================= ===== ===== ====== ======= ======
 
 The configuration beats hold 64, 64, 64 and 23 flops. The enables are:
@@ -997,29 +996,22 @@ g. drop_all (the abort), or in_valid with in_region equal to the gate's
    entries do.
 h. in_push and the write address equal to the word.
 i. wr_valid, write_half and wr_row equal to the gate's half and row.
-j. p1_valid, not p1_record, and the SRAM of p1_row[3] and p1_half equal to
-   the gate's: the cycle after that SRAM was read.
-k. finish_load or offset_write, with solve_half and finish_region equal to
+j. finish_load or offset_write, with solve_half and finish_region equal to
    the gate's half and region.
-l. snap_valid.
-m. busy.
-n. row_end.
-o. go_start, or the first setup step.
-p. or reset_open, the held-open term.
+k. snap_valid.
+l. busy.
+m. row_end.
+n. go_start, or the first setup step.
+o. or reset_open, the held-open term.
 
 Where the enable is exactly the registers' load condition (a, c, d, e, f,
-h, j, l and n), the registers load on every edge that the gate passes, and
+h, k and m), the registers load on every edge that the gate passes, and
 synthesis drops their hold multiplexers. Elsewhere the enable is wider than
 the condition, which stays in the registers' process, so they still load
-only under it. Two groups loaded on every cycle before and now load only
-in some, and their values are read only then:
+only under it. One group loaded on every cycle before and now loads only
+in some, and its values are read only then:
 
-- The read capture (j) feeds the readout stage, whose registers load on
-  every cycle: the word captured after a read of an SRAM is used in the
-  next cycle, by the beat that read it, and record beats use no pixel. The
-  readout pipeline has no stall, since the packer grants credits for every
-  beat in flight.
-- The solver's datapath (m) is read only in cycles in which busy is high
+- The solver's datapath (l) is read only in cycles in which busy is high
   (root_load, divide_load, finish_load and offset_write all need it). Each
   of its loads needs busy too, except the product, which loaded on every
   cycle. The product is read at root_load and at offset_write, two phases
@@ -1028,9 +1020,8 @@ in some, and their values are read only then:
   falls at the edge of the last offset write, at which the gate is still
   open.
 
-Assertions in the patched RTL check both: each read of the product follows
-a cycle in which busy was high, and each pixel beat of the readout stage
-follows a capture of its SRAM.
+An assertion in the patched RTL checks it: each read of the product
+follows a cycle in which busy was high.
 
 The reset of each group is:
 
@@ -1082,7 +1073,8 @@ Registers left without a gate, and why:
   crossbar's c1 to c3 stages, the compare's p2 to p4, the ping-pong's p1
   and readout stage, the ring writer's data, the coordinate lanes, the
   live FIFO's input and read registers, the tolerance parser's head entry
-  and the packer's output register). They hold valid beats on 90% to 98% of
+  and the packer's output register), and the ping-pong's read capture,
+  which takes the SRAM outputs on every cycle. They hold valid beats on 90% to 98% of
   the cycles of the workload, so a gate would save at most a tenth of their
   clock power.
 - Control flops (counters, states, valids), a few each, which load on most
@@ -1113,6 +1105,6 @@ figure. Sizing recovery on paths with slack would act on the combinational
 logic (12.2 mW), and leaves the interpolators, the statistics, the compare
 and the packer alone, because their slack is the margin that a metal-only
 change spends (ECO 3 took 1.253 ns of the 2.244 ns on its path) and metal
-cannot resize a cell. The expected result of the gating is about 87 mW,
-17 mW under the goal, so sizing recovery is used only if the gated layout
+cannot resize a cell. The expected result of the gating is about 89 mW,
+15 mW under the goal, so sizing recovery is used only if the gated layout
 misses the goal.

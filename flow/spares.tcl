@@ -3,8 +3,8 @@
 # ==============================================================================
 
 # Sourced by detail_place.tcl where the settings plan spares (spare_mix and
-# the rest). place_spares runs on the global placement, ahead of repair, and
-# fix_spares after legal placement.
+# the rest). place_spares runs on the legal placement, after repair, and
+# fix_spares once the spares are legal.
 
 proc spare_um {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 proc spare_dbu {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
