@@ -299,6 +299,7 @@ hold-report-broken:
 
 include eco/eco.mk
 include grade/grade.mk
+include scripts/sram_check.mk
 
 # ------------------------------------------------------------------------------
 # Picture and floorplan check
