@@ -26,7 +26,11 @@ points, and each row names the points it answers. Section numbers in these
 rows are those of the interface specification, and their counts are printed
 by test=eco of the ECO 3 bench. Rows P1 to P6 come from the making of ECO 3
 on the grade's routed layout, and rows F1 and F2 from the reading of release
-1.1.
+1.1. Rows W1 to W11 come from the power recovery of the grade
+(specification, section 10.6) and the reading of release 1.2, and rows V1
+to V10 from a review of that plan by a reader who had only section 10.6,
+the clock and reset section, the interface specification and the
+requirements.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +281,109 @@ on the grade's routed layout, and rows F1 and F2 from the reading of release
      - low
      - The thresholds are the midpoints between neighbouring cells' fast-corner delays (buf_1 0.048, dlygate4sd1 0.097, dlygate4sd2 0.136, dlygate4sd3 0.258 ns at 0.03 ns input slew and 5.7 fF, the hold cells' median load), so a deficit gets the cell whose delay is nearest; now stated beside them
      - documentation only (the values are unchanged, so the released layouts rebuild byte for byte)
+
+   * - W1
+     - After ECO 3 the AOI22 spares left reach the late-change units only within 335.1 um, over the plan's 250 um (row P5)
+     - medium
+     - The packer's and the compare's groups carry three AOI22 gates (spare_mix_extra in the grade's settings); the ECO 3 level's spare check holds the 250 um goal again
+     - make GRADE=150 eco3-checks (spare check of the ECO 3 layout, goal held)
+   * - W2
+     - No simulation drifts the phase between the two clocks at the grade (row G12)
+     - medium
+     - The grade's third random run runs the core clock at 6.670 ns against the ISP clock's 6.666 ns: the phase at the live FIFO slips 4 ps a cycle, a sweep of the whole period every 1,667 cycles, 38 sweeps in its 63,733 cycles. The sign-off's design check allows twelve bench runs, so the run replaces the third random run at the nominal period rather than adding one
+     - sign-off bench run test=random seed=3 period_ns=6.670 of mirandela_150 and mirandela_150_eco3 (its log states the period), with coverage, mutants and the gate-level runs on the same list
+   * - W3
+     - The plan estimated 70 mW at 133 MHz; the base measured 100.2 mW, and no document explained the gap
+     - medium
+     - Specification 5.4 explains it from the breakdown by class (runs/power.rst)
+     - scripts/power_breakdown.tcl on the sign-off power inputs of the base and the grade, totals within 1% of the sign-off figure
+   * - W4
+     - Sizing recovery on paths with slack would spend the slack that a metal-only change needs in the interpolators, the statistics, the compare and the packer
+     - high
+     - The plan (10.6) leaves those four units alone in any sizing recovery, and uses none, since the gating alone meets the goal
+     - not exercised: no sizing recovery was run
+   * - W5
+     - Gated and gateable groups miscounted
+     - medium
+     - The first plan counted the configuration shadow as 279 flops (it holds 215) and did not reconcile the groups. The table is now checked against the layout: scripts/gate_report.py counts the registers behind every gate (4,886 new, 336 in the statistics)
+     - build/g150/flow/reports/gates.rpt of the routed run (runs/grade_150.rst, section 7)
+   * - W6
+     - A spare flop on the gate of one FIFO entry or of a load once a row is hardly ever clocked, so a change could not use it
+     - medium
+     - Spare flops take the free clock from a register whose reset works; the spare check traces each flop's clock and reset and fails on a gate or a tie
+     - make GRADE=150 spare-check (PASS, 24 flops on clk) and spare-check-flop-broken (a flop hung on a result FIFO entry's gate fails)
+   * - W7
+     - A register behind a gate that is closed through a reset would keep its power-up value
+     - high
+     - Every gated group either has an asynchronous reset, applied without a clock, or no reset and no read before its first load (table of reset kinds in 10.6). Groups with a reset whose value is read keep the held-open term, which also keeps the gate's latch known through the reset
+     - four-state reset check of the patched RTL and the layout netlist (make GRADE=150 xcheck: no unknown control output); gate-level runs of sign-off
+   * - W8
+     - A fault entry that the bench cannot reach would show nothing
+     - medium
+     - Of the two gating errors asked for, the missed load condition is a [[fault]] entry (grade/faults/header_write_missed.patch, the header write in the cycle the other slot is released). A gate without its held-open term cannot fail the bench, because the groups behind such gates reset asynchronously; it is listed here as a weakness, not replaced
+     - sign-off faults check of mirandela_150; the held-open fault was run on the packer's counts and passed all twelve bench runs (weakness)
+   * - W9
+     - The grade's starting utilization falls under the base's window once the gates let synthesis drop the hold multiplexers
+     - low
+     - Listed, not hidden: the grade keeps the base's outline as a drop-in replacement, so the utilization check is unchanged and fails at 46.36% against 47.5% to 48.5%
+     - make GRADE=150 utilization (FAIL, listed miss in signoff/pending)
+   * - W10
+     - Ring SRAM read ports fire on cycles that need no access
+     - medium
+     - scripts/sram_enable_check.sv, bound into the bench, finds 3.9% of the ring reads needless in the workload (7.8% in random seed 1): a bank's next word is read when no lane served in that cycle needs it, and the next row when the lead lane's y is below 0. Ring writes and ping-pong accesses are clean. The fix lies in the arbitration loop on the path to the SRAM enables, which the timing plan keeps free of new logic, and would save under 1 mW (2.27% of the SRAM port cycles of the workload run, all ring reads); it is left open
+     - make GRADE=150 sram-enable-check (FAIL, listed miss) and sram-enable-check-broken (ping-pong enables tied on: fails as it must)
+   * - W11
+     - ECO 3's edit found its cone by synthesized instance names, which change with every synthesis; the recovered grade's synthesis also built the cone with another structure
+     - high
+     - flow/eco3.tcl traces the cone from the echo registers and twins it gate by gate on spares of the same types
+     - make GRADE=150 eco3 on the recovered grade; eco3-cone-broken (two broken copies refused)
+   * - V1
+     - Enables that are narrower than the old load condition (registers that loaded on every cycle) are not covered by the superset argument
+     - high
+     - The read capture stays free-running, as the plan of record has it. For the solver's datapath the plan gives the read timing, and an assertion checks that every read of the product follows a busy cycle; seen to fail on a copy whose root load comes a phase early
+     - assertion a_product_loaded in every bench run of sign-off
+   * - V2
+     - The reset reasoning was wrong (an asynchronous reset needs no edge) and synchronous clears were handled for one group only
+     - high
+     - Table of reset kinds per group in 10.6; the only gated group with a synchronous clear (the packer's counts, abort) has it in its enable; the held-open term is explained as keeping the latch known
+     - bench runs reset_core and reset_isp (resets in mid-traffic); four-state reset check
+   * - V3
+     - The packer's count enable seemed to lack the per-row clear, and its open share did not match
+     - high
+     - The record beat is an in_valid beat of its region and clears the count; the text now says so, which gives the 129 openings a row behind the 11.35%
+     - every bench run checks the records' counts against the model
+   * - V4
+     - The ISP clock side of the live FIFO's gates was unspecified
+     - medium
+     - The words' gates take isp_clk, their enables come from the write side's own registers, and they have no held-open term (the words' reset value is never read); the words launch a buffer stage later than the pointer and are read two read-clock edges after it crosses
+     - sign-off crossings and timing (clock-gating checks on isp_clk) of mirandela_150; the drifting run of W2
+   * - V5
+     - The implementation path was not stated, and release 1.2's layout figures were reused
+     - medium
+     - 10.6 states that the grade is built again from synthesis and ECO 3 made again, and every layout figure is measured again
+     - runs/grade_150.rst and runs/eco3.rst
+   * - V6
+     - Enable timing was one generic figure
+     - medium
+     - Sign-off times every gate's enable as a clock-gating check in both modes and at every corner; the worst per unit is in the run record. Enable b's port figure corrected to about 1.7 ns
+     - sign-off slack check of mirandela_150
+   * - V7
+     - Scan and test effects of the gates were not addressed
+     - medium
+     - Test enables on scan_en; shift mode is timed by sign-off; faults on enable terms wider than the load condition are untestable by scan, and no test pattern generator runs here, which 10.6 states
+     - scan shift through all eight chains of the layout netlist; scan-sim-gate-broken (one gate's test enable tied low fails)
+   * - V8
+     - The smallest-group rule did not follow from the stated figures
+     - low
+     - 10.6 now gives the power break-even (flops times closed share above 0.83) and sets the floor by area and the tree
+     - documentation
+   * - V9
+     - The saving was an estimate with costs left out and no confirming run
+     - low
+     - The sign-off power figure of the routed gated grade confirms it (runs/power.rst)
+     - sign-off power check of mirandela_150 against the 104.0 mW goal
+   * - V10
+     - The flop accounting did not add up
+     - low
+     - runs/power.rst reconciles the flops: behind the statistics' gates, behind the new gates, and free-running
+     - build/g150/flow/reports/gates.rpt

@@ -821,7 +821,12 @@ sg13g2_tielo (ties)    5     tie the group's spare inputs, eight at most
                              each, the kit's fanout limit
 ====================== ===== ==============================================
 
-Groups are set out after global placement by a greedy cover: among 30 um
+The result packer's and the compare's groups carry two more AOI22 gates,
+three in all, because ECO 3 takes four AOI22 gates around the packer, and
+the spares left after a change of that size must still reach every cell of
+the four units within the plan's 250 um.
+
+Groups are set out over the legal placement by a greedy cover: among 30 um
 bins that hold logic, the centre that reaches the most cells of the
 interpolators, the statistics, the compare and the result packer not yet
 reached, within 215 um, is taken until every cell of those four units is
@@ -829,7 +834,10 @@ reached. Other logic gets no groups of its own, because these four units'
 cells already spread over both logic bands and the east strip. The first
 routed run gave 40 groups, 720 spares and 200 tie cells, 10,814 um2 in all,
 1.30% of the synthesized standard-cell area (833,878 um2 with flops counted
-as scan flops) and 1.18% of the placed one.
+as scan flops) and 1.18% of the placed one. That cover ran on the global
+placement, where legalization later moved single cells up to 120 um out of
+their group's reach, so it now runs after legal placement. On the grade with
+the clock gates of section 10.6 it gives 24 groups and 585 cells.
 
 About 1% is the share that keeps the starting utilization inside the base's
 window while giving every unit of section 8 enough spares for a change of
@@ -849,42 +857,34 @@ reported, but not held to the goal, because a change rewires the units'
 logic, not them. It also fails when a group's mix differs from the table,
 when a spare gate's input is on anything but its group's tie nets or its
 output drives a net, when a tie net has more than eight loads, or when a
-spare flop's clock, reset or scan enable is open.
+spare flop's clock, reset or scan enable is open. It traces each spare
+flop's clock and reset through the tree's buffers and inverters, reports
+the gate or port it reaches, and fails unless the clock is the free clock
+clk and the reset comes from logic rather than a tie cell.
 
 Spare gates, their tie cells and tie nets are dont_touch from their
 creation, so no repair resizes, buffers, moves or removes them, and every
 spare keeps its site from legal placement on. Spare flops stay free for the
-clock tree, which refuses dont_touch sinks. A spare flop takes the clock,
-reset and scan enable of the nearest register on a clock gate of its unit
-within the group's reach, or else of the nearest core register on the free
-clock, and its D input is tied low. It joins the scan chains when they are
-stitched by place, so a change that uses it keeps the clock tree and full
-scan. The only clock gates of the design are the statistics' eight, one per
-region's accumulators (section 8), so only groups of the statistics can
-take a gated clock. The table gives each group's flop clock, from the
-report of the first routed run (build/g150/flow/reports/spares.rpt).
-
-============== ============================================================
-Groups         Flop clock
-============== ============================================================
-stats_02       u_region_stats/g_region[6].u_gate
-stats_09       u_region_stats/g_region[5].u_gate
-stats_14       u_region_stats/g_region[1].u_gate
-stats_23       u_region_stats/g_region[7].u_gate
-stats_27       u_region_stats/g_region[3].u_gate
-stats_34       u_region_stats/g_region[6].u_gate
-stats_36       u_region_stats/g_region[4].u_gate
-stats_16, 17,  clk, no gated register of the statistics within 215 um
-18, 20, 28,
-33, 37
-lane, cmp and  clk, because the interpolators, the compare and the packer
-pack groups    have no clock gate
-(26 groups)
-============== ============================================================
+clock tree, which refuses dont_touch sinks. A spare flop must be clocked
+whenever a change could need it: it takes the clock of a gate that opens on
+every valid beat of its unit, or the free clock where the unit has none,
+never the gate of one FIFO entry or of a load once a row, and always a
+working reset. No gate of the design opens on every valid beat (the
+statistics' gates open for one region's groups, and those of section 10.6
+for one entry, slot or row), so every spare flop takes the clock, reset and
+scan enable of the nearest core register on the free clock whose reset a
+reset pin drives, and its D input is tied low. It joins the scan chains
+when they are stitched by place, so a change that uses it keeps the clock
+tree and full scan. The report of each run names the register whose clock
+each flop takes (build/g150/flow/reports/spares.rpt).
 
 The starting utilization is judged, as for the base, on the synthesized
-netlist without spares (48.12%). With the spares, the placed cells and
-macros fill 50.7% of the core.
+netlist without spares: 48.12% for release 1.2. With the clock gates of
+section 10.6 it is 46.36%, under the base's window of 47.5% to 48.5%,
+because the gates let synthesis drop the hold multiplexers of 3,280 flops.
+The grade keeps the base's outline as a drop-in replacement, so the check
+stays as it is and its miss is listed. With the spares, the placed cells and
+macros of release 1.2 filled 50.7% of the core.
 
 10.5 ECO 3 in metal
 -------------------
