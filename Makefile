@@ -730,3 +730,25 @@ versions:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(HASH_DIR)
+
+# ------------------------------------------------------------------------------
+# Power breakdown
+# ------------------------------------------------------------------------------
+
+# Power of a sign-off run by class and by unit, on that run's own inputs:
+# make power-breakdown POWER_RUN=build/signoff/NAME. The router's timer gives
+# flops and gates other internal power than sign-off's timer, so the open
+# timer runs the script.
+POWER_RUN ?= build/signoff/$(DESIGN)$(if $(GRADE),_$(GRADE))
+POWER_DIR  = build/power/$(notdir $(POWER_RUN))
+
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	@POWER_RUN=$(POWER_RUN) POWER_TSV=$(POWER_DIR)/power_breakdown.tsv \
+	 POWER_CELL_LIB=$(firstword $(TYP_LIBS)) \
+	    $(call view,scripts/power_breakdown.tcl,$(POWER_DIR)/power_breakdown.log)
+	@python3 scripts/power_table.py --registers 30 \
+	    --run $(notdir $(POWER_RUN)) $(POWER_DIR)/power_breakdown.tsv $(POWER_RUN)/report.json \
+	    > $(POWER_DIR)/power_table.rst
+	@cat $(POWER_DIR)/power_table.rst
