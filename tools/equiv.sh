@@ -53,7 +53,8 @@ open(sys.argv[2], 'w').write(text)
 PY
 cp -r "$stages" "$work/in/stages"
 
-# Job: both clocks, scan held off, crossings left to the sign-off command
+# Job: both clocks, scan held off, crossings left to the sign-off command.
+# EQUIV_BUDGET_S gives the search more than its 1,200 s where a level needs it.
 {
     echo "input_paths:"
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -68,7 +69,7 @@ cp -r "$stages" "$work/in/stages"
     echo "control_rule: off"
     echo "constants: {scan_en: 0}"
     echo "hints: ['in/stages']"
-    echo "budget_wall_s: 1200"
+    echo "budget_wall_s: ${EQUIV_BUDGET_S:-1200}"
     echo "threads: ${THREADS:-8}"
     echo "report_json: 'report.json'"
     echo "log_file: 'eqcheck.log'"
