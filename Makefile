@@ -300,6 +300,7 @@ hold-report-broken:
 include eco/eco.mk
 include grade/grade.mk
 include scripts/sram_check.mk
+include scripts/gate_activity.mk
 
 # ------------------------------------------------------------------------------
 # Picture and floorplan check
@@ -493,7 +494,8 @@ ci-grades:
 	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) detail_place && \
 	    $(SIGNOFF) run signoff/$(DESIGN)_$(grade).toml --early build/g$(grade)/flow/5_detail_place.def \
 	        --out $(BUILD)/signoff/ci_early_$(grade) && \
-	    $(MAKE) GRADE=$(grade) spare-check spare-check-broken spare-check-flop-broken SPARE_DEF=build/g$(grade)/flow/5_detail_place.def &&) true
+	    $(MAKE) GRADE=$(grade) spare-check spare-check-broken spare-check-flop-broken SPARE_DEF=build/g$(grade)/flow/5_detail_place.def && \
+	    $(MAKE) GRADE=$(grade) gate-activity gate-activity-broken &&) true
 
 ci-ecos:
 	$(MAKE) $(addsuffix -synth,$(ECO_LEVELS))
