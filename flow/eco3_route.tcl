@@ -246,10 +246,13 @@ if {[file exists $drc_report] && [file size $drc_report] > 0} {
 }
 puts "eco3_route: $reported reports in the router's final check, $violations on routed nets"
 
-# Every routed net must have wires
+# Every routed net must have wires, but a tie net whose spares were all
+# taken keeps its tie cell alone and needs none
 set unrouted {}
 foreach name [array names kind] {
-    if {[[$block findNet $name] getWire] eq "NULL"} { lappend unrouted $name }
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted $name }
 }
 
 write_def [file join $out_dir eco3_routed.def]

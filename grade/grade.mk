@@ -27,19 +27,23 @@ $(GRADE_SOURCES) $(filter-out $(GRADE_SOURCES),$(RTL_LIST)) &: $(call stamps,$(w
 	done
 
 # The project's own checks of the grade: scan shift through every chain of the
-# layout netlist, the four-state reset check on the patched RTL and the
+# layout netlist and its failure with one clock gate's test enable tied low,
+# the four-state reset check on the patched RTL and the
 # synthesized netlist, the starting utilization, the floorplan and scan check
-# of the final DEF, and the proof of the layout netlist against the patched
-# RTL. Each runs even when one before it fails.
+# of the final DEF, the proof of the layout netlist against the patched
+# RTL, the spare check, and the clock gates' activity on the workload with
+# its broken copies. Each runs even when one before it fails.
 .PHONY: grade-checks final-equiv
 grade-checks:
 	@status=0; \
 	 $(MAKE) scan-sim SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
+	 $(MAKE) scan-sim-gate-broken SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	 $(MAKE) xcheck || status=1; \
 	 $(MAKE) utilization || status=1; \
 	 $(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/final.def || status=1; \
 	 $(MAKE) final-equiv || status=1; \
 	 $(MAKE) spare-check || status=1; \
+	 $(MAKE) gate-activity gate-activity-broken || status=1; \
 	 exit $$status
 
 final-equiv: $(FLOW_DIR)/final.v
@@ -159,10 +163,10 @@ $(ECO3_FLOW)/final.gds: $(call stamps,$(ECO3_FLOW)/final.def scripts/merge_gds.p
 
 # The edit must refuse a copy of the grade's database whose defect clear is
 # not the cone it traces: one AOI22 gate reading bit 1 in place of bit 0, or
-# the NAND4 made a NOR4.
+# the gate that it drives made another type with the same pins.
 .PHONY: eco3-cone-broken
 eco3-cone-broken: $(FLOW_DIR)/final.odb
-	@for fault in echo nand; do \
+	@for fault in echo gate; do \
 	    broken=$(BUILD)/broken/eco3_$$fault; \
 	    mkdir -p $$broken/edit; \
 	    BROKEN_BASE=$(FLOW_DIR) BROKEN_OUT=$$broken CONE_BREAK=$$fault \

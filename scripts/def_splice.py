@@ -118,9 +118,14 @@ def main():
     for name, kind in sorted(changed.items()):
         if name not in base:
             fail(f'net {name} is not in {args.base}')
-        if name not in routes or not routes[name][1]:
-            fail(f'net {name} has no route in {args.routes}')
         header, old = base[name]
+        if name not in routes or not routes[name][1]:
+            # A tie net left with its tie cell alone loses its wiring
+            if kind == 'lose' and len(re.findall(r'\( \S+ \S+ \)', header)) < 2:
+                base[name] = (header, ' ')
+                report.append(f'{kind:5s} {name:34s} {0.0:8.1f} um  one pin left, wiring removed')
+                continue
+            fail(f'net {name} has no route in {args.routes}')
         new = routes[name][1]
         if kind == 'gain':
             if not old:
