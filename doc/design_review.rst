@@ -26,7 +26,7 @@ points, and each row names the points it answers. Section numbers in these
 rows are those of the interface specification, and their counts are printed
 by test=eco of the ECO 3 bench. Rows P1 to P6 come from the making of ECO 3
 on the grade's routed layout, and rows F1 and F2 from the reading of release
-1.1. Rows W1 to W11 come from the power recovery of the grade
+1.1. Rows W1 to W12 come from the power recovery of the grade
 (specification, section 10.6) and the reading of release 1.2, and rows V1
 to V10 from a review of that plan by a reader who had only section 10.6,
 the clock and reset section, the interface specification and the
@@ -325,7 +325,7 @@ requirements.
    * - W9
      - The grade's starting utilization falls under the base's window once the gates let synthesis drop the hold multiplexers
      - low
-     - Listed, not hidden: the grade keeps the base's outline as a drop-in replacement, so the utilization check is unchanged and fails at 46.36% against 47.5% to 48.5%
+     - Listed, not hidden: the grade keeps the base's outline as a drop-in replacement, so the utilization check is unchanged and fails at 46.35% against 47.5% to 48.5%
      - make GRADE=150 utilization (FAIL, listed miss in signoff/pending)
    * - W10
      - Ring SRAM read ports fire on cycles that need no access
@@ -337,6 +337,11 @@ requirements.
      - high
      - flow/eco3.tcl traces the cone from the echo registers and twins it gate by gate on spares of the same types
      - make GRADE=150 eco3 on the recovered grade; eco3-cone-broken (two broken copies refused)
+   * - W12
+     - Sign-off's mutant check left alive three mutants on the new gates (a column bound gate's and a result gate's enable stuck at 1, and offset_write stuck at 1 in the solver's result enable): each leaves the function unchanged, because the registers keep their load condition, and only wastes power, so no bench run can see it
+     - medium
+     - An own check of the gates' activity on the workload: scripts/gate_activity_check.sv counts each gate's clock pulses over the power window, and every group is held to twice its open share in the plan plus half a point (grade/gate_activity.txt)
+     - make GRADE=150 gate-activity (122 gates pass) and gate-activity-broken (each of the three mutants fails, the bench passing); the mutant check itself still lists them as survivors
    * - V1
      - Enables that are narrower than the old load condition (registers that loaded on every cycle) are not covered by the superset argument
      - high

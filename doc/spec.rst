@@ -398,6 +398,20 @@ run recorded at commit 27671e2). Fed only at the crossings of the chip's
 TopMetal2 straps with the block's TopMetal1 stripes, the static drop is
 0.094% (runs/ir_feed.rst gives the feed).
 
+The estimate of 70 mW came with no breakdown, and the measured 100.2 mW
+exceeds it by 30 mW. The breakdown of the base's sign-off figure
+(runs/power.rst) shows where: the clock pins of the 7,619 flip-flops take
+34.4 mW and the clock tree that drives them 15.7 mW, half of the block's
+power, although most of those flops hold their value on most cycles and
+only the statistics' 336 accumulators sit behind clock gates. Each scan
+flop's clock pin alone costs about 4.5 uW at 133 MHz, whether it loads or
+not, and the plan counted 5,600 flops, where the RTL has 7,619. The eight
+SRAM macros take 32.3 mW (17.9 mW for the four single-port ping-pong
+macros, which are read or written on most cycles, and 14.4 mW for the ring),
+the rest of the registers 6.8 mW, the combinational logic 10.9 mW, and
+leakage 0.013 mW at the typical corner. The 150 MHz grade recovers most of
+the clock pins' share by clock gating (section 10.6).
+
 6 Floorplan
 ===========
 
@@ -880,7 +894,7 @@ each flop takes (build/g150/flow/reports/spares.rpt).
 
 The starting utilization is judged, as for the base, on the synthesized
 netlist without spares: 48.12% for release 1.2. With the clock gates of
-section 10.6 it is 46.36%, under the base's window of 47.5% to 48.5%,
+section 10.6 it is 46.35%, under the base's window of 47.5% to 48.5%,
 because the gates let synthesis drop the hold multiplexers of 3,280 flops.
 The grade keeps the base's outline as a drop-in replacement, so the check
 stays as it is and its miss is listed. With the spares, the placed cells and
@@ -894,20 +908,47 @@ masks alone: no cell is added, removed, moved or resized, fill included, and
 the clock tree, ports, pins, outline and power grid stay as they are.
 
 The mapping is the project's own, because no tool computes a functional
-patch. Synthesis of the ECO 2 revision builds echo[in_region][0] as a NAND4
-(u_result_packer/_3509_) of four AOI22 gates, each selecting two regions'
-bit 0 with decoded region selects, and gates the pixel beats' defect flags
-with it in one NOR2 (u_result_packer/_3634_, input B). ECO 3 (flow/eco3.tcl)
-gives each of the four AOI22 gates a twin on a spare AOI22 with the same
-selects and the echo registers' bit 1, joins the twins' outputs in two
-spare AND2 gates and a spare NAND2 (echo[in_region][1]), and ORs that with
-bit 0 in a spare OR2, whose output takes the NOR2's input B. That is eight
-spares. The script checks the structure before it changes anything, takes
-for each new gate the free spare of its type nearest to its inputs, and
-moves the spares' inputs from their tie nets to the logic. A twin's input
-that would give its net a ninth load, over the library's fanout limit of 8,
-takes the same value from the input of the buffer, or of the pair of
-inverters, that drives that net.
+patch. Synthesis builds echo[in_region][0] from the echo registers' bit 0
+and the decoded region selects, in a shape that changes with every run, so
+ECO 3 (flow/eco3.tcl) finds it by structure. The cone is traced forward
+from the eight registers of bit 0, through buffers, and holds every gate
+whose inputs are bit 0, other gates of the cone or selects, which are nets
+that do not depend on bit 0. Its output is the one net where bit 0 of all
+eight regions first meets. The load of that net whose fanout ends on the
+pixel beats' defect flags, and nowhere else, is the gate of the flags. The
+other loads, the record's echo among them, keep bit 0 alone.
+
+The cone is checked before anything is changed. Every register of bit 0
+must enter it, it must have exactly one output net, hold no more than 12
+gates and read no more than 12 selects. It must also select bit 0. For
+every value of the selects, its output, computed from the cells' functions
+on truth tables, must be constant or the OR of one or more regions' bit 0,
+true for every value or inverted for every value, and each region must be
+selected alone by some value.
+
+Each gate of the cone then gets a twin on a spare of the same type, with
+bit 1 of the echo registers in place of bit 0, the twins in place of the
+cone's gates, and the same selects. The twin of the output gate gives
+echo[in_region][1] in the cone's sense. A type that the spare mix lacks is
+built from spares by a fixed table, which is proved against the cell's
+function before use (a NAND4 from two AND2 and a NAND2, for example). A
+spare OR2 of the two outputs, or a spare AND2 where the cone gives them
+inverted, takes the gate's input. Each new gate takes the free spare of its
+type nearest to its inputs, passing over a spare whose pin lies under
+Metal2 wires that the route must hold. The spares' inputs move from their
+tie nets to the logic. A twin's input that would give its net a ninth load,
+over the library's fanout limit of 8, takes the same value from the input
+of the buffer, or of the pair of inverters, that drives that net.
+
+The table gives the mapping on two netlists of the grade.
+
+================ ================================ ============== ===========================
+Netlist          Cone                             Gate's input   Spares
+================ ================================ ============== ===========================
+release 1.2      4 AOI22, NAND4 (true)            NOR2, B        4 AOI22, 2 AND2, NAND2, OR2
+clock gating     4 AOI22, NAND2, 2 AOI21          NOR2B, B_N     4 AOI22, NAND2, 2 AOI21,
+                 (inverted)                                      AND2
+================ ================================ ============== ===========================
 
 The changed nets are routed on Metal2 and Metal3 in a scratch session from
 the grade's final DEF (flow/eco3_route.tcl), in which every other net's
@@ -915,7 +956,9 @@ wires are held as special wires, which the router neither moves nor
 crosses. New nets and nets that lost pins (the tie nets and bit 0's net) are
 routed anew. A net that only gained pins keeps its old wires, and only a
 branch is routed, from its new pins to a 2 um tap cut into its Metal2 or
-Metal3 segment nearest to them. The router adds no cell: it would cure an
+Metal3 segment nearest to them. Such a net without a segment of 6 um on
+those layers is routed anew, and a tie net left with its tie cell alone
+loses its wiring. The router adds no cell: it would cure an
 antenna that it sees on a branch with a diode, but there the branch's old
 wiring is a held pin that hides the driver protecting it, so the antennas
 are judged on the spliced layout. scripts/def_splice.py writes the changed
