@@ -835,10 +835,15 @@ sg13g2_tielo (ties)    5     tie the group's spare inputs, eight at most
                              each, the kit's fanout limit
 ====================== ===== ==============================================
 
-The result packer's and the compare's groups carry two more AOI22 gates,
-three in all, because ECO 3 takes four AOI22 gates around the packer, and
-the spares left after a change of that size must still reach every cell of
-the four units within the plan's 250 um.
+The result packer's and the compare's groups carry more of the gates that
+ECO 3 takes: four more AOI22 gates (five in all), two more A21OI and AND2
+gates (three each) and one more OR2 (two). ECO 3 takes each gate from the
+group nearest to the change, four AOI22 gates among them, so that group
+must still hold one of each type afterwards for the spares left to reach
+every cell of the four units within the plan's 250 um. A first mix with
+two more AOI22 gates alone left the A21OI, AOI22 and AND2 spares 388.0,
+378.0 and 379.9 um from the farthest cell after ECO 3 on the gated grade,
+whose synthesis builds the cone with two A21OI gates and an AND2 as well.
 
 Groups are set out over the legal placement by a greedy cover: among 30 um
 bins that hold logic, the centre that reaches the most cells of the

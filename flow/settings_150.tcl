@@ -41,12 +41,21 @@ set spare_tie_cell   sg13g2_tielo
 set spare_tie_pin    L_LO
 set spare_tie_fanout 8
 
-# Groups of the packer and the compare carry two more AOI22 gates, so that
-# the spares left after a change of ECO 3's size (four AOI22 twins) still
-# reach those units' cells within the plan's 250 um.
+# Groups of the packer and the compare carry more of the gates that ECO 3
+# takes, so that the group nearest to a change of its size still holds one
+# of each type afterwards and the spares left reach those units' cells
+# within the plan's 250 um. ECO 3 took four AOI22, a NAND4's two AND2 and a
+# NAND2, and an OR2 on release 1.2's synthesis, and four AOI22, a NAND2, two
+# A21OI and an AND2 on the gated grade's, each from the nearest group.
 set spare_mix_extra {
-    pack sg13g2_a22oi_1 2
-    cmp  sg13g2_a22oi_1 2
+    pack sg13g2_a22oi_1 4
+    pack sg13g2_a21oi_1 2
+    pack sg13g2_and2_1  2
+    pack sg13g2_or2_1   1
+    cmp  sg13g2_a22oi_1 4
+    cmp  sg13g2_a21oi_1 2
+    cmp  sg13g2_and2_1  2
+    cmp  sg13g2_or2_1   1
 }
 set spare_mix {
     sg13g2_inv_1         2

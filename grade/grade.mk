@@ -33,6 +33,11 @@ $(GRADE_SOURCES) $(filter-out $(GRADE_SOURCES),$(RTL_LIST)) &: $(call stamps,$(w
 # of the final DEF, the proof of the layout netlist against the patched
 # RTL, the spare check, and the clock gates' activity on the workload with
 # its broken copies. Each runs even when one before it fails.
+# The proofs of the gated grade's netlists ran out of the equivalence job's
+# 1,200 s with 97 points open on a loaded machine; the grade's layout netlist
+# was proved in 13 minutes with the longer budget.
+GRADE_EQUIV_BUDGET_S := 3600
+
 .PHONY: grade-checks final-equiv
 grade-checks:
 	@status=0; \
@@ -47,7 +52,7 @@ grade-checks:
 	 exit $$status
 
 final-equiv: $(FLOW_DIR)/final.v
-	EQUIV_REMOVE_PORTS="$(ECO_SCAN_OUTPUTS)" $(call equivalence,$<,$(EQUIV_DIR)/final)
+	EQUIV_REMOVE_PORTS="$(ECO_SCAN_OUTPUTS)" EQUIV_BUDGET_S=$(GRADE_EQUIV_BUDGET_S) $(call equivalence,$<,$(EQUIV_DIR)/final)
 
 $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb ;
 
@@ -245,7 +250,7 @@ $(ECO3_FLOW)/reports/layers.rpt: $(call stamps,$(FLOW_DIR)/final.gds $(ECO3_FLOW
 	@tail -1 $@
 
 eco3-equiv: $(ECO3_FLOW)/final.v $(ECO3_NETLIST)
-	RTL="$(ECO3_RTL)" SYNTH_DIR=$(ECO3_DIR)/synth EQUIV_REMOVE_PORTS="$(ECO_SCAN_OUTPUTS)" \
+	RTL="$(ECO3_RTL)" SYNTH_DIR=$(ECO3_DIR)/synth EQUIV_REMOVE_PORTS="$(ECO_SCAN_OUTPUTS)" EQUIV_BUDGET_S=$(GRADE_EQUIV_BUDGET_S) \
 	    $(call equivalence,$<,$(ECO3_DIR)/equiv)
 
 else
