@@ -795,17 +795,21 @@ set join_master [expr {$sense eq "true" ? "sg13g2_or2_1" : "sg13g2_and2_1"}]
 set clear_cell [take_spare $join_master {*}[midpoint $clear_root $clear_gate]]
 set clear      [wire_spare $clear_cell [list A $clear_net B $bit1] X]
 
-# The gate's clear input moves from bit 0 alone to the joining gate
+# The gate's clear input moves from bit 0 alone to the joining gate. Bit 0's
+# net keeps its wiring, which may run above Metal3, cut back from that pin
+# alone (def_trim.py), and gets a branch to the joining gate like a net that
+# only gained pins.
+set lost_pin [[$clear_pin getInst] getName]/[[$clear_pin getMTerm] getName]
 $clear_pin disconnect
 $clear_pin connect $clear
-mark $clear_net lose
+set changed([$clear_net getName]) trim
 
 # The route taps a net that only gained pins on a Metal2 or Metal3 segment
 # at least three tap lengths long (eco3_route.tcl). A net without one is
 # routed anew, as a net that lost pins.
 set tap_segment 6000
 foreach name [lsort [array names changed]] {
-    if {$changed($name) ne "gain"} continue
+    if {$changed($name) ni {gain trim}} continue
     set longest 0
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
@@ -815,7 +819,7 @@ foreach name [lsort [array names changed]] {
             set longest [expr {max($longest, [$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
         }
     }
-    if {$longest < $tap_segment} {
+    if {$longest < $tap_segment && $changed($name) eq "gain"} {
         set changed($name) lose
         puts "eco3: $name has no Metal2 or Metal3 segment for a tap, routed anew"
     }
@@ -827,7 +831,7 @@ foreach name [lsort [array names changed]] {
 
 set file [open [file join $out_dir changed_nets.txt] w]
 foreach name [lsort [array names changed]] {
-    set pins [expr {$changed($name) eq "gain" ? $gained($name) : {}}]
+    set pins [expr {$changed($name) in {gain trim} ? $gained($name) : {}}]
     puts $file [join [list $changed($name) $name {*}$pins]]
 }
 close $file
@@ -842,6 +846,10 @@ close $file
 
 set file [open [file join $out_dir changed_pin.txt] w]
 puts $file $changed_pin
+close $file
+
+set file [open [file join $out_dir lost_pins.txt] w]
+puts $file "[$clear_net getName] $lost_pin"
 close $file
 
 write_verilog [file join $out_dir edit.v]

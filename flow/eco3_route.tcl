@@ -6,8 +6,10 @@
 # does not touch becomes a special net whose shapes are special wires, which
 # the router neither moves nor crosses. New nets and nets that lost pins are
 # routed anew. A net that only gained pins keeps its wires as held shapes,
-# and only a branch from its new pins to its nearest old pin is routed. The
-# routes go to eco3_routed.def, from which def_splice.py takes them.
+# and only a branch from its new pins to its nearest old pin is routed; so
+# does a net that lost a pin, once def_trim.py has cut its wiring back from
+# that pin (trimmed.def). The routes go to eco3_routed.def, from which
+# def_splice.py takes them.
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -19,7 +21,7 @@ set tap_length 2000
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(SRAM_LEFS) { read_lef $lef }
-read_def [file join $out_dir edited.def]
+read_def [file join $out_dir trimmed.def]
 
 set grid [[ord::get_db_tech] getManufacturingGrid]
 
@@ -127,7 +129,7 @@ foreach name [lsort [array names kind]] {
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
             puts $report "route $name [llength [$net getITerms]] pins"
         }
-        gain {
+        gain - trim {
             # Old wires are held under a net of their own, but for a window
             # of tap_length in the Metal2 or Metal3 segment nearest the new
             # pins. The window becomes a pin of the net, which then holds
@@ -153,10 +155,32 @@ foreach name [lsort [array names kind]] {
                 }
                 incr index
             }
+            # A net cut back from a lost pin may keep only short Metal2 and
+            # Metal3 pieces under wiring above; the nearest piece of at
+            # least a tap length then becomes the tap whole.
+            set whole 0
+            if {$best < 0 && $kind($name) eq "trim"} {
+                set index 0
+                foreach shape $shapes {
+                    lassign $shape type layer x1 y1 x2 y2
+                    if {$type eq "rect" && [$layer getName] in {Metal2 Metal3}
+                        && max($x2 - $x1, $y2 - $y1) >= $tap_length} {
+                        foreach new $new_pins {
+                            lassign [iterm_centre $new] nx ny
+                            set d [expr {hypot(($x1 + $x2) / 2 - $nx, ($y1 + $y2) / 2 - $ny)}]
+                            if {$d < $distance} { set best $index; set distance $d; set whole 1 }
+                        }
+                    }
+                    incr index
+                }
+            }
             if {$best < 0} { error "eco3_route: $name has no Metal2 or Metal3 segment for a tap" }
             lassign [lindex $shapes $best] type layer x1 y1 x2 y2
             set half [expr {$tap_length / 2}]
-            if {$x2 - $x1 > $y2 - $y1} {
+            if {$whole} {
+                set window [list $layer $x1 $y1 $x2 $y2]
+                set pieces {}
+            } elseif {$x2 - $x1 > $y2 - $y1} {
                 set centre [expr {($x1 + $x2) / 2 / $grid * $grid}]
                 set window [list $layer [expr {$centre - $half}] $y1 [expr {$centre + $half}] $y2]
                 set pieces [list [list rect $layer $x1 $y1 [expr {$centre - $half}] $y2] \

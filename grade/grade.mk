@@ -138,7 +138,7 @@ ECO3_FLOW    := $(ECO3_DIR)/flow
 # The pin whose driver the change replaces, the defect clear's input of the
 # gate of the defect flags, as the edit found it
 ECO3_CHANGED_PIN = $(or $(file < $(ECO3_FLOW)/changed_pin.txt),$(error $(ECO3_FLOW)/changed_pin.txt is missing or empty))
-ECO3_OUTPUTS := edited.def edit.v edit.connections changed_nets.txt spares_used.txt changed_pin.txt
+ECO3_OUTPUTS := edited.def edit.v edit.connections changed_nets.txt spares_used.txt changed_pin.txt lost_pins.txt
 
 .PHONY: eco3 eco3-checks eco3-equiv eco3-scan-sim
 eco3: $(ECO3_FLOW)/final.gds $(ECO3_FLOW)/reports/eco3.png
@@ -148,13 +148,17 @@ $(addprefix $(ECO3_FLOW)/,$(ECO3_OUTPUTS)) &: $(call stamps,$(FLOW_DIR)/final.od
 	ECO_BASE=$(FLOW_DIR) ECO_OUT=$(ECO3_FLOW) $(call layout,flow/eco3.tcl,$(ECO3_FLOW)/logs/edit.log)
 	@grep '^eco3:' $(ECO3_FLOW)/logs/edit.log
 
-$(ECO3_FLOW)/eco3_routed.def: $(call stamps,$(ECO3_FLOW)/edited.def $(ECO3_FLOW)/changed_nets.txt $(SETTINGS) \
+$(ECO3_FLOW)/trimmed.def: $(call stamps,$(ECO3_FLOW)/edited.def $(ECO3_FLOW)/lost_pins.txt scripts/def_trim.py)
+	python3 scripts/def_trim.py --def $(ECO3_FLOW)/edited.def --lost $(ECO3_FLOW)/lost_pins.txt --lef $(CELL_LEF) \
+	    --out $@ --report $(ECO3_FLOW)/reports/trim.rpt
+
+$(ECO3_FLOW)/eco3_routed.def: $(call stamps,$(ECO3_FLOW)/trimmed.def $(ECO3_FLOW)/changed_nets.txt $(SETTINGS) \
                                 flow/eco3_route.tcl)
 	FLOW_DIR=$(ECO3_FLOW) ECO_OUT=$(ECO3_FLOW) $(call layout,flow/eco3_route.tcl,$(ECO3_FLOW)/logs/route.log)
 	@grep '^eco3_route:' $(ECO3_FLOW)/logs/route.log
 
 $(ECO3_FLOW)/spliced.def: $(call stamps,$(ECO3_FLOW)/eco3_routed.def scripts/def_splice.py)
-	python3 scripts/def_splice.py --base $(ECO3_FLOW)/edited.def --routes $(ECO3_FLOW)/eco3_routed.def \
+	python3 scripts/def_splice.py --base $(ECO3_FLOW)/trimmed.def --routes $(ECO3_FLOW)/eco3_routed.def \
 	    --changed $(ECO3_FLOW)/changed_nets.txt --out $@ --report $(ECO3_FLOW)/reports/splice.rpt
 
 $(ECO3_FLOW)/final.odb: $(call stamps,$(ECO3_FLOW)/spliced.def $(ECO3_FLOW)/edit.connections \

@@ -6,8 +6,9 @@
 """Takes the DEF of a metal-only change with the old wiring (eco3.tcl) and
 the scratch DEF in which only the changed nets were routed (eco3_route.tcl),
 and writes a DEF in which every other line is the old one. New nets and nets
-that lost pins take their new routes; nets that only gained pins keep their
-old wiring and get the routed branch after it. Exits 1 on anything it cannot
+that lost pins take their new routes; nets that only gained pins, or were
+cut back from a lost pin (def_trim.py), keep their old wiring and get the
+routed branch after it. Exits 1 on anything it cannot
 read or place."""
 
 import argparse
@@ -109,7 +110,7 @@ def main():
     changed = {}
     for line in open(args.changed):
         fields = line.split()
-        if len(fields) < 2 or fields[0] not in ('new', 'gain', 'lose'):
+        if len(fields) < 2 or fields[0] not in ('new', 'gain', 'trim', 'lose'):
             fail(f'unreadable line in {args.changed}: {line.strip()}')
         changed[fields[1]] = fields[0]
 
@@ -127,7 +128,7 @@ def main():
                 continue
             fail(f'net {name} has no route in {args.routes}')
         new = routes[name][1]
-        if kind == 'gain':
+        if kind in ('gain', 'trim'):
             if not old:
                 fail(f'net {name} gained pins but had no wiring')
             routing = old + new.replace('\n      + ROUTED ', '\n      NEW ', 1)
