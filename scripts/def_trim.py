@@ -15,9 +15,14 @@ import re
 import sys
 
 sys.path.insert(0, __file__.rsplit('/', 1)[0])
-from def_splice import fail, nets_section, split_entries  # noqa: E402
+from def_splice import nets_section, split_entries  # noqa: E402
 
 HELD_ABOVE = 3
+
+
+def fail(message):
+    print(f'def_trim: {message}', file=sys.stderr)
+    sys.exit(1)
 
 
 def metal(layer):
