@@ -387,7 +387,7 @@ puts "eco3: [$clear_root getName] gives echo\[in_region\]\[0\][expr {$sense eq "
 # the one load of the clear whose fanout ends on those flags of the queue and
 # nowhere else. The other loads, such as the record's echo, must not reach
 # them, because the clear they see keeps its meaning.
-set defect_flag {^u_result_packer/fifo_data\\?\[[0-9]+\\?\]\\?\[([0-9]+)\\?\][^/]*/D$}
+set defect_flag {^u_result_packer/(?:fifo_data|g_fifo_entry)\\?\[[0-9]+\\?\](?:\.data_q)?\\?\[([0-9]+)\\?\][^/]*/D$}
 set gates {}
 foreach iterm [loads_through_buffers [output_of $clear_root]] {
     set inst [$iterm getInst]
