@@ -758,8 +758,28 @@ foreach inst $order {
     set master [master_of $inst]
     if {![dict exists $spare_masters $master]} { set master sg13g2_${type}_1 }
 
+    # A twin that reads echo registers sits between them and the cell it
+    # copies, one point for each input, so that neither its bit 1 inputs
+    # nor its selects run the whole way; the echo registers can lie 400 um
+    # from the cone, and a 900 um branch broke the antenna rule.
+    set near [place_near [dict values $feeders] $inst]
+    if {![dict size $feeders]} {
+        set points {}
+        foreach input [lindex [dict get $cone [$inst getName]] 0] {
+            lassign $input pin kind source
+            set register [expr {$kind eq "echo" ? [driver_of [dict get $echo 1 $source]] : ""}]
+            lappend points [centre [expr {$register ne "" ? $register : $inst}]]
+        }
+        set x 0
+        set y 0
+        foreach point $points {
+            incr x [lindex $point 0]
+            incr y [lindex $point 1]
+        }
+        set near [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    }
     if {[dict exists $spare_masters $master]} {
-        set spare [take_spare $master {*}[place_near [dict values $feeders] $inst]]
+        set spare [take_spare $master {*}$near]
         dict set twin_of [$inst getName] [list [wire_spare $spare $inputs $output] $spare]
         continue
     }
