@@ -536,6 +536,25 @@ proc metal1_boxes {iterm} {
 
 # The first signal pin of a spare that no Via1 can reach, or nothing. Its
 # own tie nets do not count, because they are routed anew.
+proc wired_above_metal3 {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    set shape [odb::dbShape]
+    set walker [odb::dbWireShapeItr]
+    $walker begin $wire
+    while {[$walker next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            set layer [[$via getTopLayer] getName]
+        } else {
+            set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni {Metal1 Metal2 Metal3}} { return 1 }
+    }
+    return 0
+}
+
 proc shut_pin {inst} {
     global metal2_shapes via_half_cut landing_half metal2_space access_step
     set own {}
@@ -607,6 +626,17 @@ proc take_spare {master x y} {
     }
     foreach entry [lsort -real -index 0 $spares] {
         set inst [lindex $entry 1]
+        # A tie net with wiring above Metal3 keeps its wiring, which can
+        # shut the spare's pins in, so its spares are passed over
+        set high ""
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[wired_above_metal3 [$iterm getNet]]} { set high [[$iterm getNet] getName] }
+        }
+        if {$high ne ""} {
+            puts "eco3: [$inst getName] passed over, its tie net $high has wiring above Metal3"
+            continue
+        }
         set pin [shut_pin $inst]
         if {$pin eq ""} {
             lappend taken $inst
@@ -627,6 +657,7 @@ proc midpoint {a b} {
 # with the pins that a gaining net gained
 array set changed {}
 array set gained {}
+array set lost {}
 proc mark {net kind {pin ""}} {
     global changed gained
     set name [$net getName]
@@ -647,6 +678,7 @@ proc wire_spare {inst connections output} {
         $tie setDoNotTouch 0
         $iterm disconnect
         mark $tie lose
+        lappend ::lost([$tie getName]) [$inst getName]/$pin
         $tie setDoNotTouch 1
         $iterm connect $net
         mark $net gain [$inst getName]/$pin
@@ -819,7 +851,7 @@ set clear      [wire_spare $clear_cell [list A $clear_net B $bit1] X]
 # net keeps its wiring, which may run above Metal3, cut back from that pin
 # alone (def_trim.py), and gets a branch to the joining gate like a net that
 # only gained pins.
-set lost_pin [[$clear_pin getInst] getName]/[[$clear_pin getMTerm] getName]
+lappend lost([$clear_net getName]) [[$clear_pin getInst] getName]/[[$clear_pin getMTerm] getName]
 $clear_pin disconnect
 $clear_pin connect $clear
 set changed([$clear_net getName]) trim
@@ -845,12 +877,38 @@ foreach name [lsort [array names changed]] {
     }
 }
 
+# A tie net that lost spare inputs and has wiring above Metal3 keeps it too,
+# cut back from those pins, and is not routed, since it gained none; one
+# left with its tie alone loses its wiring.
+foreach name [lsort [array names changed]] {
+    if {$changed($name) ne "lose" || ![info exists lost($name)]} continue
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] < 2 || [set wire [$net getWire]] eq "NULL"} continue
+    set high 0
+    $walker begin $wire
+    while {[$walker next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            set layer [[$via getTopLayer] getName]
+        } else {
+            set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni {Metal1 Metal2 Metal3}} { set high 1 }
+    }
+    if {$high} {
+        set changed($name) kept
+        puts "eco3: $name has wiring above Metal3 and is cut back from [join $lost($name) {, }]"
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------
 
 set file [open [file join $out_dir changed_nets.txt] w]
 foreach name [lsort [array names changed]] {
+    if {$changed($name) eq "kept"} continue
     set pins [expr {$changed($name) in {gain trim} ? $gained($name) : {}}]
     puts $file [join [list $changed($name) $name {*}$pins]]
 }
@@ -869,7 +927,10 @@ puts $file $changed_pin
 close $file
 
 set file [open [file join $out_dir lost_pins.txt] w]
-puts $file "[$clear_net getName] $lost_pin"
+foreach name [lsort [array names changed]] {
+    if {$changed($name) ni {trim kept}} continue
+    foreach pin $lost($name) { puts $file "$name $pin" }
+}
 close $file
 
 write_verilog [file join $out_dir edit.v]

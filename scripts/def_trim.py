@@ -123,13 +123,14 @@ def main():
                 x1 <= x <= x2 and y1 <= y <= y2 for x, y in element[2])
 
         alive = list(range(len(parts)))
-        for inst in instances:
+        for inst in sorted(set(instances)):
             if inst in kept_pins:
                 fail(f'{inst} still lies on net {name}')
             vias = [i for i in alive if inside(parts[i], inst)]
-            if len(vias) != 1:
-                fail(f'net {name} has {len(vias)} first vias on {inst}, where one was expected')
-            alive.remove(vias[0])
+            if len(vias) != instances.count(inst):
+                fail(f'net {name} has {len(vias)} first vias on {inst}, where {instances.count(inst)} were expected')
+            for i in vias:
+                alive.remove(i)
         # Pins that the change gave the net are spares' and have no wiring yet
         anchors = set()
         for inst in kept_pins:
@@ -170,7 +171,8 @@ def main():
         body = [s for k, s in enumerate(statements[2::2]) if k in keep_index]
         if not body:
             fail(f'net {name}: nothing of its wiring is left')
-        nets[name] = (header, '\n      + ROUTED ' + '\n      NEW '.join(body))
+        # The statement before the closing semicolon keeps its space
+        nets[name] = (header, '\n      + ROUTED ' + '\n      NEW '.join(b.rstrip() for b in body) + ' ')
         report.append(f'{name}: {len(gone)} of {len(parts)} pieces cut back from {" ".join(instances)}, '
                       f'layers {" ".join(sorted({str(l) for p in gone for l in p[1]}))}')
 
