@@ -6,16 +6,132 @@
 ECO 3: label regions in metal alone
 ===================================
 
+ECO 3 was made again on the grade of release 1.3, the grade with clock
+gates (runs/grade_150.rst, section 7), by the stage of commit 6d700b5 on the
+grade's layout of commit 61c2af9 (final DEF md5 69fda6109379). Sections 1 to
+6 give that run; section 7 keeps the record of ECO 3 on release 1.2's
+grade.
+
+1 Run
+=====
+
+::
+
+    make GRADE=150 eco3-paths       # through the changed pin, before and after
+    make GRADE=150 eco3 eco3-synth
+    signoff run signoff/mirandela_150_eco3.toml --only frozen --out build/signoff/eco3_frozen
+    signoff run signoff/mirandela_150_eco3.toml --record --only function,logic,timing,layout,project
+    make GRADE=150 eco3-checks eco3-layers eco3-cone-broken eco3-picture
+
+The edit no longer names synthesized instances. It traces the cone of
+echo[in_region][0] from the echo registers of bit 0, checks on truth tables
+that it selects bit 0, and twins it gate by gate on spares
+(doc/spec.rst, section 10.5). The gated grade's synthesis built the cone
+from four AOI22 gates, a NAND2 and two A21OI gates, giving bit 0 inverted
+(u_result_packer/_2126_), which gates the defect flags at the B_N input of
+a NOR2B (u_result_packer/_2224_); release 1.2's had four AOI22 gates into a
+NAND4 and a NOR2. The joining gate is therefore an AND2 of the inverted
+bits. ``make GRADE=150 eco3-cone-broken`` refuses a copy of the database
+with an AOI22 on bit 1 and one with a cone gate of another type.
+
+2 Spares and nets
+=================
+
+Eight spares were taken, and 30 nets changed: 8 new, 13 that gained pins
+(the bit 1 registers and the selects), 8 tie nets that lost spares, and bit
+0's net, which lost the NOR2B's pin.
+
+==================== =============== =====================
+Spare                Type            Place (um)
+==================== =============== =====================
+spare_pack_19_a22oia sg13g2_a22oi_1  1705.44, 825.93
+spare_pack_19_a22oid sg13g2_a22oi_1  1702.08, 833.49
+spare_pack_04_a22oib sg13g2_a22oi_1  2087.04, 769.23
+spare_pack_07_a22oib sg13g2_a22oi_1  2084.64, 1011.15
+spare_pack_19_nand2b sg13g2_nand2_1  1686.72, 825.93
+spare_pack_19_a21oia sg13g2_a21oi_1  1699.92, 825.93
+spare_pack_19_a21oic sg13g2_a21oi_1  1710.96, 833.49
+spare_pack_04_and2a  sg13g2_and2_1   2082.00, 765.45
+==================== =============== =====================
+
+Three runs of the stage failed before this one, each on a check of its
+own:
+
+- Bit 0's net runs 185 um on Metal5, and routing it anew, as release 1.2's
+  stage did with a net that lost pins, changed Via3 to Metal5 (frozen check,
+  10 of 14). scripts/def_trim.py now cuts its wiring back from the lost pin
+  alone (three pieces on Metal1 to Metal3) and the net gets a branch to the
+  AND2, as a net that only gained pins does.
+- The echo registers lie 400 um from the cone on this layout, and the twins
+  sat by the cone: a bit 1 branch of 935 um broke the antenna rule
+  (cumulative ratio 215.8 against 200). A twin that reads echo registers now
+  takes the spare nearest the mean of its inputs' places; the longest bit 1
+  branch is 545 um.
+- A tie net that routing had taken onto Metal4 lost its Via3 when it was
+  routed anew (frozen check, 12 of 14), and cut back instead, its Metal2
+  shut the spare's pins in. Spares on such a tie net are now passed over.
+
+3 Timing through the change
+===========================
+
+The worst setup path at the slow corner and hold path at the fast corner
+through the changed pin, each with its level's sign-off extraction (``make
+GRADE=150 eco3-paths``):
+
+=============================== ============ ============ =====================================
+Through                         Setup (ns)   Hold (ns)    Setup endpoint
+=============================== ============ ============ =====================================
+u_result_packer/_2224_/B_N,     +2.598       +0.469       u_result_packer/g_fifo_entry[7].
+before ECO 3                                              data_q[41]
+u_result_packer/_2224_/B_N,     +0.407       +0.605       the same
+after ECO 3
+=============================== ============ ============ =====================================
+
+Release 1.2's grade had +2.244 ns through the same change before ECO 3 and
++0.991 ns after. The recovered grade starts with more slack there, but the
+long branches to the echo registers and the selects spend 2.191 ns of it.
+
+4 Layers and frozen check
+=========================
+
+The frozen check alone (``--only frozen``) passed 14 of 14 on this layout:
+no cell added, removed, moved or resized, fill included; clock tree,
+ports, pins, outline unchanged; every layer from Via3 up unchanged. ``make
+GRADE=150 eco3-layers`` finds only Via1, Metal2, Via2 and Metal3 changed.
+
+5 Sign-off and own checks
+=========================
+
+The sign-off run with the record passed every check it ran (function,
+logic, timing, layout, project groups); the decks ran in the release run
+(runs/signoff_report.txt). The spare check after ECO 3 holds the plan's
+250 um again (section 10.4's larger groups near the packer and the
+compare). The own checks' results are given in the README for the release
+run.
+
+6 Picture
+=========
+
+The changed nets' routes in red and the spares taken in yellow, over the
+layout around the result packer (``make GRADE=150 eco3-picture``), scaled
+to 640 pixels.
+
+.. image:: eco3.png
+   :width: 480
+
+7 ECO 3 on release 1.2's grade
+==============================
+
 The figures below come from runs of make in an empty build folder on
 2026-12-21. The grade with spares was rebuilt from the sources at commit
 1ab57b7 (final DEF md5 1441d62f154b, equal to the layout of the earlier
 working build at commit 7abd972), and ECO 3 was made on it with the stage
-of commit e94a51a (final DEF md5 79a9da9ff12f). Section 6 gives the first
+of commit e94a51a (final DEF md5 79a9da9ff12f). Section 7.6 gives the first
 whole sign-off run, on the layout of the stage at 7abd972, which failed
 three checks, and what was changed.
 
-1 Run
-=====
+7.1 Run
+-------
 
 ::
 
@@ -38,8 +154,8 @@ shapes, which it reads as special wires of other nets, and none on the 33
 routed nets; the sign-off DRC and LVS below judge the whole layout. The
 stage took about 6 minutes of the rebuild.
 
-2 Spares used
-=============
+7.2 Spares used
+---------------
 
 ECO 3 takes eight spares: a twin of each of the four AOI22 gates that
 select bit 0 of a region's echoed reserved field, with bit 1 in its place,
@@ -73,8 +189,8 @@ the nearest, spare_pack_32's, to the first twin, and the next nearest was
 spare_cmp_10's, 181 um away in a compare group (each group holds one
 AOI22).
 
-3 New connections
-=================
+7.3 New connections
+-------------------
 
 Wire length and layers of each changed net, from the splice report
 (build/g150/eco3/flow/reports/splice.rpt). A new net is a spare's output.
@@ -125,8 +241,8 @@ spare_pack_32_low2              lose   8.3        Metal2, Metal3
 The branches of the echo registers' bit 1 (echo[k][1]) are the longest,
 177 to 571 um, ending at the four AOI22 twins.
 
-4 Timing through the change
-===========================
+7.4 Timing through the change
+-----------------------------
 
 ``make GRADE=150 eco3-paths`` times the worst path through the replaced
 pin (u_result_packer/_3634_/B) on the grade's layout and, after ECO 3,
@@ -158,8 +274,8 @@ fifo_data[7][41]: 6.654 ns of arrival against 7.644 ns required. The
 change costs that path 1.253 ns, and the grade's worst path elsewhere
 (+0.335 ns in the flow) still sets its period.
 
-5 Layers
-========
+7.5 Layers
+----------
 
 ``make GRADE=150 eco3-layers`` compares the grade's and ECO 3's GDS layer
 by layer (scripts/layer_diff.py, build/g150/eco3/flow/reports/layers.rpt):
@@ -179,8 +295,8 @@ TopMetal1 and the pin and label layers are equal, so the change needs four
 masks, Via1, Metal2, Via2 and Metal3, within the five that the plan allows;
 no net needed Via3 or Metal4.
 
-6 Sign-off
-==========
+7.6 Sign-off
+------------
 
 The frozen check alone came first (``--only frozen``, its own --out):
 14 of 14 items passed, base_layers, clock_tree, ports, pins, pin_order and
@@ -268,8 +384,8 @@ their own: PASS, 3 of 3 items (``signoff run
 signoff/mirandela_150_eco3.toml --only drc``, 80 minutes,
 runs/signoff_report.txt).
 
-7 Own checks
-============
+7.7 Own checks
+--------------
 
 ``make GRADE=150 eco3-checks`` on the same layout: scan shift through all
 eight chains of the layout netlist (7,663 flops, SCAN PASS), the four-state
@@ -294,13 +410,13 @@ wiring part was seen to fail on this layout when the eight spares taken
 are not named as used (32 problems: their inputs off the tie nets and
 their outputs driving nets).
 
-8 Picture
-=========
+7.8 Picture
+-----------
 
 The changed nets' routes in red and the eight spares in yellow over the
 layout around the result packer (``make GRADE=150 eco3-picture``,
 scripts/eco_picture.py, x 1700 to 2246 um, y 300 to 1000 um), scaled to 800
 pixels wide.
 
-.. image:: eco3.png
+.. image:: eco3_1p2.png
    :width: 480

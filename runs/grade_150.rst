@@ -358,12 +358,120 @@ layout is runs/grade_150_1p1.png.
 .. image:: grade_150.png
    :width: 480
 
+7 Power recovery
+================
+
+The grade of release 1.3 puts 114 clock gates in front of 4,886 holding
+flip-flops (doc/spec.rst, section 10.6) and is built again from synthesis
+with the base's outline, ports and pin places. Five layouts came before the
+one signed off, each a whole run of about ten minutes:
+
+- The first, with the read capture gated, had setup +0.335 ns and hold
+  +0.068 ns, but the gates sat where the placer had left them, next to their
+  enable logic: the result packer's echo gate lay 382 um from the centre of
+  its 128 registers. Each gate is now moved to the centre of its registers
+  before legal placement (gates_at_sinks in flow/settings_150.tcl).
+- The read capture went back to the free clock, as the plan has it.
+- The spare groups' cover, which ran on the global placement, missed a
+  statistics cell that legalization had moved 121 um (spare check 313.8 um
+  against 250); the cover now runs on the legal placement.
+- The spare check after ECO 3 measured 388.0 um for the A21OI gates left,
+  because the gated synthesis builds ECO 3's cone with A21OI and AND2 gates
+  too; the packer's and the compare's groups now carry five AOI22, three
+  A21OI, three AND2 and two OR2.
+- The sign-off RTL check stopped on memories: the FIFO entries and column
+  bounds, written on a gated clock each, read as memories with a write port
+  on every clock. They are now registers of their own.
+
+The layout of commit 61c2af9 (final DEF md5 69fda6109379) gave:
+
+=================================== ====================================
+Item                                Figure
+=================================== ====================================
+synthesized cells, area             38,238, 664,403 um2 (45,424 and
+                                    722,997 um2 at release 1.2)
+starting utilization, no spares     46.35%, under the window of 47.5% to
+                                    48.5% (listed in signoff/pending)
+placed cells                        47,632 (54,867 at release 1.2)
+placed utilization                  49.2%
+clock gates                         122 (114 new, 8 of the statistics)
+flops behind gates                  5,222 of 7,649 scan flops
+spares, groups                      24 groups, 684 spares and ties
+farthest cell from a spare type     219.4 um of the 250 um goal
+clock tree buffers (clk, isp_clk)   1,415 and 143 at the tree step
+=================================== ====================================
+
+The sign-off run with the record (``signoff run
+signoff/mirandela_150.toml --record --only
+function,logic,timing,layout,project``) passed all 29 checks it ran, the
+power goal among them; the decks ran in the release run. The worst slack
+of each mode and corner:
+
+====== ================ ============ ===========
+Mode   Corner           Setup (ns)   Hold (ns)
+====== ================ ============ ===========
+func   slow_1p08V_125C  +0.392       +0.266
+func   typ_1p20V_25C    +1.231       +0.139
+func   fast_1p32V_m40C  +1.619       +0.069
+shift  slow_1p08V_125C  +15.028      +0.266
+shift  typ_1p20V_25C    +16.932      +0.139
+shift  fast_1p32V_m40C  +18.010      +0.069
+====== ================ ============ ===========
+
+Power over the workload window is 83.928 mW, against 116.099 mW at
+release 1.2 and the goal of 104.0 mW (runs/power.rst). The static IR drop
+from the strap feed is 0.089% (1.07 mV). Mutants 27 of 30 and 20 of 20 in
+control logic, coverage 99.4% of lines and 98.3% of branches.
+
+The clock tree with the gates, from the flow's report of the final layout
+(reports/final.clocks.rpt, extraction of the flow) and the sign-off clocks
+check:
+
+================================ =========================== ==========
+Sinks at the slow corner         Latency (ns)                Skew (ns)
+================================ =========================== ==========
+clk registers (7,061)            1.702 to 1.841              0.139
+clk gates (106)                  1.050 to 1.457, mean 1.198
+clk SRAM pins (12)               1.638 to 1.737              0.098
+isp_clk registers (586)          0.931 to 0.975              0.044
+isp_clk gates (16)               0.445 to 0.459
+================================ =========================== ==========
+
+Sign-off gives the mean clk arrival at 1.772 ns with 0.139 ns of skew,
+and isp_clk at 0.956 ns. The gates take their clock 0.57 ns before their
+registers on average, against the plan's 0.35 ns, which leaves an enable
+launched at the latest register arrival 6.666 - 0.25 - 0.26 - (1.05 x
+1.841 - 0.95 x 1.050) = 5.22 ns; sign-off's clock-gating checks pass in
+both modes at every corner. scripts/gate_report.py measures each gate
+against its registers on the final DEF (reports/gates.rpt): the gates lie
+within 35 um of their registers' centre, but for four of the tolerance
+parser's header gates (59 to 99 um), whose 48 registers each spread over up
+to 760 um, between the parser and the solver and packer that read them.
+
+No sizing recovery was used: the gating met the goal by 20 mW, and the
+hold cells take about 0.2 mW. The grade's own checks (``make GRADE=150
+grade-checks``) pass, but for the starting utilization: scan shift through
+all eight chains (7,649 flops) and its failure with one gate's test enable
+tied low, the four-state reset check on the patched RTL and the
+synthesized netlist, the floorplan and scan check, the proof of the final
+netlist against the patched RTL (EQUIVALENT in 13 minutes with the search
+budget of 3,600 s; the default 1,200 s ran out with 97 points open on a
+loaded machine), the spare check and its flop-on-a-gate broken copy, and
+the gate activity check with its three broken copies.
+
+The layout picture of this layout (``make GRADE=150 final_picture``),
+scaled to 640 pixels. Release 1.2's is runs/grade_150_1p2.png.
+
+.. image:: grade_150.png
+   :width: 480
+
 7 Not checked
 =============
 
-- The bench runs clk and isp_clk at exactly 6.666 ns with one phase
-  offset, so the live FIFO is never simulated with the clocks drifting
-  (doc/design_review.rst, row G12).
+- Up to release 1.2 the bench ran clk and isp_clk at exactly 6.666 ns
+  with one phase offset. Release 1.3 runs its third random run at 6.670 ns
+  (doc/design_review.rst, row W2); the layout's timing of the crossing is
+  not simulated.
 - Metal density: no DRC run checks it.
 - No skew was scheduled at the macros, so the specification's fallback for
   the read paths (section 10.2) was not tried.

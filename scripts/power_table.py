@@ -166,7 +166,7 @@ def table(title, first, rows, total=True):
     for index, line in enumerate(lines):
         print("  ".join(cell.ljust(width) if column == 0 else cell.rjust(width)
                         for column, (cell, width) in enumerate(zip(line, widths))).rstrip())
-        if index == 0 or (total and index == len(lines) - 2):
+        if index == 0:
             print(rule)
     print(rule)
     print()
