@@ -568,27 +568,27 @@ in name, size and every pin shape (``check-views``, item lef.base), so the
 chip can place either at the same instance. ``make handoff`` writes its
 views into build/handoff/mirandela_150 from build/g150/flow, with the
 grade's functional constraints (constraints/func_150.sdc). The figures of
-this section are those of the grade with its spare cells (section 12),
-from the working build at commit 1ab57b7, whose layout the release 1.2 run
-rebuilt. Every item of ``check-views`` passes on its views. The largest
+this section are those of release 1.3's grade, with the clock gates of its
+power recovery (doc/spec.rst, section 10.6) and its spare cells (section
+12), from the working build at commit b2c0dbd. Every item of ``check-views`` passes on its views. The largest
 gap of an arc is 7.7 ps (hold of tol_tdata[46], falling clk, slow corner),
 and the hold arc of tol_tvalid that misses its tolerance in the base's and
 ECO 2's views lies within it here.
 
 The flow's clock report of the grade's layout (build/g150/flow/reports/
-final.clocks.rpt) gives the registers' arrivals below. The tree is deeper
-than the base's by about 0.06 ns at the slow corner (mean 1.572 against
-1.510 ns), and its skew is 0.169 ns against 0.107 ns. The SRAMs' clock
-pins lie between 0.009 and 0.090 ns ahead of the registers' mean at the
-slow corner.
+final.clocks.rpt) gives the registers' arrivals below. The tree, with 122
+clock gates in it, is deeper than the base's by about 0.26 ns at the slow
+corner (mean 1.772 against 1.510 ns), and its skew is 0.139 ns against
+0.107 ns. The SRAMs' clock pins lie between 0.035 and 0.134 ns ahead of the
+registers' mean at the slow corner.
 
 ========= ====== ==================== ======= ====================
 Clock     Corner Register latency, ns Skew    SRAM clock pins, ns
 ========= ====== ==================== ======= ====================
-clk       slow   1.490 to 1.660       0.169   1.483 to 1.563
-clk       fast   0.635 to 0.712       0.077   0.633 to 0.691
-isp_clk   slow   0.640 to 0.661       0.021
-isp_clk   fast   0.273 to 0.287       0.014
+clk       slow   1.702 to 1.841       0.139   1.638 to 1.737
+clk       fast   0.750 to 0.822       0.072   0.728 to 0.792
+isp_clk   slow   0.931 to 0.975       0.044
+isp_clk   fast   0.387 to 0.421       0.034
 ========= ====== ==================== ======= ====================
 
 The timing views carry the insertion delays below, read as those of
@@ -614,13 +614,15 @@ Item                         mirandela               mirandela_150
 ============================ ======================= =======================
 clk period                   7.518 ns                6.666 ns
 function                     the base                mirandela_eco2
-power, workload, typical     100.2 mW                116.1 mW
-static IR drop, strap feed   0.094%                  0.090% (1.08 mV)
-clk skew at the registers,   0.107 ns                0.169 ns
+power, workload, typical     100.2 mW                83.9 mW (116.1 mW at
+                                                     release 1.2)
+static IR drop, strap feed   0.094%                  0.089% (1.07 mV)
+clk skew at the registers,   0.107 ns                0.139 ns
 slow corner
-setup slack, slow corner     +0.743 ns               +0.345 ns
-hold slack, fast corner      +0.075 ns               +0.068 ns
-spare cells                  none                    720, section 12
+setup slack, slow corner     +0.743 ns               +0.392 ns
+hold slack, fast corner      +0.075 ns               +0.069 ns
+clock gates                  8                       122
+spare cells                  none                    24 groups, section 12
 ============================ ======================= =======================
 
 The power and IR figures are those of the sign-off run recorded in
@@ -634,25 +636,25 @@ differ from the base's.
 12 Spare cells and ECO 3
 ========================
 
-mirandela_150 carries 720 spare cells and 200 tie cells in 40 groups
-(doc/spec.rst, section 10.4), about 1.3% of its standard-cell area. Each
-group holds two inverters, a drive-2 buffer, two NAND2, a NOR2, an AND2, an
-OR2, an XOR2, an A21OI, an A22OI, an O21AI, two MUX2, a delay cell
-(dlygate4sd3), a tie-high and a tie-low cell, and a scan flop with reset,
-with five tie-low cells that hold the spare gates' inputs. The groups stand
-over the logic of the interpolators (8 groups), the statistics (14), the
-compare (11) and the result packer (7); no cell of those four units'
-synthesized logic lies farther than 210.7 um from a spare of each type
-(273.6 um counting the buffers and hold cells that the layout added). The spare flops sit in
-the scan chains (7,663 scan flops in all, against 7,623 without spares) and
-are clocked from the statistics' clock gates or from clk. They change
+mirandela_150 of release 1.3 carries its spare cells in 24 groups
+(doc/spec.rst, section 10.4). Each group holds two inverters, a drive-2
+buffer, two NAND2, a NOR2, an AND2, an OR2, an XOR2, an A21OI, an A22OI, an
+O21AI, two MUX2, a delay cell (dlygate4sd3), a tie-high and a tie-low
+cell, and a scan flop with reset, with the tie-low cells that hold the
+spare gates' inputs. The groups of the compare and the result packer also
+hold four more A22OI, two more A21OI and AND2, and one more OR2. The groups
+stand over the logic of the interpolators (5 groups), the statistics (6),
+the compare (6) and the result packer (5); no cell of those four units'
+synthesized logic lies farther than 219.4 um from a spare of each type.
+The spare flops sit in the scan chains (7,649 scan flops in all) and are
+clocked from clk, with a reset that the reset synchronizer drives. They change
 nothing at the boundary: pins, outline, supply and the chains' ports are
 those of section 3 to 8.
 
 mirandela_150_eco3 is ECO 3 (interface specification, section 8.3) made on
-mirandela_150's final layout in the metal masks alone. It takes eight
-spares (four A22OI, two AND2, a NAND2 and an OR2, in three of the result
-packer's groups and one of the compare's) and wires them on Metal2 and
+mirandela_150's final layout in the metal masks alone. On release 1.3's
+grade it takes eight spares (four A22OI, a NAND2, two A21OI and an AND2,
+in three of the result packer's groups) and wires them on Metal2 and
 Metal3. The masks that change are Via1, Metal2, Via2 and Metal3, in the
 comparison of the two GDS files (runs/eco3.rst); the base layers, Metal1
 and every layer from Via3 up, the clock tree, the pins and the outline are
@@ -665,8 +667,8 @@ pin shape (``check-views``, items lef.base and lef.grade). Its views are in
 build/handoff/mirandela_150_eco3, from its own layout, and its timing
 differs from the grade's only in the paths through the change. The table
 gives its figures beside the grade's, from the sign-off runs of both
-levels recorded in runs/signoff.csv, which the release 1.2 run
-repeated, and from the hand-off views.
+levels recorded in runs/signoff.csv at commit b2c0dbd, and from the
+hand-off views.
 
 ============================ ======================= =======================
 Item                         mirandela_150           mirandela_150_eco3
@@ -675,18 +677,18 @@ function                     mirandela_eco2          mirandela_eco2 with
                                                      label regions
 setup slack, slow corner     +0.345 ns               +0.345 ns
 hold slack, fast corner      +0.068 ns               +0.068 ns
-setup through the change     +2.244 ns               +0.991 ns
-power, workload, typical     116.1 mW                116.1 mW
-static IR drop, strap feed   0.090%                  0.090%
+setup through the change     +2.598 ns               +0.407 ns
+power, workload, typical     83.9 mW                 83.9 mW
+static IR drop, strap feed   0.089%                  0.089%
 clk insertion, slow corner   1.313 to 1.490 ns       1.313 to 1.490 ns
 largest arc gap of the views 7.7 ps                  7.7 ps
-spare cells left             720                     712
+spare flops, spare gates     24, every type          24, eight gates used
 masks against mirandela_150  none                    Via1, Metal2, Via2,
                                                      Metal3
 ============================ ======================= =======================
 
 The clock tree, the pins and every arc's clock insertion are the grade's,
 so the chip's timing of the grade serves ECO 3 except on the paths through
-the change, which keep 0.99 ns of setup slack at the slow corner. The spare
-flops are not used by ECO 3, so both revisions have 7,663 scan flops on the
+the change, which keep 0.41 ns of setup slack at the slow corner. The spare
+flops are not used by ECO 3, so both revisions have 7,649 scan flops on the
 same chains in the same order.
