@@ -856,7 +856,7 @@ routed run gave 40 groups, 720 spares and 200 tie cells, 10,814 um2 in all,
 as scan flops) and 1.18% of the placed one. That cover ran on the global
 placement, where legalization later moved single cells up to 120 um out of
 their group's reach, so it now runs after legal placement. On the grade with
-the clock gates of section 10.6 it gives 24 groups and 585 cells.
+the clock gates of section 10.6 it gives 24 groups with 684 spare and tie cells.
 
 About 1% is the share that keeps the starting utilization inside the base's
 window while giving every unit of section 8 enough spares for a change of
