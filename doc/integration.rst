@@ -570,8 +570,9 @@ views into build/handoff/mirandela_150 from build/g150/flow, with the
 grade's functional constraints (constraints/func_150.sdc). The figures of
 this section are those of release 1.3's grade, with the clock gates of its
 power recovery (doc/spec.rst, section 10.6) and its spare cells (section
-12), from the working build at commit b2c0dbd. Every item of ``check-views`` passes on its views. The largest
-gap of an arc is 7.7 ps (hold of tol_tdata[46], falling clk, slow corner),
+12), from the working build at commit b2c0dbd. Every item of
+``check-views`` passes on its views. The largest gap of an arc is 7.1 ps
+(hold of tol_tdata[33], falling clk, slow corner),
 and the hold arc of tol_tvalid that misses its tolerance in the base's and
 ECO 2's views lies within it here.
 
@@ -593,18 +594,18 @@ isp_clk   fast   0.387 to 0.421       0.034
 
 The timing views carry the insertion delays below, read as those of
 section 5. The hand-off constraints count each port delay from the
-reference arrivals that their headers name: clk 1.4944 and 1.6517 ns at the
-slow corner and 0.6391 and 0.7063 ns at the fast corner, early and late.
+reference arrivals that their headers name: clk 1.6833 and 1.8604 ns at the
+slow corner and 0.7485 and 0.8273 ns at the fast corner, early and late.
 
 ========= ====== ======================== ========================
 Clock     Corner min_clock_tree_path, ns  max_clock_tree_path, ns
 ========= ====== ======================== ========================
-clk       slow   1.313                    1.490
-clk       typ    0.848                    0.962
-clk       fast   0.583                    0.662
-isp_clk   slow   0.531                    0.552
-isp_clk   typ    0.343                    0.358
-isp_clk   fast   0.239                    0.254
+clk       slow   1.507                    1.710
+clk       typ    0.981                    1.123
+clk       fast   0.689                    0.783
+isp_clk   slow   0.821                    0.866
+isp_clk   typ    0.518                    0.562
+isp_clk   fast   0.354                    0.388
 ========= ====== ======================== ========================
 
 The table gives what differs from the base at the chip level.
@@ -680,8 +681,8 @@ hold slack, fast corner      +0.068 ns               +0.068 ns
 setup through the change     +2.598 ns               +0.407 ns
 power, workload, typical     83.9 mW                 83.9 mW
 static IR drop, strap feed   0.089%                  0.089%
-clk insertion, slow corner   1.313 to 1.490 ns       1.313 to 1.490 ns
-largest arc gap of the views 7.7 ps                  7.7 ps
+clk insertion, slow corner   1.507 to 1.710 ns       1.507 to 1.710 ns
+largest arc gap of the views 7.1 ps                  7.1 ps
 spare flops, spare gates     24, every type          24, eight gates used
 masks against mirandela_150  none                    Via1, Metal2, Via2,
                                                      Metal3
