@@ -218,3 +218,33 @@ them. The record of each run is the file named in the last column.
      - 0
      - 0.902 / 0.904 / 0.905 / 0.919 / 0.919
      - signoff_report.txt
+   * - 150 MHz gated, first
+     - 810fd68
+     - the grade with 118 clock gates, routed; gates where the placer left them
+     - +0.367 (flow)
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - not recorded
+     - grade_150.rst
+   * - 150 MHz gated
+     - 61c2af9
+     - the grade with 114 gates at their registers, entries as registers; record run without the decks
+     - +0.392 (sign-off)
+     - 0
+     - +0.069
+     - 0
+     - release run
+     - 0.870
+     - grade_150.rst, power.rst
+   * - ECO 3 on the gated grade
+     - b2c0dbd
+     - metal-only ECO with the structural trace; frozen run, then record run without the decks
+     - +0.392 (sign-off); +0.407 through the change
+     - 0
+     - +0.069
+     - 0
+     - release run
+     - 0.870
+     - eco3.rst
