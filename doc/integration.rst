@@ -647,7 +647,7 @@ hold four more A22OI, two more A21OI and AND2, and one more OR2. The groups
 stand over the logic of the interpolators (5 groups), the statistics (6),
 the compare (6) and the result packer (5); no cell of those four units'
 synthesized logic lies farther than 219.4 um from a spare of each type.
-The spare flops sit in the scan chains (7,649 scan flops in all) and are
+The spare flops sit in the scan chains (7,647 scan flops in all) and are
 clocked from clk, with a reset that the reset synchronizer drives. They change
 nothing at the boundary: pins, outline, supply and the chains' ports are
 those of section 3 to 8.
@@ -691,5 +691,5 @@ masks against mirandela_150  none                    Via1, Metal2, Via2,
 The clock tree, the pins and every arc's clock insertion are the grade's,
 so the chip's timing of the grade serves ECO 3 except on the paths through
 the change, which keep 0.41 ns of setup slack at the slow corner. The spare
-flops are not used by ECO 3, so both revisions have 7,649 scan flops on the
+flops are not used by ECO 3, so both revisions have 7,647 scan flops on the
 same chains in the same order.

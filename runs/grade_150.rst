@@ -395,7 +395,7 @@ starting utilization, no spares     46.35%, under the window of 47.5% to
 placed cells                        47,632 (54,867 at release 1.2)
 placed utilization                  49.2%
 clock gates                         122 (114 new, 8 of the statistics)
-flops behind gates                  5,222 of 7,649 scan flops
+flops behind gates                  5,222 of 7,647 scan flops
 spares, groups                      24 groups, 684 spares and ties
 farthest cell from a spare type     219.4 um of the 250 um goal
 clock tree buffers (clk, isp_clk)   1,415 and 143 at the tree step
@@ -451,7 +451,7 @@ to 760 um, between the parser and the solver and packer that read them.
 No sizing recovery was used: the gating met the goal by 20 mW, and the
 hold cells take about 0.2 mW. The grade's own checks (``make GRADE=150
 grade-checks``) pass, but for the starting utilization: scan shift through
-all eight chains (7,649 flops) and its failure with one gate's test enable
+all eight chains (7,647 flops) and its failure with one gate's test enable
 tied low, the four-state reset check on the patched RTL and the
 synthesized netlist, the floorplan and scan check, the proof of the final
 netlist against the patched RTL (EQUIVALENT in 13 minutes with the search
