@@ -454,7 +454,7 @@ grade-checks``) pass, but for the starting utilization: scan shift through
 all eight chains (7,647 flops) and its failure with one gate's test enable
 tied low, the four-state reset check on the patched RTL and the
 synthesized netlist, the floorplan and scan check, the proof of the final
-netlist against the patched RTL (EQUIVALENT in 13 minutes with the search
+netlist against the patched RTL (EQUIVALENT in about 20 minutes with the search
 budget of 3,600 s; the default 1,200 s ran out with 97 points open on a
 loaded machine), the spare check and its flop-on-a-gate broken copy, and
 the gate activity check with its three broken copies.
