@@ -235,7 +235,7 @@ them. The record of each run is the file named in the last column.
      - 0
      - +0.069
      - 0
-     - release run
+     - 0 (release run)
      - 0.870
      - grade_150.rst, power.rst
    * - ECO 3 on the gated grade
@@ -248,3 +248,13 @@ them. The record of each run is the file named in the last column.
      - release run
      - 0.870
      - eco3.rst
+   * - clean release 1.3
+     - b2c0dbd
+     - make signoff --release from a clean checkout, five levels, SIGNOFF PASS at each
+     - +0.743 / +0.086 / +0.088 / +0.392 / +0.392
+     - 0
+     - +0.075 / +0.075 / +0.075 / +0.069 / +0.069
+     - 0
+     - 0
+     - 0.902 / 0.904 / 0.905 / 0.870 / 0.870
+     - signoff_report.txt
