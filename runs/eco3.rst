@@ -103,11 +103,15 @@ GRADE=150 eco3-layers`` finds only Via1, Metal2, Via2 and Metal3 changed.
 =========================
 
 The sign-off run with the record passed every check it ran (function,
-logic, timing, layout, project groups); the decks ran in the release run
-(runs/signoff_report.txt). The spare check after ECO 3 holds the plan's
+logic, timing, layout, project groups). The release 1.3 run repeated it
+with the decks (SIGNOFF PASS, 32 checks, frozen 14 of 14, record 23 of 23,
+runs/signoff_report.txt), and a DRC run of its own with the kit's extra
+rules passed on the same layout (``--only drc``, 63 minutes). The spare check after ECO 3 holds the plan's
 250 um again (section 10.4's larger groups near the packer and the
-compare). The own checks' results are given in the README for the release
-run.
+compare). ECO 3's own checks passed in the release run but the starting
+utilization (46.30%, listed open): scan shift, the four-state reset check,
+the floorplan and scan check, the spare check and the proof of the ECO
+netlist against the ECO 3 patched RTL (EQUIVALENT, no undecided point).
 
 6 Picture
 =========

@@ -404,7 +404,10 @@ clock tree buffers (clk, isp_clk)   1,415 and 143 at the tree step
 The sign-off run with the record (``signoff run
 signoff/mirandela_150.toml --record --only
 function,logic,timing,layout,project``) passed all 29 checks it ran, the
-power goal among them; the decks ran in the release run. The worst slack
+power goal among them. The release 1.3 run repeated it with the decks
+(SIGNOFF PASS, 32 checks, record 22 of 22), and a DRC run of its own with
+the kit's extra rules passed on the same layout (``--only drc``, 63
+minutes). The worst slack
 of each mode and corner:
 
 ====== ================ ============ ===========
