@@ -76,12 +76,12 @@ figure = "bench_rotated_rate_pct"
 min    = 87.5
 
 # ------------------------------------------------------------------------------
-# Same outline as the base
+# Own outline at 48% starting utilization and 1.5:1
 # ------------------------------------------------------------------------------
 
 [[goal]]
 figure = "die_area_um2"
-max    = 3400000
+max    = 3300000
 
 # ------------------------------------------------------------------------------
 # Power on the sustained workload, typical corner, at 150 MHz
