@@ -73,9 +73,6 @@ export RTL             := $(RTL_LIST)
 export SDC_FUNC        := $(SDC_MAIN)
 export GRADE_SETTINGS  := $(if $(GRADE),flow/settings_$(GRADE).tcl)
 
-# A grade keeps the base's die, core, ports and pin places: its floorplan
-# takes them from the base's.
-export OUTLINE_DEF     := $(if $(GRADE),build/flow/1_floorplan.def)
 export SIGNOFF_SDC_DIR := /opt/signoff
 export SYNTH_DIR
 export FLOW_DIR
@@ -157,7 +154,7 @@ global_place: $(FLOW_DIR)/4_global_place.odb
 detail_place: $(FLOW_DIR)/5_detail_place.odb
 place:        detail_place picture check-floorplan
 
-$(FLOW_DIR)/1_floorplan.odb: $(call stamps,$(NETLIST) $(SDC) $(SETTINGS) flow/floorplan.tcl $(OUTLINE_DEF)) $(KIT_STAMP)
+$(FLOW_DIR)/1_floorplan.odb: $(call stamps,$(NETLIST) $(SDC) $(SETTINGS) flow/floorplan.tcl) $(KIT_STAMP)
 	$(call stage,1_floorplan,flow/floorplan.tcl)
 
 $(FLOW_DIR)/2_scan.odb: $(call stamps,$(FLOW_DIR)/1_floorplan.odb $(SETTINGS) flow/scan_swap.tcl)
@@ -471,13 +468,11 @@ utilization: $(UTIL_NETLIST) $(UTIL_DEF)
 # The floorplan check needs legal placement, so the flow goes one stage past
 # global placement. Each speed grade is placed too and gets its early run on
 # its placed DEF, and each ECO level on its synthesized patched netlist. The
-# base's floorplan comes first, because the grades take their outline from
-# it, and the four parts then run side by side.
+# four parts run side by side.
 CI_PARTS := ci-rtl ci-base ci-grades ci-ecos
 
 .PHONY: ci $(CI_PARTS)
 ci:
-	$(MAKE) floorplan
 	$(MAKE) -j4 --output-sync=target $(CI_PARTS)
 
 ci-rtl:
@@ -607,13 +602,15 @@ $(HANDOFF_DIR)/work/%/measured:
 	done
 	touch $@
 
-# A grade's abstract must equal the base's in name, outline and pins.
+# A grade's abstract has its own outline and pin shapes, but the base's name
+# and ports, each on the base's edge in the base's order. ECO 3's abstract
+# must equal its grade's in name, outline and pins.
 BASE_LEF := $(HANDOFF_DIR)/$(DESIGN)/$(DESIGN).lef
 
 # $(call check_views,LEVEL,VIEWS,WORK)
 check_views = python3 -B scripts/check_views.py --name $(1) --def $(call level_flow,$(1))/final.def \
               --views $(2) --work $(3) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
-              $(if $(call grade_of,$(1)),--same-pins-as base=$(BASE_LEF)) \
+              $(if $(call grade_of,$(1)),--same-ports-as base=$(BASE_LEF)) \
               $(if $(filter $(GRADE_ECO_LEVELS),$(1)),--same-pins-as \
                   grade=$(HANDOFF_DIR)/$(DESIGN)_$(call grade_of,$(1))/$(DESIGN)_$(call grade_of,$(1)).lef)
 
@@ -624,10 +621,12 @@ check-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/work/$(level)/meas
 	    $(call check_views,$(level),$(HANDOFF_DIR)/$(level),$(HANDOFF_DIR)/work/$(level)) || status=1;) \
 	 exit $$status
 
-# A copy of the base's views with one pin moved to another layer, one setup
-# constraint 0.1 ns larger and one output delay changed must fail on each,
-# and on nothing else. The moved pin must also fail the comparison with the
-# base's own abstract, which the grades' views get.
+# A copy of the base's views with one pin moved to another layer, two pins'
+# shapes exchanged, one setup constraint 0.1 ns larger and one output delay
+# changed must fail on each, and on nothing else. The moved pin must also
+# fail the comparison with the base's own abstract, which ECO 3's views get
+# against their grade's, and the exchanged pins the comparison of ports and
+# pin order, which the grades' views get.
 BROKEN_VIEWS := $(HANDOFF_DIR)/broken
 BROKEN_NAME  := $(DESIGN)
 
@@ -636,7 +635,9 @@ check-views-broken: $(HANDOFF_DIR)/work/$(BROKEN_NAME)/measured
 	cp $(HANDOFF_DIR)/$(BROKEN_NAME)/*.lib $(HANDOFF_DIR)/$(BROKEN_NAME)/*.sdc $(BROKEN_VIEWS)/views/
 	cp $(HANDOFF_DIR)/work/$(BROKEN_NAME)/*.tsv $(HANDOFF_DIR)/work/$(BROKEN_NAME)/*.slacks $(BROKEN_VIEWS)/work/
 	sed -e '/^  PIN res_tvalid$$/,/^  END res_tvalid$$/s/LAYER Metal[34] ;/LAYER Metal2 ;/' \
-	    $(HANDOFF_DIR)/$(BROKEN_NAME)/$(BROKEN_NAME).lef > $(BROKEN_VIEWS)/views/$(BROKEN_NAME).lef
+	    $(HANDOFF_DIR)/$(BROKEN_NAME)/$(BROKEN_NAME).lef > $(BROKEN_VIEWS)/moved.lef
+	python3 -B scripts/lef_swap_pins.py $(BROKEN_VIEWS)/moved.lef $(BROKEN_VIEWS)/views/$(BROKEN_NAME).lef \
+	    'res_tdata[0]' 'res_tdata[1]'
 	awk '/pin\("live_tvalid"\)/ { pin = 1 } pin && /timing_type : setup_rising/ { setup = 1 } \
 	     setup && !done && match($$0, /values\("[-0-9.]+/) { \
 	         value = substr($$0, RSTART + 8, RLENGTH - 8); \
@@ -652,13 +653,14 @@ check-views-broken: $(HANDOFF_DIR)/work/$(BROKEN_NAME)/measured
 	CHECK_SDC=$(BROKEN_VIEWS)/views/$(BROKEN_NAME)_func_slow.sdc CHECK_OUT=$(BROKEN_VIEWS)/work/check_func_slow.slacks \
 	    $(call view,scripts/check_views.tcl,$(BROKEN_VIEWS)/work/check_func_slow.log)
 	@if $(call check_views,$(BROKEN_NAME),$(BROKEN_VIEWS)/views,$(BROKEN_VIEWS)/work) --same-pins-as base=$(BASE_LEF) \
+	        --same-ports-as base=$(BASE_LEF) \
 	        > $(BROKEN_VIEWS)/check.log; then \
 	    cat $(BROKEN_VIEWS)/check.log; echo "the view check passed broken views"; exit 1; \
 	fi
 	@grep -E '^(FAIL|VIEWS)' $(BROKEN_VIEWS)/check.log
 	@test "$$(grep '^FAIL' $(BROKEN_VIEWS)/check.log | cut -d: -f1 | tr '\n' ' ')" = \
-	      "FAIL lef.shapes FAIL lef.base FAIL lib.slow.values FAIL sdc.func.slow " \
-	    || { echo "the broken copy did not fail on exactly its three faults"; exit 1; }
+	      "FAIL lef.shapes FAIL lef.base FAIL lef.ports.base FAIL lib.slow.values FAIL sdc.func.slow " \
+	    || { echo "the broken copy did not fail on exactly its four faults"; exit 1; }
 	@echo "the view check failed on the broken copy, as it must"
 
 # ------------------------------------------------------------------------------

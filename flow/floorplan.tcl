@@ -48,36 +48,31 @@ foreach lib [$db getLibs] {
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 
-# A grade keeps the base's outline: its core is the base's die less the
-# margins, read from the base's floorplan (OUTLINE_DEF).
-proc def_die_area {file} {
-    set def [open $file]
-    set units 0
-    while {[gets $def line] >= 0} {
-        regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $line -> units
-        if {[regexp {^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line -> lx ly ux uy]} {
-            close $def
-            if {!$units} { error "floorplan: no UNITS before DIEAREA in $file" }
-            return [list [expr {double($ux - $lx) / $units}] [expr {double($uy - $ly) / $units}]]
-        }
+# The outline follows from the netlist by the rule of the specification's
+# section 5.3, unless the settings hold it fixed (fixed_core and fixed_die,
+# width and height in um): a grade derives its outline once and keeps it, so
+# that its abstract does not move with a later synthesis. A fixed outline
+# must lie on the site grid and keep the base's margins.
+if {[info exists fixed_core]} {
+    lassign $fixed_core core_width core_height
+    lassign $fixed_die  die_width die_height
+    set sites [expr {$core_width / $site_width}]
+    set rows  [expr {$core_height / $row_height}]
+    if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+        error "floorplan: fixed core $core_width x $core_height um is off the site grid ($sites sites, $rows rows)"
     }
-    close $def
-    error "floorplan: no DIEAREA in $file"
-}
-
-set outline_def [expr {[info exists ::env(OUTLINE_DEF)] ? $::env(OUTLINE_DEF) : ""}]
-if {$outline_def ne ""} {
-    lassign [def_die_area $outline_def] base_die_width base_die_height
-    set core_width  [expr {$base_die_width - 2 * $core_margin_x}]
-    set core_height [expr {$base_die_height - 2 * $core_margin_y}]
+    if {abs($die_width - $core_width - 2 * $core_margin_x) > 1e-6 ||
+        abs($die_height - $core_height - 2 * $core_margin_y) > 1e-6} {
+        error "floorplan: fixed die $die_width x $die_height um is not the fixed core with margins $core_margin_x and $core_margin_y"
+    }
 } else {
     set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
     set core_width  [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
     set core_height [expr {round($core_width / $core_aspect / $row_height) * $row_height}]
+    set die_width  [expr {$core_width + 2 * $core_margin_x}]
+    set die_height [expr {$core_height + 2 * $core_margin_y}]
 }
 
-set die_width  [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
 set core_lx $core_margin_x
 set core_ly $core_margin_y
 set core_ux [expr {$core_lx + $core_width}]
@@ -201,58 +196,14 @@ set east_pins  [port_names {tol_tdata* tol_tuser* tol_tlast tol_tvalid tol_tread
 set clock_pins [port_names {clk rst_n isp_rst_n}]
 set scan_pins  [port_names {scan_en test_mode scan_in* scan_out*}]
 
-# A grade takes each pin's shapes from the base's floorplan, so that the chip
-# can take either.
-proc copy_pins {file} {
-    set block [ord::get_db_block]
-    set tech  [[ord::get_db] getTech]
-    set def [open $file]
-    set text [read $def]
-    close $def
-    if {![regexp {\nPINS\s+(\d+)\s*;(.*?)\nEND PINS} $text -> count section]} {
-        error "floorplan: no PINS section in $file"
-    }
-    regexp {UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $text -> units
-    if {$units != [$block getDbUnitsPerMicron]} { error "floorplan: $file has $units units per micron" }
-    set copied 0
-    foreach entry [lrange [split $section ";"] 0 end-1] {
-        if {![regexp {^\s*-\s+(\S+)} $entry -> name]} continue
-        set name [string map {\\ ""} $name]
-        if {![regexp {LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} \
-                  $entry -> layer x1 y1 x2 y2]} {
-            error "floorplan: pin $name in $file has no shape"
-        }
-        if {![regexp {PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $entry -> x y orient]} {
-            error "floorplan: pin $name in $file is not placed"
-        }
-        set bterm [$block findBTerm $name]
-        if {$bterm eq "NULL"} { error "floorplan: pin $name of $file is no port of this netlist" }
-        set bpin [odb::dbBPin_create $bterm]
-        set xs [list $x1 $x2]
-        set ys [list $y1 $y2]
-        if {$orient ni {N FN}} { error "floorplan: pin $name in $file has orientation $orient" }
-        if {$orient eq "FN"} { set xs [list [expr {-$x2}] [expr {-$x1}]] }
-        odb::dbBox_create $bpin [$tech findLayer $layer] \
-            [expr {$x + [lindex $xs 0]}] [expr {$y + [lindex $ys 0]}] \
-            [expr {$x + [lindex $xs 1]}] [expr {$y + [lindex $ys 1]}]
-        $bpin setPlacementStatus PLACED
-        incr copied
-    }
-    if {$copied != $count || $copied != [llength [$block getBTerms]]} {
-        error "floorplan: copied $copied pins of $count in $file for [llength [$block getBTerms]] ports"
-    }
-}
-
-if {$outline_def ne ""} {
-    copy_pins $outline_def
-} else {
-    set_io_pin_constraint -pin_names $west_pins  -region left:$band_a_ly-$band_a_uy -group -order
-    set_io_pin_constraint -pin_names $east_pins  -region right:$band_b_ly-$band_b_uy -group -order
-    set_io_pin_constraint -pin_names $clock_pins -region top:$channel_lx-$channel_ux -group -order
-    set_io_pin_constraint -pin_names $scan_pins  -region top:[expr {$east_x + $macro_halo}]-[expr {$core_ux - $macro_halo}] -group -order
-    place_pins -hor_layers $pin_layer_across -ver_layers $pin_layer_along \
-        -min_distance $pin_spacing -min_distance_in_tracks
-}
+# Every level, a grade with its own outline too, places its pins by the same
+# constraints: the same edges and the same order along each.
+set_io_pin_constraint -pin_names $west_pins  -region left:$band_a_ly-$band_a_uy -group -order
+set_io_pin_constraint -pin_names $east_pins  -region right:$band_b_ly-$band_b_uy -group -order
+set_io_pin_constraint -pin_names $clock_pins -region top:$channel_lx-$channel_ux -group -order
+set_io_pin_constraint -pin_names $scan_pins  -region top:[expr {$east_x + $macro_halo}]-[expr {$core_ux - $macro_halo}] -group -order
+place_pins -hor_layers $pin_layer_across -ver_layers $pin_layer_along \
+    -min_distance $pin_spacing -min_distance_in_tracks
 
 # ------------------------------------------------------------------------------
 # Rows and keep-outs

@@ -6,6 +6,25 @@
 # changes stands here.
 
 # ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The grade's own outline, derived once by the rule of the specification's
+# section 5.3 from release 1.3's synthesized grade netlist (38,238 cells),
+# and held fixed so that the abstract given to the chip does not move with
+# a later synthesis:
+#   cells at their scan twins' area   775,280.4 um2
+#   eight SRAM macros                 757,788.6 um2
+#   core area at 48%    1,533,069.0 / 0.48 = 3,193,893.8 um2
+#   core width  sqrt(3,193,893.8 x 1.5) = 2,188.80 um = 4,560 sites of 0.48
+#   core height 2,188.80 / 1.5 = 1,459.20 -> 386 rows of 3.78 = 1,459.08 um
+#   die         core + 2 x 10.08 by core + 2 x 11.34 = 2,208.96 x 1,481.76 um
+#               (3,273,148.6 um2)
+# The starting utilization of that netlist on this core is 48.00%.
+set fixed_core {2188.80 1459.08}
+set fixed_die  {2208.96 1481.76}
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 

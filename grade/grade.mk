@@ -234,7 +234,7 @@ eco3-paths: $(call ECO3_PARASITICS,before) $(call ECO3_PARASITICS,after) $(ECO3_
 
 # The routes of the changed nets in red and the spares taken in yellow, over
 # the layout around the result packer
-ECO3_PICTURE_BOX ?= 1700,300,2246,1000
+ECO3_PICTURE_BOX ?= 1700,300,2209,1000
 
 .PHONY: eco3-picture
 eco3-picture: $(ECO3_FLOW)/reports/eco3.png
@@ -259,15 +259,16 @@ eco3-equiv: $(ECO3_FLOW)/final.v $(ECO3_NETLIST)
 
 else
 
-# The base's floorplan gives each grade its outline and pins.
+# A grade has its own outline. Its sign-off compares its ports and the
+# edge and order of its pins with the base's routed layout.
 .PHONY: $(GRADE_LEVELS)
-$(GRADE_LEVELS): $(DESIGN)_%: floorplan
+$(GRADE_LEVELS): $(DESIGN)_%: route
 	$(MAKE) GRADE=$* route
 
 # ECO 3 stands on a grade's routed layout. Its sign-off also reads the
 # patched sources and their synthesized netlist.
 .PHONY: $(GRADE_ECO_LEVELS)
-$(GRADE_ECO_LEVELS): $(DESIGN)_%_eco3: floorplan
+$(GRADE_ECO_LEVELS): $(DESIGN)_%_eco3:
 	$(MAKE) GRADE=$* route
 	$(MAKE) GRADE=$* eco3 eco3-synth
 

@@ -2,7 +2,7 @@
 # mirandela.toml : sign-off configuration of the base design
 # ==============================================================================
 
-include  = ["signoff/mirandela.limits.toml", "signoff/block.toml", "signoff/modes.toml"]
+include  = ["signoff/mirandela.limits.toml", "signoff/block.toml", "signoff/feed_base.toml", "signoff/modes.toml"]
 design   = "design.json"
 patience = 3
 

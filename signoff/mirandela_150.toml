@@ -6,7 +6,7 @@
 # with the core clock at 6.666 ns. Its description is ECO 2's with that clock
 # (the bench applies the description's period) and with the grade's own
 # patched copy of the sources (make GRADE=150, grade/grade.mk).
-include  = ["signoff/mirandela_150.limits.toml", "signoff/block.toml"]
+include  = ["signoff/mirandela_150.limits.toml", "signoff/block.toml", "signoff/feed_150.toml"]
 design   = "grade/design_150.json"
 patience = 3
 
@@ -24,14 +24,16 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------------------------
-# Drop-in replacement for the base
+# Ports and pin order of the base
 # ------------------------------------------------------------------------------
 
-# The chip floorplan takes either the base or the grade, so the grade keeps
-# the base's die, core, ports and pin places.
+# The grade has an outline of its own (specification section 10.4), derived
+# once from its netlist at the base's starting utilization, so its die, core
+# and pin shapes differ from the base's. Its ports, and the edge and order of
+# its pins, stay the base's, so that the chip's wiring to it keeps its plan.
 [frozen]
 start  = "build/flow/final.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
+keep   = ["ports", "pin_order"]
 
 # ------------------------------------------------------------------------------
 # Clock gating errors that the bench must catch

@@ -5,7 +5,7 @@
 # ECO 3 is the 150 MHz grade with eco/eco3.patch on top, a metal-only change
 # of the grade's routed layout. Its sources are the patched copy that
 # make GRADE=150 eco3-src writes to build/g150/eco3/src.
-include  = ["signoff/mirandela_150.limits.toml", "signoff/block.toml"]
+include  = ["signoff/mirandela_150.limits.toml", "signoff/block.toml", "signoff/feed_150.toml"]
 design   = "grade/design_150_eco3.json"
 patience = 3
 

@@ -2,7 +2,7 @@
 # mirandela_eco1.toml : sign-off configuration of ECO 1 (rounding and inclusive bounds)
 # ==============================================================================
 
-include  = ["signoff/mirandela.limits.toml", "signoff/block.toml", "signoff/modes.toml"]
+include  = ["signoff/mirandela.limits.toml", "signoff/block.toml", "signoff/feed_base.toml", "signoff/modes.toml"]
 design   = "eco/design_eco1.json"
 patience = 3
 

@@ -2,7 +2,7 @@
 # mirandela_eco2.toml : sign-off configuration of ECO 2 (region mask)
 # ==============================================================================
 
-include  = ["signoff/mirandela.limits.toml", "signoff/block.toml", "signoff/modes.toml"]
+include  = ["signoff/mirandela.limits.toml", "signoff/block.toml", "signoff/feed_base.toml", "signoff/modes.toml"]
 design   = "eco/design_eco2.json"
 patience = 3
 
