@@ -125,6 +125,46 @@ def check_same_pins(lef_path, label, base_path):
             + (f", {len(differ)} differ: " + " | ".join(differ[:5]) if differ else ""))
 
 
+def pin_edges(macro):
+    """Each signal pin's edge (by the side nearest its first shape's centre) and
+    the pins of each edge in order along it."""
+    width, height = macro["size"]
+    edges = {}
+    for name, pin in macro["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") or not pin["shapes"]:
+            continue
+        _, box = min(pin["shapes"])
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        side = min((x, "west"), (width - x, "east"), (y, "south"), (height - y, "north"))[1]
+        edges.setdefault(side, []).append((y if side in ("west", "east") else x, name))
+    return {side: [name for _, name in sorted(pins)] for side, pins in edges.items()}
+
+
+def check_same_ports(lef_path, label, base_path):
+    """Same macro name and ports, each with its direction and use, and the
+    same pins on each edge in the same order; outline and shapes may differ."""
+    ours, base = lef_macro(lef_path), lef_macro(base_path)
+    differ = []
+    if ours["name"] != base["name"]:
+        differ.append(f"name {ours['name']} against {base['name']}")
+    for name in sorted(set(ours["pins"]) | set(base["pins"])):
+        if name not in ours["pins"] or name not in base["pins"]:
+            differ.append(f"pin {name} only in {'the ' + label if name in base['pins'] else 'this view'}")
+        elif (ours["pins"][name]["direction"], ours["pins"][name]["use"]) != \
+                (base["pins"][name]["direction"], base["pins"][name]["use"]):
+            differ.append(f"pin {name} direction or use")
+    our_edges, base_edges = pin_edges(ours), pin_edges(base)
+    for side in sorted(set(our_edges) | set(base_edges)):
+        mine, theirs = our_edges.get(side, []), base_edges.get(side, [])
+        if mine != theirs:
+            first = next((i for i, (a, b) in enumerate(zip(mine, theirs)) if a != b), min(len(mine), len(theirs)))
+            differ.append(f"{side} edge: {len(mine)} pins against {len(theirs)}, first difference at place {first + 1}")
+    counts = ", ".join(f"{side} {len(pins)}" for side, pins in sorted(base_edges.items()))
+    verdict(f"lef.ports.{label}", not differ,
+            f"{len(ours['pins'])} ports, edges and order against {base_path} ({counts})"
+            + (f", {len(differ)} differ: " + " | ".join(differ[:5]) if differ else ""))
+
+
 # ------------------------------------------------------------------------------
 # Liberty
 # ------------------------------------------------------------------------------
@@ -384,6 +424,8 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--same-pins-as", action="append", default=[], metavar="LABEL=LEF",
                         help="a LEF whose name, outline and pins this one must equal; may repeat")
+    parser.add_argument("--same-ports-as", action="append", default=[], metavar="LABEL=LEF",
+                        help="a LEF whose name, ports and pin order along each edge this one must keep; may repeat")
     arguments = parser.parse_args()
 
     views, work = Path(arguments.views), Path(arguments.work)
@@ -393,6 +435,11 @@ def main():
         if not path:
             raise SystemExit(f"--same-pins-as needs LABEL=LEF, not {same}")
         check_same_pins(views / f"{arguments.name}.lef", label, path)
+    for same in arguments.same_ports_as:
+        label, _, path = same.partition("=")
+        if not path:
+            raise SystemExit(f"--same-ports-as needs LABEL=LEF, not {same}")
+        check_same_ports(views / f"{arguments.name}.lef", label, path)
     for corner in arguments.corners:
         check_liberty(corner, views / f"{arguments.name}_{corner}.lib", work / f"arcs_{corner}.tsv",
                       views / f"{arguments.name}_func_{corner}.sdc")
