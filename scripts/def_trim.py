@@ -6,8 +6,9 @@
 """Takes the DEF of a metal-only change with the old wiring (eco3.tcl) and
 the pins that some nets lost, and writes a DEF in which those nets keep
 every wire and via that still serves a pin they keep. The via on a lost pin
-goes, and then every wire or via that touches nothing else of the net, until
-none is left. Wiring above Metal3 must not change, nor may a kept pin lose
+goes, and then every wire or via that touches nothing else of the net, and
+every via that the rest meets on one of its layers only, until none is
+left. Wiring above Metal3 must not change, nor may a kept pin lose
 its way to the others. Exits 1 on anything it cannot read or check."""
 
 import argparse
@@ -141,10 +142,22 @@ def main():
         if len(anchors) < 2:
             fail(f'net {name}: fewer than two of its wired pins are kept')
 
-        # Cut back every piece that touches one other piece or none
+        # Cut back every piece that touches one other piece or none, and every
+        # via that the wiring left meets on one of its two layers only: at a
+        # junction of two Metal3 wires, a Via2 whose Metal2 wire went keeps
+        # only its Metal2 landing, a shape under the layer's minimum area.
+        def dangling(i):
+            if parts[i][0] != 'via':
+                return False
+            met = set()
+            for j in alive:
+                if j != i and touch(parts[i], parts[j]):
+                    met |= parts[i][1] & parts[j][1]
+            return len(met) < 2
+
         while True:
             leaves = [i for i in alive if i not in anchors
-                      and sum(touch(parts[i], parts[j]) for j in alive if j != i) <= 1]
+                      and (sum(touch(parts[i], parts[j]) for j in alive if j != i) <= 1 or dangling(i))]
             if not leaves:
                 break
             for i in leaves:
