@@ -249,6 +249,22 @@ paths: $(FLOW_DIR)/$(PATHS_STAGE).odb
 	    $(call layout,scripts/path_classes.tcl,$(LOG_DIR)/paths_$(PATHS_STAGE).log)
 	@cat $(FLOW_DIR)/reports/$(PATHS_STAGE).classes.rpt
 
+# Routing demand of the global route by tile, from its guides, with a
+# picture (runs/grade_150_congestion.png compares two outlines):
+# make congestion-map
+CONGESTION_STAGE ?= 8_global_route
+
+.PHONY: congestion-map
+congestion-map: $(FLOW_DIR)/$(CONGESTION_STAGE).odb
+	GUIDE_ODB=$< GUIDE_OUT=$(FLOW_DIR)/$(CONGESTION_STAGE).guide \
+	    $(call layout,scripts/write_guides.tcl,$(LOG_DIR)/guides_$(CONGESTION_STAGE).log)
+	python3 -B scripts/congestion_map.py --guide $(FLOW_DIR)/$(CONGESTION_STAGE).guide \
+	    --def $(FLOW_DIR)/$(CONGESTION_STAGE).def --label $(CONGESTION_STAGE) \
+	    --ppm $(FLOW_DIR)/reports/$(CONGESTION_STAGE).congestion.ppm \
+	    --report $(FLOW_DIR)/reports/$(CONGESTION_STAGE).congestion.rpt
+	convert $(FLOW_DIR)/reports/$(CONGESTION_STAGE).congestion.ppm -scale 400% \
+	    $(FLOW_DIR)/reports/$(CONGESTION_STAGE).congestion.png
+
 # Hold cells of the routed layout, each with the setup slack through it, on
 # the sign-off run's extraction: a cell on a stem shared with a path under
 # HOLD_SETUP_THRESHOLD fails the report.
@@ -466,9 +482,11 @@ utilization: $(UTIL_NETLIST) $(UTIL_DEF)
 # unconnected supply; the proof of the placed netlist; the early sign-off run
 # on the placed DEF; and the floorplan and scan check, with its broken copy.
 # The floorplan check needs legal placement, so the flow goes one stage past
-# global placement. Each speed grade is placed too and gets its early run on
-# its placed DEF, and each ECO level on its synthesized patched netlist. The
-# four parts run side by side.
+# global placement. Each speed grade is placed too, on its own outline, and
+# gets its early run, its spare and gate activity checks and the floorplan
+# check with the copy off its fixed outline on its placed DEF, and each ECO
+# level its early run on its synthesized patched netlist. The four parts run
+# side by side.
 CI_PARTS := ci-rtl ci-base ci-grades ci-ecos
 
 .PHONY: ci $(CI_PARTS)
@@ -490,7 +508,9 @@ ci-grades:
 	    $(SIGNOFF) run signoff/$(DESIGN)_$(grade).toml --early build/g$(grade)/flow/5_detail_place.def \
 	        --out $(BUILD)/signoff/ci_early_$(grade) && \
 	    $(MAKE) GRADE=$(grade) spare-check spare-check-broken spare-check-flop-broken SPARE_DEF=build/g$(grade)/flow/5_detail_place.def && \
-	    $(MAKE) GRADE=$(grade) gate-activity gate-activity-broken &&) true
+	    $(MAKE) GRADE=$(grade) gate-activity gate-activity-broken && \
+	    $(MAKE) GRADE=$(grade) check-floorplan CHECK_DEF=build/g$(grade)/flow/5_detail_place.def && \
+	    $(MAKE) GRADE=$(grade) check-floorplan-outline-broken &&) true
 
 ci-ecos:
 	$(MAKE) $(addsuffix -synth,$(ECO_LEVELS))

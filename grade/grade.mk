@@ -30,7 +30,7 @@ $(GRADE_SOURCES) $(filter-out $(GRADE_SOURCES),$(RTL_LIST)) &: $(call stamps,$(w
 # layout netlist and its failure with one clock gate's test enable tied low,
 # the four-state reset check on the patched RTL and the
 # synthesized netlist, the starting utilization, the floorplan and scan check
-# of the final DEF, the proof of the layout netlist against the patched
+# of the final DEF with its broken copy off the fixed outline, the proof of the layout netlist against the patched
 # RTL, the spare check, and the clock gates' activity on the workload with
 # its broken copies. Each runs even when one before it fails.
 # The proofs of the gated grade's netlists ran out of the equivalence job's
@@ -46,10 +46,29 @@ grade-checks:
 	 $(MAKE) xcheck || status=1; \
 	 $(MAKE) utilization || status=1; \
 	 $(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/final.def || status=1; \
+	 $(MAKE) check-floorplan-outline-broken || status=1; \
 	 $(MAKE) final-equiv || status=1; \
 	 $(MAKE) spare-check || status=1; \
 	 $(MAKE) gate-activity gate-activity-broken || status=1; \
 	 exit $$status
+
+# A copy of the grade's placed DEF whose die is the base's height must fail
+# the floorplan check on the fixed outline of the grade's settings (its
+# north pins then also lie off the die's edge).
+OUTLINE_BROKEN_DEF := $(FLOW_DIR)/broken/outline.def
+
+.PHONY: check-floorplan-outline-broken
+check-floorplan-outline-broken: $(FLOW_DIR)/5_detail_place.def
+	@mkdir -p $(dir $(OUTLINE_BROKEN_DEF)) $(LOG_DIR)
+	sed -e 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) [0-9]* ) ;/DIEAREA ( 0 0 ) ( \1 1508220 ) ;/' $< > $(OUTLINE_BROKEN_DEF)
+	@if cmp -s $< $(OUTLINE_BROKEN_DEF); then echo "the broken copy's die was not changed"; exit 1; fi
+	@if CHECK_DEF=$(OUTLINE_BROKEN_DEF) $(call view_status,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan_outline_broken.log); then \
+	    echo "check_floorplan passed a die off the fixed outline"; exit 1; \
+	fi
+	@grep '^FAIL' $(LOG_DIR)/check_floorplan_outline_broken.log
+	@grep -q '^FAIL outline.fixed' $(LOG_DIR)/check_floorplan_outline_broken.log \
+	    || { echo "the broken copy did not fail on the fixed outline"; exit 1; }
+	@echo "check_floorplan failed on the die off the fixed outline, as it must"
 
 final-equiv: $(FLOW_DIR)/final.v
 	EQUIV_REMOVE_PORTS="$(ECO_SCAN_OUTPUTS)" EQUIV_BUDGET_S=$(GRADE_EQUIV_BUDGET_S) $(call equivalence,$<,$(EQUIV_DIR)/final)

@@ -68,6 +68,20 @@ set aspect      [expr {$core_width / $core_height}]
 verdict outline.aspect [expr {abs($aspect - 1.5) < 0.01}] \
     [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
 
+# A level whose settings hold its outline fixed must have exactly that core
+# and die, whatever its synthesis gives.
+if {[info exists fixed_core]} {
+    lassign $fixed_core fixed_width fixed_height
+    lassign $fixed_die fixed_die_width fixed_die_height
+    set die_width  [expr {$die_ux - $die_lx}]
+    set die_height [expr {$die_uy - $die_ly}]
+    verdict outline.fixed \
+        [expr {abs($core_width - $fixed_width) < 1e-3 && abs($core_height - $fixed_height) < 1e-3 &&
+               abs($die_width - $fixed_die_width) < 1e-3 && abs($die_height - $fixed_die_height) < 1e-3}] \
+        [format "core %.2f x %.2f and die %.2f x %.2f um against the settings' %.2f x %.2f and %.2f x %.2f um" \
+             $core_width $core_height $die_width $die_height $fixed_width $fixed_height $fixed_die_width $fixed_die_height]
+}
+
 set cell_area  0.0
 set macro_area 0.0
 set macros {}
