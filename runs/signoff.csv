@@ -26,19 +26,19 @@ mirandela_150,bench_rotated_rate_pct,90.81
 mirandela_150,bench_rotated_stripe_rate_pct,92.89
 mirandela_150,bench_workload_from_ns,132067
 mirandela_150,bench_workload_to_ns,253248
-mirandela_150,cell_area_um2,869617
-mirandela_150,core_area_um2,3.30788e+06
-mirandela_150,die_area_um2,3.38879e+06
-mirandela_150,excepted_endpoints,5536
+mirandela_150,cell_area_um2,876577
+mirandela_150,core_area_um2,3.19363e+06
+mirandela_150,die_area_um2,3.27315e+06
+mirandela_150,excepted_endpoints,5538
 mirandela_150,exceptions,12
-mirandela_150,hold_slack_ns,0.069112
+mirandela_150,hold_slack_ns,0.075185
 mirandela_150,max_delays_ns,69.999
 mirandela_150,period_ns,6.666
-mirandela_150,power_mw,83.9284
-mirandela_150,setup_slack_ns,0.392461
+mirandela_150,power_mw,84.9247
+mirandela_150,setup_slack_ns,0.45975
 mirandela_150,synth_cells,38238
-mirandela_150,timed_endpoints,37805
-mirandela_150,wire_length_um,2.81328e+06
+mirandela_150,timed_endpoints,37809
+mirandela_150,wire_length_um,2.78628e+06
 mirandela_150_eco3,bench_aligned_rate_pct,97.28
 mirandela_150_eco3,bench_aligned_stripe_rate_pct,97.85
 mirandela_150_eco3,bench_cycles,74112
@@ -46,20 +46,20 @@ mirandela_150_eco3,bench_rotated_rate_pct,90.81
 mirandela_150_eco3,bench_rotated_stripe_rate_pct,92.89
 mirandela_150_eco3,bench_workload_from_ns,132067
 mirandela_150_eco3,bench_workload_to_ns,253248
-mirandela_150_eco3,cell_area_um2,869617
-mirandela_150_eco3,core_area_um2,3.30788e+06
-mirandela_150_eco3,die_area_um2,3.38879e+06
+mirandela_150_eco3,cell_area_um2,876577
+mirandela_150_eco3,core_area_um2,3.19363e+06
+mirandela_150_eco3,die_area_um2,3.27315e+06
 mirandela_150_eco3,eco_cells_changed,0
-mirandela_150_eco3,excepted_endpoints,5536
+mirandela_150_eco3,excepted_endpoints,5538
 mirandela_150_eco3,exceptions,12
-mirandela_150_eco3,hold_slack_ns,0.069106
+mirandela_150_eco3,hold_slack_ns,0.075185
 mirandela_150_eco3,max_delays_ns,69.999
 mirandela_150_eco3,period_ns,6.666
-mirandela_150_eco3,power_mw,83.933
-mirandela_150_eco3,setup_slack_ns,0.392461
+mirandela_150_eco3,power_mw,84.9246
+mirandela_150_eco3,setup_slack_ns,0.45975
 mirandela_150_eco3,synth_cells,38208
-mirandela_150_eco3,timed_endpoints,37805
-mirandela_150_eco3,wire_length_um,2.82052e+06
+mirandela_150_eco3,timed_endpoints,37809
+mirandela_150_eco3,wire_length_um,2.78811e+06
 mirandela_eco1,bench_aligned_rate_pct,97.28
 mirandela_eco1,bench_aligned_stripe_rate_pct,97.85
 mirandela_eco1,bench_cycles,74112
