@@ -30,7 +30,9 @@ on the grade's routed layout, and rows F1 and F2 from the reading of release
 (specification, section 10.6) and the reading of release 1.2, and rows V1
 to V10 from a review of that plan by a reader who had only section 10.6,
 the clock and reset section, the interface specification and the
-requirements.
+requirements. Rows A1 and A2 come from the review of the plan for the
+grade's own outline (specification, section 10.7), and rows H1 to H4 from
+the reading of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +247,7 @@ requirements.
      - An incremental route on the routed database moves neighbouring wires and clock trunks, so a metal-only change could touch masks beyond its own nets
      - high
      - The 33 changed nets are routed in a scratch session from the DEF, with every other net's wires held as special wires; a net that only gained pins keeps its wiring and gets a branch to a two-micron tap cut into its nearest Metal2 or Metal3 segment; the routes are spliced into the old DEF text (scripts/def_splice.py), which fails unless the untouched nets' text comes back byte for byte
-     - frozen check of mirandela_150_eco3 (base_layers, clock_tree, ports, pins, pin_order, outline, and layers Via3 to TopMetal2 unchanged: PASS 14 of 14 in a --only frozen run); DRC and LVS of the release 1.2 run of mirandela_150_eco3 (SIGNOFF PASS), and its layer comparison (make GRADE=150 eco3-layers: only Via1, Metal2, Via2 and Metal3 differ). The first whole run found a Metal1 piece that a router's diode had left behind, outside the held nets' wiring; the stage now stops if the router adds a cell (runs/eco3.rst, section 6)
+     - frozen check of mirandela_150_eco3 (base_layers, clock_tree, ports, pins, pin_order, outline, and layers Via3 to TopMetal2 unchanged: PASS 14 of 14 in a --only frozen run); DRC and LVS of the release 1.2 run of mirandela_150_eco3 (SIGNOFF PASS), and its layer comparison (make GRADE=150 eco3-layers: only Via1, Metal2, Via2 and Metal3 differ). The first whole run found a Metal1 piece that a router's diode had left behind, outside the held nets' wiring; the stage now stops if the router adds a cell (runs/eco3.rst, section 8.6)
    * - P2
      - The mutant draw comes from each expression's own text and cannot be steered onto one expression, and no mutant landed on ECO 3's new expression
      - medium
@@ -392,3 +394,33 @@ requirements.
      - low
      - runs/power.rst reconciles the flops: behind the statistics' gates, behind the new gates, and free-running
      - build/g150/flow/reports/gates.rpt
+   * - A1
+     - An outline that the floorplan derives from each synthesis moves with every later netlist, so the abstract given to the chip would change without any change of the design
+     - high
+     - The grade's core and die were derived once from release 1.3's grade netlist (48.00%) and stand fixed in flow/settings_150.tcl with the derivation beside them; the floorplan refuses a fixed outline off the site grid or without the base's margins, and the utilization check still judges each synthesis against 47.5% to 48.5%
+     - check_floorplan outline.fixed on every grade layout, failing on check-floorplan-outline-broken (die of the base's height) and on release 1.3's grade layout; make GRADE=150 utilization (48.00%); sign-off goal die_area_um2 (3,273,149 against 3,300,000 um2)
+   * - A2
+     - Release 1.3's grade and release 1.4's would be two abstracts of different size under one level name
+     - high
+     - Release 1.3's grade stays buildable from commit 62ffe35, signed off under the limits of its release with the base's outline, and is not kept beside release 1.4's under the same names; the integration notes give which abstract belongs to which level and release, and the grade's outline, pins and supply beside the base's
+     - integration notes, sections 2 and 4; check-views lef.size of each level's abstract against its own DEF, and lef.ports.base (ports and pin order against the base's)
+   * - H1
+     - runs/grade_150.rst had two sections numbered 7
+     - low
+     - The power recovery stays section 7, the own outline is section 8 and the list of what was not checked section 9
+     - documentation
+   * - H2
+     - The hold report (scripts/hold_report.tcl) was not run on release 1.3's grade
+     - medium
+     - Run on release 1.3's grade with its sign-off extraction: PASS, 233 hold cells all on branches, worst setup through any 1.183 ns; and on release 1.4's: PASS, 340 on branches, 1.677 ns (runs/grade_150.rst, section 8.2)
+     - make GRADE=150 hold-report on each layout's sign-off extraction
+   * - H3
+     - The specification and the integration notes still called the grade a drop-in replacement with the base's outline and pins once its outline changed
+     - medium
+     - Specification sections 10, 10.3, 10.4 and the new 10.7, integration notes sections 1, 2, 4, 11 and 12 now give the grade's own outline and pins, and what the chip must change to take it
+     - documentation; sign-off frozen ports and pin_order against the base; check-views lef.ports.base
+   * - H4
+     - The records of release 1.3 gave the grade 24 spare groups and 684 spare and tie cells; its layout had 22 groups and 638 cells (495 spares and 143 ties)
+     - low
+     - Corrected in runs/grade_150.rst section 7, the specification's section 10.4, the integration notes' section 12 and the README, from the flow's spares report and log
+     - build/g150/flow/reports/spares.rpt and the detailed placement log ("spares: N groups, M cells") of each layout

@@ -19,21 +19,50 @@ its eight SRAM macros and needs nothing from the chip but clocks, resets,
 streams, scan access and supply.
 
 Two revisions are handed off, the base (mirandela) and the second late
-change (mirandela_eco2), and one speed grade of the second, mirandela_150,
-whose core clock runs at 6.666 ns (section 11). They have the same ports,
-pin places, beat formats and stream rules, and each replaces the other at
-the same instance (section 9).
+change (mirandela_eco2), which have the same outline, ports, pin places,
+beat formats and stream rules, so that each replaces the other at the same
+instance (section 9). The speed grade of the second, mirandela_150, whose
+core clock runs at 6.666 ns, and ECO 3 made on it, mirandela_150_eco3,
+are handed off too (sections 11 and 12). From release 1.4 on the grade has
+an outline of its own, 2,208.96 x 1,481.76 um, with the base's ports on the
+base's edges in the base's order but at other places, and supply straps of
+its own: it is not a drop-in replacement for the base, and a chip
+floorplan takes one or the other.
 
 2 Views
 =======
 
 ``make handoff`` writes the views of each revision into a folder of its own,
-build/handoff/mirandela and build/handoff/mirandela_eco2, from the routed
-results as they stand (build/flow/final.* for the base and
-build/eco2/flow/final.* for ECO 2). ``make handoff HANDOFF_LEVELS=LEVEL``
-writes one revision. The files of a folder are listed in the table below,
-with LEVEL for the revision's name. The cell is named mirandela in every
-view of both revisions.
+build/handoff/mirandela, build/handoff/mirandela_eco2,
+build/handoff/mirandela_150 and build/handoff/mirandela_150_eco3, from the
+routed results as they stand (build/flow/final.* for the base,
+build/eco2/flow/final.* for ECO 2, build/g150/flow/final.* for the grade
+and build/g150/eco3/flow/final.* for ECO 3). ``make handoff
+HANDOFF_LEVELS=LEVEL`` writes one revision. The files of a folder are
+listed in the table below, with LEVEL for the revision's name. The cell is
+named mirandela in every view of every revision.
+
+Each abstract belongs to one level of one release, as the table gives.
+The two outlines differ, so the chip must take the abstract, the GDS and
+the supply straps of one row together.
+
+==================== ========= ======================= ========================
+Level                Release   Abstract size (um)      Built from
+==================== ========= ======================= ========================
+mirandela            1.0 on    2,246.88 x 1,508.22     build/flow
+mirandela_eco2       1.0 on    2,246.88 x 1,508.22     build/eco2/flow
+mirandela_150        1.1 to    2,246.88 x 1,508.22     commit 62ffe35 (release
+                     1.3       (the base's)            1.3), no longer built
+                                                       under this name
+mirandela_150        1.4       2,208.96 x 1,481.76     build/g150/flow
+mirandela_150_eco3   1.2, 1.3  2,246.88 x 1,508.22     commit 62ffe35, as above
+mirandela_150_eco3   1.4       2,208.96 x 1,481.76     build/g150/eco3/flow
+==================== ========= ======================= ========================
+
+Release 1.3's grade and ECO 3 stay buildable from their release commit,
+signed off under the limits of that release with the base's outline. They
+are not kept beside release 1.4's under the same level names: a checkout
+of release 1.4 builds only the grade with its own outline.
 
 =========================== ===============================================
 File                        Content
@@ -253,6 +282,28 @@ allowed (sign-off run build/signoff/mirandela, recorded at commit 27671e2).
 A strap fed from both ends adds about 3.1 mV by hand estimate, which leaves
 about 32 mV for the bumps, the package and the chip's grid
 (runs/ir_feed.rst, section 2).
+
+The grade of release 1.4 (mirandela_150) and ECO 3 on it have their own
+outline, and so their own stripes and straps. The table gives both beside
+each other; the strap width, the pitch and the landing are the same.
+
+================ =============================== ===============================
+Item             mirandela, mirandela_eco2       mirandela_150 (1.4),
+                                                 mirandela_150_eco3 (1.4)
+================ =============================== ===============================
+Block            2,246.88 x 1,508.22 um          2,208.96 x 1,481.76 um
+VDD stripes      29, x = 61.48 to 2,178.28 um    29, x = 61.48 to 2,178.28 um
+VSS stripes      30, x = 23.68 to 2,216.08 um    29, x = 23.68 to 2,140.48 um
+VDD straps       y = 35.91 + 151.2 k um, k = 0   y = 22.68 + 151.2 k um, k = 0
+                 to 9                            to 9
+VSS straps       y = 111.51 + 151.2 k um, k = 0  y = 98.28 + 151.2 k um, k = 0
+                 to 9                            to 9
+Feed points      290 VDD, 300 VSS                290 VDD, 290 VSS
+================ =============================== ===============================
+
+The grade's straps are centred on its own core height, 13.23 um lower than
+the base's, and its feed points (signoff/feed_150.toml) are those that its
+sign-off IR check reads.
 
 5 Clocks
 ========
@@ -562,134 +613,191 @@ The following were not checked by these targets:
 ====================
 
 mirandela_150 is the function of mirandela_eco2 built again from synthesis
-with clk at 6.666 ns (150 MHz). isp_clk, the port budgets in nanoseconds,
-the pins and the outline are the base's, and its abstract equals the base's
-in name, size and every pin shape (``check-views``, item lef.base), so the
-chip can place either at the same instance. ``make handoff`` writes its
-views into build/handoff/mirandela_150 from build/g150/flow, with the
-grade's functional constraints (constraints/func_150.sdc). The figures of
-this section are those of release 1.3's grade, with the clock gates of its
-power recovery (doc/spec.rst, section 10.6) and its spare cells (section
-12), from the working build at commit b2c0dbd. Every item of
-``check-views`` passes on its views. The largest gap of an arc is 7.1 ps
-(hold of tol_tdata[33], falling clk, slow corner),
-and the hold arc of tol_tvalid that misses its tolerance in the base's and
-ECO 2's views lies within it here.
+with clk at 6.666 ns (150 MHz). isp_clk, the port budgets in nanoseconds
+and the ports are the base's. From release 1.4 on its outline is its own
+(doc/spec.rst, section 10.7): the die is 2,208.96 x 1,481.76 um against
+the base's 2,246.88 x 1,508.22 um, derived once from its netlist at 48%
+starting utilization and fixed. Its pins lie on the base's edges and
+layers in the base's order, at the pitches of section 3, but at other
+places: the chip cannot put it in the base's place without changing the
+instance's surroundings, its wiring and its supply straps. ``make handoff``
+writes its views into build/handoff/mirandela_150 from build/g150/flow,
+with the grade's functional constraints (constraints/func_150.sdc). The
+figures of this section are those of release 1.4's grade, with the clock
+gates of its power recovery (doc/spec.rst, section 10.6) and its spare
+cells (section 12), from the working build at commit cc96c2a. Every item
+of ``check-views`` passes on its views, lef.ports.base among them (its
+ports, each edge's pins and their order equal the base's). The largest gap
+of an arc is 6.8 ps (hold of tol_tdata[47], falling clk, slow corner), and
+the hold arc of tol_tvalid that misses its tolerance in the base's and ECO
+2's views lies within it here.
+
+The pins of the grade, from its pin table (build/handoff/mirandela_150/
+mirandela_150_pins.rst), beside the base's (section 3). Every pin keeps its
+edge, layer, shape and neighbours.
+
+================ ======= ===================== =====================
+Pins             Edge    mirandela, um         mirandela_150 (1.4), um
+================ ======= ===================== =====================
+clk              north   x 816.96              x 805.44
+rst_n            north   x 819.84              x 808.32
+isp_rst_n        north   x 822.72              x 811.20
+scan_en          north   x 1672.32             x 1672.32
+test_mode        north   x 1675.20             x 1675.20
+scan_in[7:0]     north   x 1678.08 to 1698.24  x 1678.08 to 1698.24
+scan_out[7:0]    north   x 1701.12 to 1721.28  x 1701.12 to 1721.28
+live_tdata[31:0] west    y 994.56 to 1072.68   y 971.88 to 1050.00
+live_tuser       west    y 1075.20             y 1052.52
+live_tlast       west    y 1077.72             y 1055.04
+live_tvalid      west    y 1080.24             y 1057.56
+live_tready      west    y 1082.76             y 1060.08
+isp_clk          west    y 1085.28             y 1062.60
+tol_tdata[63:0]  east    y 263.76 to 422.52    y 248.64 to 407.40
+tol_tuser[1:0]   east    y 425.04 to 427.56    y 409.92 to 412.44
+tol_tlast        east    y 430.08              y 414.96
+tol_tvalid       east    y 432.60              y 417.48
+tol_tready       east    y 435.12              y 420.00
+res_tdata[63:0]  east    y 437.64 to 596.40    y 422.52 to 581.28
+res_tuser[1:0]   east    y 598.92 to 601.44    y 583.80 to 586.32
+res_tlast        east    y 603.96              y 588.84
+res_tvalid       east    y 606.48              y 591.36
+res_tready       east    y 609.00              y 593.88
+VDD              stripes 29, x 61.48 to        29, x 61.48 to
+                         2178.28               2178.28
+VSS              stripes 30, x 23.68 to        29, x 23.68 to
+                         2216.08               2140.48
+================ ======= ===================== =====================
+
+The east edge is at x = 2,208.96 um and the north edge at y = 1,481.76 um
+in the grade's block coordinates. Its supply straps are those of section
+4's second table.
 
 The flow's clock report of the grade's layout (build/g150/flow/reports/
 final.clocks.rpt) gives the registers' arrivals below. The tree, with 122
-clock gates in it, is deeper than the base's by about 0.26 ns at the slow
-corner (mean 1.772 against 1.510 ns), and its skew is 0.139 ns against
-0.107 ns. The SRAMs' clock pins lie between 0.035 and 0.134 ns ahead of the
-registers' mean at the slow corner.
+clock gates in it, is deeper than the base's by about 0.19 ns at the slow
+corner (mean 1.702 against 1.510 ns), and its skew is 0.134 ns against
+0.107 ns. The SRAMs' clock pins lie between 0.033 and 0.085 ns ahead of
+the registers' mean at the slow corner.
 
 ========= ====== ==================== ======= ====================
 Clock     Corner Register latency, ns Skew    SRAM clock pins, ns
 ========= ====== ==================== ======= ====================
-clk       slow   1.702 to 1.841       0.139   1.638 to 1.737
-clk       fast   0.750 to 0.822       0.072   0.728 to 0.792
-isp_clk   slow   0.931 to 0.975       0.044
-isp_clk   fast   0.387 to 0.421       0.034
+clk       slow   1.628 to 1.762       0.134   1.617 to 1.669
+clk       fast   0.678 to 0.757       0.079   0.681 to 0.710
+isp_clk   slow   0.979 to 1.018       0.039
+isp_clk   fast   0.431 to 0.455       0.024
 ========= ====== ==================== ======= ====================
 
 The timing views carry the insertion delays below, read as those of
-section 5. The hand-off constraints count each port delay from the
-reference arrivals that their headers name: clk 1.6833 and 1.8604 ns at the
-slow corner and 0.7485 and 0.8273 ns at the fast corner, early and late.
+section 5 (the first value of each table, at the smallest transition). The
+hand-off constraints count each port delay from the reference arrivals
+that their headers name: clk 1.6171 and 1.7873 ns at the slow corner and
+0.6900 and 0.7626 ns at the fast corner, early and late.
 
 ========= ====== ======================== ========================
 Clock     Corner min_clock_tree_path, ns  max_clock_tree_path, ns
 ========= ====== ======================== ========================
-clk       slow   1.507                    1.710
-clk       typ    0.981                    1.123
-clk       fast   0.689                    0.783
-isp_clk   slow   0.821                    0.866
-isp_clk   typ    0.518                    0.562
-isp_clk   fast   0.354                    0.388
+clk       slow   1.478                    1.622
+clk       typ    0.943                    1.044
+clk       fast   0.637                    0.716
+isp_clk   slow   0.924                    0.963
+isp_clk   typ    0.589                    0.625
+isp_clk   fast   0.411                    0.435
 ========= ====== ======================== ========================
 
 The table gives what differs from the base at the chip level.
 
 ============================ ======================= =======================
-Item                         mirandela               mirandela_150
+Item                         mirandela               mirandela_150 (1.4)
 ============================ ======================= =======================
+die                          2,246.88 x 1,508.22 um  2,208.96 x 1,481.76 um
+pins                         section 3               the base's edges, order
+                                                     and layers, at the
+                                                     places above
+supply straps                section 4, first table  section 4, second table
 clk period                   7.518 ns                6.666 ns
 function                     the base                mirandela_eco2
-power, workload, typical     100.2 mW                83.9 mW (116.1 mW at
-                                                     release 1.2)
-static IR drop, strap feed   0.094%                  0.089% (1.07 mV)
-clk skew at the registers,   0.107 ns                0.139 ns
+power, workload, typical     100.2 mW                84.9 mW (83.9 mW at
+                                                     release 1.3, 116.1 mW
+                                                     at release 1.2)
+static IR drop, strap feed   0.094%                  0.090% (1.08 mV, VSS)
+clk skew at the registers,   0.107 ns                0.134 ns
 slow corner
-setup slack, slow corner     +0.743 ns               +0.392 ns
-hold slack, fast corner      +0.075 ns               +0.069 ns
+setup slack, slow corner     +0.743 ns               +0.460 ns
+hold slack, fast corner      +0.075 ns               +0.075 ns
 clock gates                  8                       122
-spare cells                  none                    24 groups, section 12
+spare cells                  none                    23 groups, section 12
 ============================ ======================= =======================
 
 The power and IR figures are those of the sign-off run recorded in
 runs/signoff.csv (the workload window of one stripe period at each level's
-own clock). The chip's TopMetal2 straps of section 4 serve the grade
-unchanged. The chip must run the grade's clk at no more than 150 MHz and
-time it with the grade's own views, since its arcs and insertion delays
-differ from the base's.
+own clock), each with its own outline's feed points. The chip must run the
+grade's clk at no more than 150 MHz and time it with the grade's own
+views, since its arcs and insertion delays differ from the base's. Release
+1.3's grade had the base's outline and pins; its abstract is not built by
+release 1.4 (section 2).
 
 
 12 Spare cells and ECO 3
 ========================
 
-mirandela_150 of release 1.3 carries its spare cells in 24 groups
-(doc/spec.rst, section 10.4). Each group holds two inverters, a drive-2
-buffer, two NAND2, a NOR2, an AND2, an OR2, an XOR2, an A21OI, an A22OI, an
-O21AI, two MUX2, a delay cell (dlygate4sd3), a tie-high and a tie-low
-cell, and a scan flop with reset, with the tie-low cells that hold the
-spare gates' inputs. The groups of the compare and the result packer also
-hold four more A22OI, two more A21OI and AND2, and one more OR2. The groups
-stand over the logic of the interpolators (5 groups), the statistics (6),
-the compare (6) and the result packer (5); no cell of those four units'
-synthesized logic lies farther than 219.4 um from a spare of each type.
-The spare flops sit in the scan chains (7,647 scan flops in all) and are
-clocked from clk, with a reset that the reset synchronizer drives. They change
-nothing at the boundary: pins, outline, supply and the chains' ports are
-those of section 3 to 8.
+mirandela_150 of release 1.4 carries its spare cells in 23 groups
+(doc/spec.rst, section 10.4), 685 cells with their ties. Each group holds
+two inverters, a drive-2 buffer, two NAND2, a NOR2, an AND2, an OR2, an
+XOR2, an A21OI, an A22OI, an O21AI, two MUX2, a delay cell (dlygate4sd3), a
+tie-high and a tie-low cell, and a scan flop with reset, with the tie-low
+cells that hold the spare gates' inputs. The groups of the compare and the
+result packer also hold four more A22OI, two more A21OI and AND2, and one
+more OR2. The groups stand over the logic of the interpolators (6 groups),
+the statistics (4), the compare (7) and the result packer (6); no cell of
+those four units' synthesized logic lies farther than 246.7 um from a
+spare of each type (release 1.3's grade: 22 groups, 638 cells, 219.4 um).
+The spare flops sit in the scan chains (7,648 scan flops in all) and are
+clocked from clk, with a reset that the reset synchronizer drives. They
+change nothing at the boundary: pins, outline, supply and the chains'
+ports are those of section 11.
 
 mirandela_150_eco3 is ECO 3 (interface specification, section 8.3) made on
-mirandela_150's final layout in the metal masks alone. On release 1.3's
-grade it takes eight spares (four A22OI, a NAND2, two A21OI and an AND2,
-in three of the result packer's groups) and wires them on Metal2 and
-Metal3. The masks that change are Via1, Metal2, Via2 and Metal3, in the
-comparison of the two GDS files (runs/eco3.rst); the base layers, Metal1
-and every layer from Via3 up, the clock tree, the pins and the outline are
-equal to mirandela_150's, the latter as the sign-off frozen check holds. A
-chip that took mirandela_150 to tapeout takes ECO 3 as a new set of those
-four masks.
+mirandela_150's final layout in the metal masks alone. On release 1.4's
+grade it takes eight spares (four A22OI, a NAND2 and two A21OI from the
+packer's group nearest the change, and an AND2 from the next) and wires
+them on Metal2 and Metal3. The masks that change are Via1, Metal2, Via2
+and Metal3, in the comparison of the two GDS files (runs/eco3.rst); the
+base layers, Metal1 and every layer from Via3 up, the clock tree, the pins
+and the outline are equal to mirandela_150's, the latter as the sign-off
+frozen check holds. A chip that took mirandela_150 of release 1.4 to
+tapeout takes ECO 3 as a new set of those four masks. ECO 3 of release 1.3
+stands on release 1.3's grade, with the base's outline, and does not fit
+release 1.4's masks.
 
-Its abstract LEF equals the grade's and the base's in name, size and every
-pin shape (``check-views``, items lef.base and lef.grade). Its views are in
-build/handoff/mirandela_150_eco3, from its own layout, and its timing
-differs from the grade's only in the paths through the change. The table
-gives its figures beside the grade's, from the sign-off runs of both
-levels recorded in runs/signoff.csv at commit b2c0dbd, and from the
-hand-off views.
+Its abstract LEF equals the grade's in name, size and every pin shape
+(``check-views``, item lef.grade), and keeps the base's ports and pin
+order (lef.ports.base). Its views are in build/handoff/mirandela_150_eco3,
+from its own layout, and its timing differs from the grade's only in the
+paths through the change. The table gives its figures beside the grade's,
+from the sign-off runs of both levels recorded in runs/signoff.csv at
+commit cc96c2a, and from the hand-off views.
 
 ============================ ======================= =======================
 Item                         mirandela_150           mirandela_150_eco3
 ============================ ======================= =======================
 function                     mirandela_eco2          mirandela_eco2 with
                                                      label regions
-setup slack, slow corner     +0.345 ns               +0.345 ns
-hold slack, fast corner      +0.068 ns               +0.068 ns
-setup through the change     +2.598 ns               +0.407 ns
-power, workload, typical     83.9 mW                 83.9 mW
-static IR drop, strap feed   0.089%                  0.089%
-clk insertion, slow corner   1.507 to 1.710 ns       1.507 to 1.710 ns
-largest arc gap of the views 7.1 ps                  7.1 ps
-spare flops, spare gates     24, every type          24, eight gates used
+die                          2,208.96 x 1,481.76 um  the grade's
+setup slack, slow corner     +0.460 ns               +0.460 ns
+hold slack, fast corner      +0.075 ns               +0.075 ns
+setup through the change     +2.281 ns               +2.022 ns
+power, workload, typical     84.9 mW                 84.9 mW
+static IR drop, strap feed   0.090%                  0.090%
+clk insertion, slow corner   1.478 to 1.622 ns       1.478 to 1.622 ns
+largest arc gap of the views 6.8 ps                  6.8 ps
+spare flops, spare gates     23, every type          23, eight gates used
 masks against mirandela_150  none                    Via1, Metal2, Via2,
                                                      Metal3
 ============================ ======================= =======================
 
 The clock tree, the pins and every arc's clock insertion are the grade's,
 so the chip's timing of the grade serves ECO 3 except on the paths through
-the change, which keep 0.41 ns of setup slack at the slow corner. The spare
-flops are not used by ECO 3, so both revisions have 7,647 scan flops on the
+the change, which keep 2.02 ns of setup slack at the slow corner. The spare
+flops are not used by ECO 3, so both revisions have 7,648 scan flops on the
 same chains in the same order.

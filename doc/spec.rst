@@ -662,11 +662,15 @@ loaded every cycle           which still marks the completed group
 ====================
 
 The grade (level mirandela_150) is the function of the ECO 2 revision built
-again from synthesis with the core clock at 6.666 ns, as a drop-in
-replacement for the base in the chip floorplan. It keeps the base's die,
-core, ports and pin places, the ISP clock, the clocks' setup and hold
-uncertainties, the port budgets in nanoseconds, 5% OCV, both modes, the
-eight scan chains with clock gating and the power grid. The RTL is the ECO 2
+again from synthesis with the core clock at 6.666 ns. It keeps the base's
+ports, the edge and order of its pins, the ISP clock, the clocks' setup and
+hold uncertainties, the port budgets in nanoseconds, 5% OCV, both modes, the
+eight scan chains with clock gating and the power grid's plan. From release
+1.4 on it has an outline of its own, derived from its own netlist at the
+base's starting utilization (section 10.7), so it is not a drop-in
+replacement for the base: the chip floorplan gives it its own instance
+size, pin places and supply straps. Up to release 1.3 it kept the base's
+die, core and pin shapes. The RTL is the ECO 2
 revision's (both patches on the frozen RTL), and the bench and the reference
 model are those of ECO 2, because a speed grade changes no function.
 
@@ -790,10 +794,13 @@ through it.
 
 make GRADE=150 builds the grade in a folder of its own from the ECO 2
 revision's patched sources, with its own functional constraints and its
-own layout settings on top of the base's. The floorplan takes the base's
-die, rows and pin shapes from the base's floorplan, so the starting
-utilization follows from the grade's synthesis (48.12% at its first
-synthesis, inside the base's window of 47.5% to 48.5%). The power grid, the
+own layout settings on top of the base's. Up to release 1.3 the floorplan
+took the base's die, rows and pin shapes from the base's floorplan, so the
+starting utilization followed from the grade's synthesis (48.12% at its
+first synthesis, 46.35% with the clock gates of section 10.6). From release
+1.4 on the grade's settings hold its own core and die, derived once by the
+rule of section 5.3 (section 10.7), and the floorplan places its pins by
+the base's own pin constraints on that outline. The power grid, the
 scan chains and the clock tree are built as the base's are, and the static
 IR drop is judged again with the grade's own activity at 150 MHz.
 
@@ -856,7 +863,10 @@ routed run gave 40 groups, 720 spares and 200 tie cells, 10,814 um2 in all,
 as scan flops) and 1.18% of the placed one. That cover ran on the global
 placement, where legalization later moved single cells up to 120 um out of
 their group's reach, so it now runs after legal placement. On the grade with
-the clock gates of section 10.6 it gives 24 groups with 684 spare and tie cells.
+the clock gates of section 10.6 it gives 22 groups with 638 spare and tie
+cells on the base's outline (release 1.3), and 23 groups with 685 cells on
+the grade's own outline (release 1.4, section 10.7), whose farthest cell
+lies 246.7 um from a spare of each type.
 
 About 1% is the share that keeps the starting utilization inside the base's
 window while giving every unit of section 8 enough spares for a change of
@@ -899,11 +909,12 @@ each flop takes (build/g150/flow/reports/spares.rpt).
 
 The starting utilization is judged, as for the base, on the synthesized
 netlist without spares: 48.12% for release 1.2. With the clock gates of
-section 10.6 it is 46.35%, under the base's window of 47.5% to 48.5%,
-because the gates let synthesis drop the hold multiplexers of 3,280 flops.
-The grade keeps the base's outline as a drop-in replacement, so the check
-stays as it is and its miss is listed. With the spares, the placed cells and
-macros of release 1.2 filled 50.7% of the core.
+section 10.6 it was 46.35% on the base's outline in release 1.3, under the
+base's window of 47.5% to 48.5%, because the gates let synthesis drop the
+hold multiplexers of 3,280 flops. Release 1.4 gives the grade its own
+outline at 48% (section 10.7), on which the same netlist starts at 48.00%.
+With the spares, the placed cells and macros of release 1.2 filled 50.7% of
+the core.
 
 10.5 ECO 3 in metal
 -------------------
@@ -1156,3 +1167,109 @@ change spends (ECO 3 took 1.253 ns of the 2.244 ns on its path) and metal
 cannot resize a cell. The expected result of the gating is about 89 mW,
 15 mW under the goal, so sizing recovery is used only if the gated layout
 misses the goal.
+
+10.7 Outline of the grade
+-------------------------
+
+With the clock gates of section 10.6 the grade's netlist is 6% smaller than
+the one from which the base's outline was derived, so on that outline it
+started at 46.35%. Die cost set the 48%, so from release 1.4 on the grade
+has an outline of its own, derived by the rule of section 5.3 from release
+1.3's synthesized grade netlist (38,238 cells), which the RTL of release
+1.4 leaves unchanged. The derivation was made once, and its result stands
+in the grade's settings (flow/settings_150.tcl, fixed_core and fixed_die)
+beside the working below. A later synthesis therefore does not move the
+abstract that the chip takes; it changes only the starting utilization,
+which the own check holds to 47.5% to 48.5% as for the base. The
+die-area goal of the grade's limits (3,300,000 um2) holds down to a
+starting utilization of about 47.6%.
+
+================================= ====================================
+Quantity                          Value
+================================= ====================================
+Cells, flops at scan area         775,280.4 um2
+Macros (eight SRAMs)              757,788.6 um2
+Numerator                         1,533,069.0 um2
+Core area at 48%                  3,193,893.8 um2
+Core width, sqrt(area x 1.5)      2,188.80 um (4,560 sites of 0.48 um)
+Core height, width / 1.5          1,459.08 um (386 rows of 3.78 um)
+Core                              2,188.80 x 1,459.08 um (3,193,634 um2)
+Die, base's margins 10.08, 11.34  2,208.96 x 1,481.76 um (3,273,149 um2)
+Starting utilization              48.00%
+Base's die (for comparison)       2,246.88 x 1,508.22 um (3,388,787 um2)
+================================= ====================================
+
+The floorplan keeps the plan of section 6: the same columns of macros in
+the same orientations, the left column flush with the west core edge, the
+80 um channel, the right column beside it, and the logic strip east of it;
+ping-pong SRAMs in the south half and ring banks in the north, with band B
+between the ping-pong rows and band A between the ring rows. With the same
+macros in a smaller core, only the east strip and the bands shrink:
+
+================================= ==================== ====================
+Region                            Base's outline       Grade's outline
+================================= ==================== ====================
+east strip (x)                    1,659.52 to 2,236.80 1,659.52 to 2,198.88
+                                  (577.28 um)          (539.36 um)
+bands A and B together            964.04 um            937.58 um
+band A (y)                        895.67 to 1,347.02   880.55 to 1,320.56
+band B (y)                        140.12 to 609.92     140.12 to 594.80
+================================= ==================== ====================
+
+The east strip holds the tolerance parser, the solver and the result
+packer, where the solver and the packer read the parser's headers over up
+to 760 um; a narrower strip shortens those paths. Band B holds the
+statistics, the compare and the ping-pong's logic, band A the
+interpolators, the arbiter and the crossbar. The run record
+(runs/grade_150.rst, section 8) compares the worst paths of each class on
+both outlines at global route and at sign-off.
+
+The pins are placed by the floorplan's own constraints, those of the base:
+the live stream and isp_clk on the west edge within band A, the tolerance
+and result streams on the east edge within band B, clk and the resets on
+the north edge over the channel, and the scan ports on the north edge over
+the east strip, each group in the base's order, on Metal3 (west and east)
+and Metal4 (north) at the base's spacing. The groups keep their pitch of
+2.52 um (Metal3) and 2.88 um (Metal4), so the edges hold them with room:
+
+======= ============ ====== ================================= =============
+Edge    Edge length  Pins   Span of the pins                  Room for them
+======= ============ ====== ================================= =============
+west    1,481.76 um  37     y 971.88 to 1,062.60 (90.72 um)   band A,
+                                                              440.01 um
+east    1,481.76 um  138    y 248.64 to 593.88 (345.24 um)    band B,
+                                                              454.68 um
+north   2,208.96 um  3      x 805.44 to 811.20                channel, 60 um
+north                18     x 1,672.32 to 1,721.28            east strip,
+                                                              519 um
+south   2,208.96 um  0
+======= ============ ====== ================================= =============
+
+Against the base, every west pin lies 22.68 um lower and every east pin
+15.12 um lower, with the bands that hold them, and the pin placer put the
+clock pins 11.52 um further west in the same channel region; the scan pins
+keep their places. The sign-off frozen check holds the grade's ports and the
+edge and order of its pins to the base's, and the view check compares the
+abstracts in the same way (``check-views``, item lef.ports.base).
+
+The power grid is built by the same rules as the base's: Metal1 rails on
+every row, TopMetal1 stripes 2.2 um wide at a pitch of 75.6 um for each net
+from x = 23.68 um (VSS) and 61.48 um (VDD), and Metal5 stripes over the
+SRAMs. On the narrower die the grid has 29 stripes of each net (the base
+has 29 VDD and 30 VSS), over the whole core height. The chip's TopMetal2
+straps keep the base's width (20 um) and pitch (one VDD and one VSS every
+151.2 um), centred on the grade's core height: VDD at y = 22.68 + 151.2 k
+um and VSS at y = 98.28 + 151.2 k um in block coordinates, k = 0 to 9,
+which gives 290 feed points of each net (signoff/feed_150.toml, written by
+scripts/feed_points.py from the grade's DEF). The sign-off IR check of the
+grade and ECO 3 reads those points.
+
+Chip integration sees a smaller instance with the base's ports on the same
+edges in the same order, on the same layers, but at other coordinates, and
+straps 13.23 um lower than the base's. A chip floorplan made for the base
+cannot take the grade without moving the instance's neighbours, its pin
+wiring and the straps; the integration notes (sections 11 and 12) give the
+grade's outline, pins and supply beside the base's, and which abstract
+belongs to which level and release. The outline of release 1.3's grade was
+the base's; it stays buildable from its release commit and is not
+maintained beside the new one under the same level names.
