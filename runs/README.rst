@@ -258,3 +258,33 @@ them. The record of each run is the file named in the last column.
      - 0
      - 0.902 / 0.904 / 0.905 / 0.870 / 0.870
      - signoff_report.txt
+   * - 150 MHz own outline
+     - 9f65478
+     - the grade on its own outline at 48%, floorplan to routing in one run; record run without the decks
+     - +0.460 (sign-off)
+     - 0
+     - +0.075
+     - 0
+     - 0 (router); release run
+     - 0.877
+     - grade_150.rst
+   * - ECO 3 on the own outline, first
+     - 79b3b9a
+     - metal-only ECO on the grade of release 1.4; record run failed routing (Metal2 minimum area at a via the trim left)
+     - +0.460 (sign-off); +2.022 through the change
+     - 0
+     - +0.075
+     - 0
+     - 1 (Min_Area Metal2)
+     - 0.877
+     - eco3.rst
+   * - ECO 3 on the own outline
+     - cc96c2a
+     - metal-only ECO with the trim mended; frozen run, then record run without the decks
+     - +0.460 (sign-off); +2.022 through the change
+     - 0
+     - +0.075
+     - 0
+     - release run
+     - 0.877
+     - eco3.rst

@@ -6,14 +6,117 @@
 ECO 3: label regions in metal alone
 ===================================
 
-ECO 3 was made again on the grade of release 1.3, the grade with clock
-gates (runs/grade_150.rst, section 7), by the stage of commit 6d700b5 on the
-grade's layout of commit 61c2af9 (final DEF md5 69fda6109379). Sections 1 to
-6 give that run; section 7 keeps the record of ECO 3 on release 1.2's
-grade.
+ECO 3 was made again on the grade of release 1.4, the grade with its own
+outline (runs/grade_150.rst, section 8), by the stage of commit cc96c2a on
+the grade's layout of commit 9f65478 (final DEF md5 7e056b2a4d11; ECO 3's
+final DEF md5 ce6f0a708d70). Sections 1 to 6 give that run; section 7 keeps
+the record of ECO 3 on release 1.3's grade, and section 8 on release 1.2's.
 
 1 Run
 =====
+
+::
+
+    make GRADE=150 eco3 eco3-synth
+    make GRADE=150 eco3-paths       # through the changed pin, before and after
+    signoff run signoff/mirandela_150_eco3.toml --only frozen --out build/signoff/eco3_frozen
+    signoff run signoff/mirandela_150_eco3.toml --record --only function,logic,timing,layout,project \
+        --out build/signoff/rec_150_eco3
+    make GRADE=150 eco3-checks eco3-layers eco3-picture
+
+The grade's netlist is release 1.3's, so the edit found the same cone:
+four AOI22 gates, a NAND2 and two A21OI gates, giving bit 0 inverted
+(u_result_packer/_2126_), which gates the defect flags at the B_N input of
+a NOR2B (u_result_packer/_2224_). The twins are joined by an AND2 of the
+inverted bits, as on release 1.3's grade.
+
+2 Spares and nets
+=================
+
+Eight spares were taken, seven of them from the packer's group nearest the
+cone and its echo registers (spare_pack_04, centre 2,025, 975 um) and the
+AND2 from spare_pack_18 (2,025, 825 um). 29 nets changed: 8 new, 13 that
+gained pins (the bit 1 registers and the selects), 7 tie nets that lost
+spares, and bit 0's net, which lost the NOR2B's pin and was cut back from
+it. The longest new route is a select's branch of 356.5 um
+(scripts/def_splice.py's report).
+
+==================== =============== =====================
+Spare                Type            Place (um)
+==================== =============== =====================
+spare_pack_04_a22oia sg13g2_a22oi_1  2033.28, 973.35
+spare_pack_04_a22oib sg13g2_a22oi_1  2024.16, 980.91
+spare_pack_04_a22oic sg13g2_a22oi_1  2027.04, 980.91
+spare_pack_04_a22oid sg13g2_a22oi_1  2029.92, 980.91
+spare_pack_04_nand2b sg13g2_nand2_1  2015.52, 977.13
+spare_pack_04_a21oia sg13g2_a21oi_1  2030.64, 973.35
+spare_pack_04_a21oic sg13g2_a21oi_1  2039.28, 980.91
+spare_pack_18_and2c  sg13g2_and2_1   2008.08, 829.71
+==================== =============== =====================
+
+One run of the stage failed before this one. Bit 0's net lost the NOR2B's
+pin under a Via2 at a junction of two Metal3 wires. scripts/def_trim.py cut
+back the Via1 and the Metal2 wire to the pin but kept the Via2, because it
+still touched two Metal3 pieces; its Metal2 landing alone was left, under
+the layer's minimum area, and the sign-off routing check failed it
+(rules/Min_Area/Metal2 on u_result_packer/_0581_ at 2,027.04, 824.88 um,
+5 of 6 items). The trim now also removes every via that the remaining
+wiring meets on one of its two layers only (commit cc96c2a), and cut three
+pieces on Metal1 to Metal3 from bit 0's net.
+
+3 Timing through the change
+===========================
+
+The worst setup path at the slow corner and hold path at the fast corner
+through the changed pin, each with its level's sign-off extraction (``make
+GRADE=150 eco3-paths``), beside releases 1.2 and 1.3:
+
+=================== ======================== ======================== ================================
+Release             Setup before, after (ns) Hold before, after (ns)  Setup endpoint
+=================== ======================== ======================== ================================
+1.2                 +2.244, +0.991           +0.498, +0.620           fifo_data[7][41]
+1.3                 +2.598, +0.407           +0.469, +0.605           g_fifo_entry[7].data_q[41]
+1.4 (this run)      +2.281, +2.022           +0.475, +0.554           g_fifo_entry[6].data_q[41]
+=================== ======================== ======================== ================================
+
+On release 1.3's grade the change spent 2.191 ns of the path's slack, with
+bit 1 branches up to 545 um long. Here it spends 0.259 ns: the twins took
+the packer's group spare_pack_04, whose longest branch from an echo
+register is 174.7 um of route and from a select 356.5 um.
+
+4 Layers and frozen check
+=========================
+
+The frozen check alone (``--only frozen``) passed 14 of 14 on this layout
+before any other check ran: no cell added, removed, moved or resized, fill
+included; clock tree, ports, pins, pin order, outline and base layers the
+grade's; every layer from Via3 up unchanged. ``make GRADE=150 eco3-layers``
+finds only Via1, Metal2, Via2 and Metal3 changed between the two GDS files.
+
+5 Sign-off and own checks
+=========================
+
+SIGNOFF_RESULT_PLACEHOLDER
+
+6 Picture
+=========
+
+The changed nets' routes in red and the spares taken in yellow, over the
+layout around the result packer (``make GRADE=150 eco3-picture``), scaled
+to 640 pixels.
+
+.. image:: eco3.png
+   :width: 480
+
+7 ECO 3 on release 1.3's grade
+==============================
+
+ECO 3 as made on the grade of release 1.3, which kept the base's outline, by
+the stage of commit 6d700b5 on the grade's layout of commit 61c2af9 (final
+DEF md5 69fda6109379; runs/grade_150.rst, section 7).
+
+7.1 Run
+-------
 
 ::
 
@@ -34,8 +137,8 @@ NAND4 and a NOR2. The joining gate is therefore an AND2 of the inverted
 bits. ``make GRADE=150 eco3-cone-broken`` refuses a copy of the database
 with an AOI22 on bit 1 and one with a cone gate of another type.
 
-2 Spares and nets
-=================
+7.2 Spares and nets
+-------------------
 
 Eight spares were taken, and 30 nets changed: 8 new, 13 that gained pins
 (the bit 1 registers and the selects), 8 tie nets that lost spares, and bit
@@ -71,8 +174,8 @@ own:
   routed anew (frozen check, 12 of 14), and cut back instead, its Metal2
   shut the spare's pins in. Spares on such a tie net are now passed over.
 
-3 Timing through the change
-===========================
+7.3 Timing through the change
+-----------------------------
 
 The worst setup path at the slow corner and hold path at the fast corner
 through the changed pin, each with its level's sign-off extraction (``make
@@ -91,16 +194,16 @@ Release 1.2's grade had +2.244 ns through the same change before ECO 3 and
 +0.991 ns after. The recovered grade starts with more slack there, but the
 long branches to the echo registers and the selects spend 2.191 ns of it.
 
-4 Layers and frozen check
-=========================
+7.4 Layers and frozen check
+---------------------------
 
 The frozen check alone (``--only frozen``) passed 14 of 14 on this layout:
 no cell added, removed, moved or resized, fill included; clock tree,
 ports, pins, outline unchanged; every layer from Via3 up unchanged. ``make
 GRADE=150 eco3-layers`` finds only Via1, Metal2, Via2 and Metal3 changed.
 
-5 Sign-off and own checks
-=========================
+7.5 Sign-off and own checks
+---------------------------
 
 The sign-off run with the record passed every check it ran (function,
 logic, timing, layout, project groups). The release 1.3 run repeated it
@@ -113,17 +216,17 @@ utilization (46.30%, listed open): scan shift, the four-state reset check,
 the floorplan and scan check, the spare check and the proof of the ECO
 netlist against the ECO 3 patched RTL (EQUIVALENT, no undecided point).
 
-6 Picture
-=========
+7.6 Picture
+-----------
 
 The changed nets' routes in red and the spares taken in yellow, over the
 layout around the result packer (``make GRADE=150 eco3-picture``), scaled
 to 640 pixels.
 
-.. image:: eco3.png
+.. image:: eco3_1p3.png
    :width: 480
 
-7 ECO 3 on release 1.2's grade
+8 ECO 3 on release 1.2's grade
 ==============================
 
 The figures below come from runs of make in an empty build folder on
@@ -134,7 +237,7 @@ of commit e94a51a (final DEF md5 79a9da9ff12f). Section 7.6 gives the first
 whole sign-off run, on the layout of the stage at 7abd972, which failed
 three checks, and what was changed.
 
-7.1 Run
+8.1 Run
 -------
 
 ::
@@ -158,7 +261,7 @@ shapes, which it reads as special wires of other nets, and none on the 33
 routed nets; the sign-off DRC and LVS below judge the whole layout. The
 stage took about 6 minutes of the rebuild.
 
-7.2 Spares used
+8.2 Spares used
 ---------------
 
 ECO 3 takes eight spares: a twin of each of the four AOI22 gates that
@@ -193,7 +296,7 @@ the nearest, spare_pack_32's, to the first twin, and the next nearest was
 spare_cmp_10's, 181 um away in a compare group (each group holds one
 AOI22).
 
-7.3 New connections
+8.3 New connections
 -------------------
 
 Wire length and layers of each changed net, from the splice report
@@ -245,7 +348,7 @@ spare_pack_32_low2              lose   8.3        Metal2, Metal3
 The branches of the echo registers' bit 1 (echo[k][1]) are the longest,
 177 to 571 um, ending at the four AOI22 twins.
 
-7.4 Timing through the change
+8.4 Timing through the change
 -----------------------------
 
 ``make GRADE=150 eco3-paths`` times the worst path through the replaced
@@ -278,7 +381,7 @@ fifo_data[7][41]: 6.654 ns of arrival against 7.644 ns required. The
 change costs that path 1.253 ns, and the grade's worst path elsewhere
 (+0.335 ns in the flow) still sets its period.
 
-7.5 Layers
+8.5 Layers
 ----------
 
 ``make GRADE=150 eco3-layers`` compares the grade's and ECO 3's GDS layer
@@ -299,7 +402,7 @@ TopMetal1 and the pin and label layers are equal, so the change needs four
 masks, Via1, Metal2, Via2 and Metal3, within the five that the plan allows;
 no net needed Via3 or Metal4.
 
-7.6 Sign-off
+8.6 Sign-off
 ------------
 
 The frozen check alone came first (``--only frozen``, its own --out):
@@ -388,7 +491,7 @@ their own: PASS, 3 of 3 items (``signoff run
 signoff/mirandela_150_eco3.toml --only drc``, 80 minutes,
 runs/signoff_report.txt).
 
-7.7 Own checks
+8.7 Own checks
 --------------
 
 ``make GRADE=150 eco3-checks`` on the same layout: scan shift through all
@@ -414,7 +517,7 @@ wiring part was seen to fail on this layout when the eight spares taken
 are not named as used (32 problems: their inputs off the tie nets and
 their outputs driving nets).
 
-7.8 Picture
+8.8 Picture
 -----------
 
 The changed nets' routes in red and the eight spares in yellow over the

@@ -8,7 +8,7 @@
 
 The grade (mirandela_150) is the ECO 2 revision synthesized again and laid
 out at a 6.666 ns core clock in build/g150 (``make mirandela_150``, which
-runs ``make GRADE=150 route`` after the base's floorplan). Every run below
+runs ``make GRADE=150 route`` after the base's layout). Every run below
 used 8 threads. Slack is at the slow corner with 5% OCV and the
 specification's uncertainties, on the flow's extraction of the routed DEF,
 which equals sign-off's (runs/correlation.rst), unless the row says
@@ -355,7 +355,7 @@ The picture below is the flow's (``make GRADE=150 final_picture``) of the
 layout with spares, scaled to 640 pixels; the earlier one of release 1.1's
 layout is runs/grade_150_1p1.png.
 
-.. image:: grade_150.png
+.. image:: grade_150_1p2.png
    :width: 480
 
 7 Power recovery
@@ -396,7 +396,11 @@ placed cells                        47,632 (54,867 at release 1.2)
 placed utilization                  49.2%
 clock gates                         122 (114 new, 8 of the statistics)
 flops behind gates                  5,222 of 7,647 scan flops
-spares, groups                      24 groups, 684 spares and ties
+spares, groups                      22 groups, 638 cells: 495 spares and
+                                    143 tie cells (24 groups and 684 cells
+                                    in this table up to release 1.3, a
+                                    slip; reports/spares.rpt and the
+                                    flow's log give 22 and 638)
 farthest cell from a spare type     219.4 um of the 250 um goal
 clock tree buffers (clk, isp_clk)   1,415 and 143 at the tree step
 =================================== ====================================
@@ -465,10 +469,217 @@ the gate activity check with its three broken copies.
 The layout picture of this layout (``make GRADE=150 final_picture``),
 scaled to 640 pixels. Release 1.2's is runs/grade_150_1p2.png.
 
+.. image:: grade_150_1p3.png
+   :width: 480
+
+8 Own outline (release 1.4)
+===========================
+
+Release 1.4 gives the grade an outline of its own at the base's starting
+utilization (doc/spec.rst, section 10.7): core 2,188.80 x 1,459.08 um and
+die 2,208.96 x 1,481.76 um, derived once from release 1.3's grade netlist
+and held in flow/settings_150.tcl. The RTL, the gate patch, the
+constraints, the bench, the period and the layout settings are release
+1.3's, and synthesis gave the same netlist (38,238 cells). The pins are
+placed by the floorplan's own constraints on the new outline. The layout
+below was built at commit 9f65478 by ``make GRADE=150 route`` from the
+floorplan on, at 8 threads, in one run of about two minutes, and ECO 3
+on it at commit cc96c2a (runs/eco3.rst).
+
+8.1 Judged at placement and global route
+----------------------------------------
+
+Before detailed routing, the placed and globally routed layout was
+compared with release 1.3's (build/g150_rel13, the release's layout, final
+DEF md5 69fda6109379) by the global router's log, the worst paths by class
+(``make GRADE=150 paths PATHS_STAGE=8_global_route``, the estimate after
+the tree at the slow corner) and a map of the routing demand from the
+global route's guides (``make GRADE=150 congestion-map``, on both
+layouts).
+
+=================================== ==================== ====================
+Global route                        Release 1.3          Release 1.4
+=================================== ==================== ====================
+overflow of the first routes        3,398 tracks on      2,305 tracks on
+                                    2,378 gcell edges    1,946 gcell edges
+overflow at the end                 0                    0
+tightest area, share of what        87% at (792, 1267)   88% at (749, 1109)
+detailed routing can fill
+wire length                         3,713,399 um         3,678,772 um
+guide demand, mean of tiles         0.420                0.439
+guide demand, 99th percentile       0.885                0.901
+tiles at 90% of the adjusted        27                   28
+tracks or more
+worst setup, clk                    +0.349 ns            +0.454 ns
+=================================== ==================== ====================
+
+The guide demand counts, in each 7.2 um gcell and routing layer, the nets
+whose guide runs through it along the layer, over the layer's tracks less
+the flow's layer adjustment, and takes the fullest layer, averaged over
+tiles of 28.8 um. Guides are wider than the routes they hold, so the
+figure is an upper bound (some gcells read over 1.0 where the router found
+no overflow), good only for comparing the two layouts. The two maps, in the
+picture below, release 1.3 on the left and 1.4 on the right (blue empty,
+green half, red at the adjusted tracks, grey no routes), have the same
+hot spots, in band A left of the channel (the fullest tile of release 1.4
+at x 691 to 720 um, y 1,210 to 1,238 um) and scattered over band B (the
+fullest of release 1.3 at x 1,094 to 1,123 um, y 202 to 230 um). The
+smaller core packs the bands a little tighter (mean 0.439 against 0.420)
+and shows no new congested region. In the east strip (tiles east of x =
+1,670 um) the mean is 0.444 against 0.429, and the fullest tile falls from
+0.977 to 0.781.
+
+.. image:: grade_150_congestion.png
+   :width: 640
+
+=============================== ================= =================
+Class at global route           Release 1.3 (ns)  Release 1.4 (ns)
+=============================== ================= =================
+ring read (sets the period)     +0.498            +0.465
+ping-pong read                  +0.347            +0.525
+interpolator to statistics      +0.475            +0.412
+interpolators                   +0.472            +0.571
+coordinates                     +0.504            +0.550
+tolerance inputs                +0.561            +0.548
+statistics and solver           +0.574            +0.574
+normalize and compare           +0.563            +0.625
+arbitration loop                +0.897            over 1.0
+tolerance parser (east strip)   +0.909            over 1.0
+=============================== ================= =================
+
+The ring read class, which sets the grade's period, lost 33 ps on the
+estimate, and the paths that start in the tolerance parser in the east
+strip all lay above 1.0 ns. With no overflow and the worst
+path 0.45 ns positive, the layout went on to detailed routing unchanged.
+
+8.2 Before and after
+--------------------
+
+The figures of release 1.3 are those of its sign-off run with the record
+and its release run on the layout of commit 61c2af9; those of release 1.4
+from the sign-off run with the record on the layout of commit 9f65478
+(``signoff run signoff/mirandela_150.toml --record --only
+function,logic,timing,layout,project``, which passed all 29 checks it ran,
+the die-area and power goals among them), the flow's reports and the own
+checks. Path classes are on the flow's extraction of the final layout at
+the slow corner (``make GRADE=150 paths PATHS_STAGE=final
+PATHS_THRESHOLD=3.0``); their worst path lies within 8 ps of sign-off's
+worst slack on both layouts (+0.459 against +0.460 ns, and +0.384 against
++0.392 ns at release 1.3).
+
+=================================== ==================== ====================
+Item                                Release 1.3          Release 1.4
+=================================== ==================== ====================
+die                                 2,246.88 x 1,508.22  2,208.96 x 1,481.76
+                                    (3,388,787 um2)      (3,273,149 um2)
+core                                2,226.72 x 1,485.54  2,188.80 x 1,459.08
+                                    (3,307,882 um2)      (3,193,634 um2)
+starting utilization                46.35% (miss)        48.00%
+placed utilization (cells and       49.2%                51.2%
+macros over the core)
+overflow, first routes and end      3,398 and 0          2,305 and 0
+wire length, sign-off               2,813,300 um         2,786,300 um
+setup, slow corner, func            +0.392 ns            +0.460 ns
+ring read                           +0.468               +0.459
+ping-pong read                      +0.384               +0.521
+tolerance inputs                    +0.566               +0.593
+coordinates                         +0.595               +0.614
+interpolators                       +0.604               +0.628
+interpolator to statistics          +0.797               +0.647
+normalize and compare               +0.624               +0.706
+statistics and solver               +0.646               +0.702
+arbitration loop                    +1.037               +1.222
+ring address and data               +1.025               +1.095
+tolerance parser (east strip)       +1.199               +1.540
+ping-pong address and data          +1.711               +1.890
+result outputs                      +1.778               +1.694
+setup, typical and fast, func       +1.231, +1.619 ns    +1.242, +1.620 ns
+setup, shift, slow                  +15.028 ns           +19.525 ns
+hold, fast, both modes              +0.069 ns            +0.075 ns
+hold, typical and slow              +0.139, +0.266 ns    +0.148, +0.259 ns
+power, workload, typical            83.928 mW            84.925 mW
+clock tree cells, clock wires       5.230, 4.922 mW      6.023, 4.994 mW
+static IR drop, strap feed          0.089% (1.07 mV)     0.085% VDD (1.02
+                                                         mV), 0.090% VSS
+                                                         (1.08 mV)
+clk registers, slow: latency,       1.702 to 1.841,      1.628 to 1.762,
+mean, skew (ns)                     1.772, 0.139         1.702, 0.134
+clk registers, fast                 0.750 to 0.822,      0.678 to 0.757,
+                                    0.788, 0.072         0.726, 0.079
+clk gates, slow (106)               1.050 to 1.457       0.877 to 1.378
+clock tree buffers (clk, isp_clk)   1,558                1,775
+spare groups, cells                 22, 638              23, 685
+farthest cell from a spare type     219.4 um             246.7 um (O21AI)
+synthesized cells                   38,238               38,238
+placed standard cells (final)       47,632               48,146
+hold cells (hold report)            233, all on          340, all on
+                                    branches, worst      branches, worst
+                                    setup through any    setup through any
+                                    1.183 ns             1.677 ns
+scan flops                          7,647                7,648
+die-area goal (3,300,000 um2)       missed (3,388,787)   met
+=================================== ==================== ====================
+
+What the new outline changed:
+
+- Die and core areas fall by 3.4%, and the starting utilization of the
+  same netlist rises from 46.35% to 48.00%, inside the window.
+- Worst setup improves by 68 ps. The ping-pong read paths, which set the
+  worst slack of release 1.3, gain 137 ps (why was not traced). The ring
+  read class now sets the worst slack (+0.459 ns, 9 ps under release
+  1.3's), as the specification's budget expects.
+- The east strip is 38 um narrower. The paths that start in the parser
+  gain 341 ps (+1.540 ns, within the parser). The headers' reads by the
+  solver and the packer have over 4.7 ns of slack on both layouts: the
+  worst to the solver falls from +5.126 to +5.013 ns, the worst to the
+  packer rises from +4.762 to +4.977 ns (a query of the flow's final
+  timing from the parser's header registers).
+- The tree builder put 217 more buffers into the clock tree (1,775
+  against 1,558; 568 drive-4 buffers against 417), which costs 0.8 mW of
+  tree cells; power rises by 1.0 mW to 84.925 mW, 19.1 mW under the goal.
+  The registers' latency falls by 70 ps and their skew by 5 ps at the
+  slow corner.
+- Hold repair added 107 more delay cells (340 against 233), all on
+  branches. The fast corner's register latency fell by 62 ps and the
+  SRAMs' clock pins' by 56 ps (means); which endpoints took the new cells
+  was not traced.
+- The spare cover needed 23 groups (22 before). Its farthest cell, at
+  (1,789.2, 977.1) um in the east strip, lies 246.7 um from the nearest
+  O21AI, within the 250 um goal but closer to it than release 1.3's
+  219.4 um.
+
+The hold report (``make GRADE=150 hold-report`` on the record run's
+extraction, HOLD_PARASITICS=build/signoff/rec_150/parasitics) passes: 340
+hold cells, all on branches, none on a stem shared with a path under 1.0 ns
+of setup slack, worst setup 0.460 ns, the same without the stems' delay,
+hold 0.076 ns. The same script on release 1.3's grade, which had not been
+run at its release, with that layout's sign-off extraction (the
+extraction of ECO 3's run before the change, build/g150_rel13/eco3/before)
+also passes: 233 hold cells, all on branches, worst setup through any 1.183
+ns, worst setup 0.392 ns and hold 0.069 ns.
+
+The own checks (``make GRADE=150 grade-checks``, 13 min 47 s) pass: scan
+shift through all eight chains (7,648 flops) and its failure with one
+gate's test enable tied low, the four-state reset check on the patched RTL
+and the synthesized netlist, the starting utilization (48.00%), the
+floorplan and scan check (placed 51.2%), the proof of the final netlist
+against the patched RTL (EQUIVALENT, no undecided point), the spare check
+(246.7 um) and the gate activity check with its three broken copies. The
+sign-off frozen check holds the ports and the pin order to the base's
+(2 of 2), and the view check the abstract's ports and pin order
+(``check-views``, lef.ports.base).
+
+No run of the grade's layout failed. One run of ECO 3 on it did: the trim
+of bit 0's net left a Via2 whose Metal2 landing broke the minimum area
+(runs/eco3.rst, section 2).
+
+The layout picture (``make GRADE=150 final_picture``), scaled to 640
+pixels; release 1.3's is runs/grade_150_1p3.png.
+
 .. image:: grade_150.png
    :width: 480
 
-7 Not checked
+9 Not checked
 =============
 
 - Up to release 1.2 the bench ran clk and isp_clk at exactly 6.666 ns
