@@ -288,3 +288,13 @@ them. The record of each run is the file named in the last column.
      - release run
      - 0.877
      - eco3.rst
+   * - clean release 1.4
+     - b3fb678
+     - make signoff --release from a clean checkout, five levels, SIGNOFF PASS at each, every own check passed
+     - +0.743 / +0.086 / +0.088 / +0.460 / +0.460
+     - 0
+     - +0.075 / +0.075 / +0.075 / +0.075 / +0.075
+     - 0
+     - 0
+     - 0.902 / 0.904 / 0.905 / 0.877 / 0.877
+     - signoff_report.txt

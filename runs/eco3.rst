@@ -96,7 +96,31 @@ finds only Via1, Metal2, Via2 and Metal3 changed between the two GDS files.
 5 Sign-off and own checks
 =========================
 
-SIGNOFF_RESULT_PLACEHOLDER
+The sign-off run with the record (build/signoff/rec_150_eco3) passed all
+29 checks it ran (function, logic, timing, layout and project groups):
+frozen 14 of 14, goals 4 of 4 (no cell changed, die 3,273,149 um2 under
+3,300,000, power 84.92 mW under 104.0, the rate), setup +0.460 ns at the
+slow corner, hold +0.075 ns at the fast corner, static IR drop 0.085% (VDD)
+and 0.090% (VSS) from the grade's own feed points. The release 1.4 run
+repeated it with the decks on the same layout (SIGNOFF PASS, 32 checks,
+frozen 14 of 14, record 23 of 23, runs/signoff_report.txt). The kit's
+extra DRC rules, which a release of this size leaves out, run on the
+release's layout in a run of their own (``--only drc``).
+
+ECO 3's own checks (``make GRADE=150 eco3-checks``) passed on the working
+build but for the proof: scan shift through all eight chains (7,648
+flops), the four-state reset check on the patched RTL and its netlist, the
+starting utilization (47.96%), the floorplan and scan check with the
+grade's fixed outline, and the spare check after ECO 3, whose farthest
+cell lies 246.7 um from an O21AI and, of the types ECO 3 took, 244.8 um
+from an A21OI, 236.5 um from an A22OI, 224.4 um from a NAND2 and 220.1 um
+from an AND2, all within 250 um. The proof of the layout netlist against
+the ECO 3 patched RTL ran out of its 3,600 s budget there while the
+release run and CI loaded the machine (INCONCLUSIVE, which the check
+counts as a fail); on the first ECO 3 layout, an hour earlier, it had been
+EQUIVALENT. In the release run every own check of ECO 3 passed, the proof
+of the same netlist (the DEF is equal) among them: EQUIVALENT, no
+undecided point.
 
 6 Picture
 =========
