@@ -508,9 +508,13 @@ Item                             Compared
 ================================ ===========================================
 lef.size, lef.origin             the macro size and origin against the DEF's
                                  die area
-lef.base                         a grade's abstract against the base's:
+lef.grade                        ECO 3's abstract against its grade's:
                                  name, size, origin and every pin, shape
-                                 for shape
+                                 for shape (lef.base in the broken copy,
+                                 against the base's)
+lef.ports.base                   a grade's or ECO 3's abstract against the
+                                 base's: name, ports with direction and
+                                 use, and the pins of each edge in order
 lef.pins, lef.shapes             every signal and supply pin by name,
                                  direction and use, and every pin shape by
                                  layer and rectangle, exactly
@@ -574,7 +578,12 @@ The broken copy moves res_tvalid from Metal3 to Metal2 in the LEF, raises
 the rising setup constraint of live_tvalid by 0.1 ns in the slow view, and
 sets the res\_ output delay of the slow functional constraints to 0.5 ns.
 The check failed on these three items and on no other, and showed the
-known arc beside the new one.
+known arc beside the new one. From release 1.4 on the copy also exchanges
+the shapes of res_tdata[0] and res_tdata[1] (scripts/lef_swap_pins.py),
+and must fail lef.ports.base, the comparison that the grade's abstracts
+get, as well as lef.shapes and lef.base; it did, with the east edge's
+order differing at its 70th pin (``make check-views-broken`` at commit
+b3fb678's working build).
 
 ::
 
