@@ -669,6 +669,12 @@ sign-off frozen check holds the ports and the pin order to the base's
 (2 of 2), and the view check the abstract's ports and pin order
 (``check-views``, lef.ports.base).
 
+The release 1.4 run repeated the sign-off with the decks on the same
+layout (SIGNOFF PASS, 32 checks, record 22 of 22, runs/signoff_report.txt),
+and the kit's extra DRC rules, which the release leaves out, passed on the
+release's layout in a run of their own (``--only drc`` in the release's
+checkout, 862 rules, 3 of 3 items, 62 minutes).
+
 No run of the grade's layout failed. One run of ECO 3 on it did: the trim
 of bit 0's net left a Via2 whose Metal2 landing broke the minimum area
 (runs/eco3.rst, section 2).
