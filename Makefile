@@ -11,13 +11,22 @@ DESIGN    := mirandela
 # A speed grade is the ECO 2 revision built again from synthesis at a faster
 # core clock, in a build folder of its own, with its own description,
 # functional constraints and settings: make GRADE=150 ... (grade/README.rst).
+# A derivative of a grade (150_pp512: the ping-pong in two 512 x 64 SRAMs)
+# is built the same way, from the grade's sources with ECO 3 and a patch of
+# its own, and with its own SRAMs and settings on top of the grade's.
 GRADE ?=
 GRADES := 150
+DERIVATIVES := 150_pp512
 GRADE_LEVELS := $(foreach grade,$(GRADES),$(DESIGN)_$(grade))
 GRADE_ECO_LEVELS := $(foreach grade,$(GRADES),$(DESIGN)_$(grade)_eco3)
-ifneq ($(filter-out $(GRADES),$(GRADE)),)
-$(error GRADE=$(GRADE) is not one of the grades: $(GRADES))
+DERIVATIVE_LEVELS := $(foreach derivative,$(DERIVATIVES),$(DESIGN)_$(derivative))
+ifneq ($(filter-out $(GRADES) $(DERIVATIVES),$(GRADE)),)
+$(error GRADE=$(GRADE) is not one of the grades or derivatives: $(GRADES) $(DERIVATIVES))
 endif
+
+# The grade that a derivative stands on: the name's first part
+grade_base = $(firstword $(subst _, ,$(1)))
+DERIVATIVE := $(filter $(DERIVATIVES),$(GRADE))
 
 BUILD     := $(if $(GRADE),build/g$(GRADE),build)
 SYNTH_DIR := $(BUILD)/synth
@@ -33,7 +42,9 @@ PDK_ROOT  ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAMS     := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+srams_of  = RM_IHPSG13_2P_256x32_c2_bm_bist \
+            $(if $(filter $(DERIVATIVES),$(1)),RM_IHPSG13_1P_512x64_c2_bm_bist,RM_IHPSG13_1P_256x64_c2_bm_bist)
+SRAMS     := $(call srams_of,$(GRADE))
 
 # Views come from the flow platform where it has them, as sign-off reads them,
 # and from the kit otherwise. The SRAMs' timing views come from the kit,
@@ -41,22 +52,28 @@ SRAMS     := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 # load limit of 6.4e-14 pF, which no net meets.
 view_of = $(firstword $(wildcard $(PLATFORM)/$(1)/$(2) $(KIT)/$(3)/$(1)/$(2)))
 
+# $(call sram_lefs,SRAMS) and $(call sram_libs,SRAMS,CORNER)
+sram_lefs = $(foreach sram,$(1),$(call view_of,lef,$(sram).lef,sg13g2_sram))
+sram_libs = $(foreach sram,$(1),$(KIT)/sg13g2_sram/lib/$(sram)_$(2).lib)
+sram_gds  = $(foreach sram,$(1),$(call view_of,gds,$(sram).gds,sg13g2_sram))
+
+CELL_SLOW_LIB := $(call view_of,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell)
+CELL_FAST_LIB := $(call view_of,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell)
+CELL_TYP_LIB  := $(call view_of,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell)
+
 export TECH_LEF  := $(call view_of,lef,sg13g2_tech.lef,sg13g2_stdcell)
 export CELL_LEF  := $(call view_of,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
-export SRAM_LEFS := $(foreach sram,$(SRAMS),$(call view_of,lef,$(sram).lef,sg13g2_sram))
-export SLOW_LIBS := $(call view_of,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell) \
-                    $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
-export FAST_LIBS := $(call view_of,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell) \
-                    $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
-export TYP_LIBS  := $(call view_of,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell) \
-                    $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
+export SRAM_LEFS := $(call sram_lefs,$(SRAMS))
+export SLOW_LIBS := $(CELL_SLOW_LIB) $(call sram_libs,$(SRAMS),slow_1p08V_125C)
+export FAST_LIBS := $(CELL_FAST_LIB) $(call sram_libs,$(SRAMS),fast_1p32V_m55C)
+export TYP_LIBS  := $(CELL_TYP_LIB) $(call sram_libs,$(SRAMS),typ_1p20V_25C)
 export RC_TCL    := $(PLATFORM)/setRC.tcl
 export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 
 # Layout for the GDS: the cells' and SRAMs' own GDS, and the platform's
 # layer map for the routed DEF.
 export CELL_GDS  := $(call view_of,gds,sg13g2_stdcell.gds,sg13g2_stdcell)
-export SRAM_GDS  := $(foreach sram,$(SRAMS),$(call view_of,gds,$(sram).gds,sg13g2_sram))
+export SRAM_GDS  := $(call sram_gds,$(SRAMS))
 export LAYER_MAP := $(PLATFORM)/sg13g2.map
 
 # ------------------------------------------------------------------------------
@@ -67,7 +84,8 @@ DESIGN_JSON := $(if $(GRADE),grade/design_$(GRADE).json,design.json)
 RTL_LIST    := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SDC_MAIN    := $(if $(GRADE),constraints/func_$(GRADE).sdc,constraints/func.sdc)
 SDC         := $(SDC_MAIN) constraints/shift.sdc constraints/common.sdc
-SETTINGS    := flow/settings.tcl $(if $(GRADE),flow/settings_$(GRADE).tcl)
+SETTINGS    := flow/settings.tcl $(if $(DERIVATIVE),flow/settings_$(call grade_base,$(GRADE)).tcl) \
+               $(if $(GRADE),flow/settings_$(GRADE).tcl)
 
 export RTL             := $(RTL_LIST)
 export SDC_FUNC        := $(SDC_MAIN)

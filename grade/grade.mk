@@ -9,8 +9,11 @@
 # of the base's (flow/settings_150.tcl).
 
 # Patches that make the grade's sources from the frozen rtl/ and tb/: the two
-# ECOs, and an RTL patch of the grade's own where one stands.
-grade_patches = eco/eco1.patch eco/eco2.patch $(wildcard grade/rtl_$(1).patch)
+# ECOs, and an RTL patch of the grade's own where one stands. A derivative
+# takes its grade's patches, ECO 3 (RTL, model and bench) and its own.
+grade_patches = eco/eco1.patch eco/eco2.patch \
+                $(if $(filter $(DERIVATIVES),$(1)),$(wildcard grade/rtl_$(call grade_base,$(1)).patch) eco/eco3.patch) \
+                $(wildcard grade/rtl_$(1).patch)
 
 ifneq ($(GRADE),)
 
@@ -282,6 +285,11 @@ else
 # edge and order of its pins with the base's routed layout.
 .PHONY: $(GRADE_LEVELS)
 $(GRADE_LEVELS): $(DESIGN)_%: route
+	$(MAKE) GRADE=$* route
+
+# A derivative likewise, in its own build folder
+.PHONY: $(DERIVATIVE_LEVELS)
+$(DERIVATIVE_LEVELS): $(DESIGN)_%: route
 	$(MAKE) GRADE=$* route
 
 # ECO 3 stands on a grade's routed layout. Its sign-off also reads the
