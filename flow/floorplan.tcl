@@ -95,7 +95,9 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # ------------------------------------------------------------------------------
 
 # Ring banks are found by the 2P master and the wrapper name, ping-pong
-# SRAMs by the 1P master, whatever hierarchy lies above the wrapper.
+# SRAMs by the 1P master, whatever hierarchy lies above the wrapper. A
+# derivative may hold each ping-pong half in one SRAM (pingpong_srams 2).
+if {![info exists pingpong_srams]} { set pingpong_srams 4 }
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} continue
@@ -108,8 +110,8 @@ foreach inst [$block getInsts] {
         error "floorplan: macro $name fits neither the ring banks nor the ping-pong"
     }
 }
-if {[array size ring] != 4 || [array size pingpong] != 4} {
-    error "floorplan: expected 4 ring banks and 4 ping-pong SRAMs, found [array size ring] and [array size pingpong]"
+if {[array size ring] != 4 || [array size pingpong] != $pingpong_srams} {
+    error "floorplan: expected 4 ring banks and $pingpong_srams ping-pong SRAMs, found [array size ring] and [array size pingpong]"
 }
 
 set ring_width   [um [[$ring(0) getMaster] getWidth]]
@@ -134,13 +136,15 @@ if {$core_ux - $east_x < 4 * $macro_halo} {
 }
 
 # Rows of macros, south to north: pp2 and pp3, band B, pp0 and pp1 back to back
-# with ring2 and ring3, band A, ring0 and ring1 at the north edge.
-set bands [expr {$core_height - 2 * $pp_height - 2 * $ring_height - $middle_gap}]
+# with ring2 and ring3, band A, ring0 and ring1 at the north edge. With two
+# ping-pong SRAMs there is no south row, and band B reaches the core's edge.
+set pp_rows [expr {$pingpong_srams / 2}]
+set bands [expr {$core_height - $pp_rows * $pp_height - 2 * $ring_height - $middle_gap}]
 if {$bands < 8 * $macro_halo} {
     error "floorplan: core height [format %.1f $core_height] leaves no logic bands between the macro rows"
 }
 set pp_low_y   $core_ly
-set pp_mid_y   [snap [expr {$core_ly + $pp_height + $bands * $band_b_share}] $row_height $core_ly]
+set pp_mid_y   [snap [expr {$core_ly + ($pp_rows - 1) * $pp_height + $bands * $band_b_share}] $row_height $core_ly]
 set ring_mid_y [expr {$pp_mid_y + $pp_height + $middle_gap}]
 set ring_top_y [snap [expr {$core_uy - $ring_height}] $row_height $core_ly]
 
@@ -155,9 +159,12 @@ set placements [list \
     $ring(2)     $ring_left_x $ring_mid_y MX \
     $ring(3)     $right_x     $ring_mid_y MX \
     $pingpong(0) $pp_left_x   $pp_mid_y   R0 \
-    $pingpong(1) $right_x     $pp_mid_y   R0 \
-    $pingpong(2) $pp_left_x   $pp_low_y   MX \
-    $pingpong(3) $right_x     $pp_low_y   MX]
+    $pingpong(1) $right_x     $pp_mid_y   R0]
+if {$pingpong_srams == 4} {
+    lappend placements \
+        $pingpong(2) $pp_left_x   $pp_low_y   MX \
+        $pingpong(3) $right_x     $pp_low_y   MX
+}
 
 foreach {inst x y orientation} $placements {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
@@ -170,7 +177,9 @@ set channel_lx [expr {$channel_x + $macro_halo}]
 set channel_ux [expr {$right_x - $macro_halo}]
 create_blockage -soft -region [list $channel_lx $ring_top_y $channel_ux $core_uy]
 create_blockage -soft -region [list $channel_lx $pp_mid_y $channel_ux [expr {$ring_mid_y + $ring_height}]]
-create_blockage -soft -region [list $channel_lx $core_ly $channel_ux [expr {$pp_low_y + $pp_height}]]
+if {$pingpong_srams == 4} {
+    create_blockage -soft -region [list $channel_lx $core_ly $channel_ux [expr {$pp_low_y + $pp_height}]]
+}
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -178,7 +187,7 @@ create_blockage -soft -region [list $channel_lx $core_ly $channel_ux [expr {$pp_
 
 set band_a_ly [expr {$ring_mid_y + $ring_height + $macro_halo}]
 set band_a_uy [expr {$ring_top_y - $macro_halo}]
-set band_b_ly [expr {$pp_low_y + $pp_height + $macro_halo}]
+set band_b_ly [expr {$pingpong_srams == 4 ? $pp_low_y + $pp_height + $macro_halo : $core_ly}]
 set band_b_uy [expr {$pp_mid_y - $macro_halo}]
 
 proc port_names {patterns} {

@@ -103,7 +103,12 @@ verdict outline.utilization [expr {$utilization >= 0.475 && $utilization <= 0.55
 # Macros: rows, orientation and keep-outs
 # ------------------------------------------------------------------------------
 
-verdict macros.count [expr {[llength $macros] == 8}] "[llength $macros] SRAM macros"
+# A derivative may hold each ping-pong half in one SRAM (pingpong_srams 2),
+# in one row with no row below band B.
+if {![info exists pingpong_srams]} { set pingpong_srams 4 }
+set pp_keys [lrange {pp0 pp1 pp2 pp3} 0 [expr {$pingpong_srams - 1}]]
+set macro_keys [list ring0 ring1 ring2 ring3 {*}$pp_keys]
+verdict macros.count [expr {[llength $macros] == 4 + $pingpong_srams}] "[llength $macros] SRAM macros"
 
 # Placed, inside the core and clear of each other
 set illegal {}
@@ -128,7 +133,7 @@ foreach inst $macros {
         set place(pp$index) $inst
     }
 }
-foreach key {ring0 ring1 ring2 ring3 pp0 pp1 pp2 pp3} {
+foreach key $macro_keys {
     if {![info exists place($key)]} {
         verdict macros.$key 0 "no instance found"
         continue
@@ -136,9 +141,9 @@ foreach key {ring0 ring1 ring2 ring3 pp0 pp1 pp2 pp3} {
     set box($key) [box_um [$place($key) getBBox]]
 }
 
-if {[array size box] == 8} {
+if {[array size box] == [llength $macro_keys] && [array size place] == [llength $macro_keys]} {
     # Pins south (R0) above a band, pins north (MX) below one
-    foreach {key want} {ring0 R0 ring1 R0 ring2 MX ring3 MX pp0 R0 pp1 R0 pp2 MX pp3 MX} {
+    foreach {key want} [lrange {ring0 R0 ring1 R0 ring2 MX ring3 MX pp0 R0 pp1 R0 pp2 MX pp3 MX} 0 [expr {2 * [llength $macro_keys] - 1}]] {
         set orient [$place($key) getOrient]
         verdict macros.$key.orientation [expr {$orient eq $want}] "[$place($key) getName] is $orient"
     }
@@ -148,13 +153,15 @@ if {[array size box] == 8} {
         set centre [expr {([lindex $box($key) 1] + [lindex $box($key) 3]) / 2}]
         verdict macros.$key.half [expr {$centre >= $middle}] "ring bank in the north half"
     }
-    foreach key {pp0 pp1 pp2 pp3} {
+    foreach key $pp_keys {
         set centre [expr {([lindex $box($key) 1] + [lindex $box($key) 3]) / 2}]
         verdict macros.$key.half [expr {$centre <= $middle}] "ping-pong SRAM in the south half"
     }
 
-    set channel_lx [tcl::mathfunc::max {*}[lmap key {ring0 ring2 pp0 pp2} { lindex $box($key) 2 }]]
-    set channel_ux [tcl::mathfunc::min {*}[lmap key {ring1 ring3 pp1 pp3} { lindex $box($key) 0 }]]
+    set west_keys [lsearch -all -inline -regexp $macro_keys {[02]$}]
+    set east_keys [lsearch -all -inline -regexp $macro_keys {[13]$}]
+    set channel_lx [tcl::mathfunc::max {*}[lmap key $west_keys { lindex $box($key) 2 }]]
+    set channel_ux [tcl::mathfunc::min {*}[lmap key $east_keys { lindex $box($key) 0 }]]
     verdict macros.channel [expr {$channel_ux - $channel_lx >= $channel_width - 1.0}] \
         [format "channel %.1f to %.1f um" $channel_lx $channel_ux]
     verdict macros.ring_alignment \
@@ -162,8 +169,9 @@ if {[array size box] == 8} {
         "left ring banks end at the channel"
 
     set band_a [list [expr {[lindex $box(ring2) 3] + $macro_halo}] [expr {[lindex $box(ring0) 1] - $macro_halo}]]
-    set band_b [list [expr {[lindex $box(pp2) 3] + $macro_halo}] [expr {[lindex $box(pp0) 1] - $macro_halo}]]
-    set east_lx [tcl::mathfunc::max {*}[lmap key {ring1 ring3 pp1 pp3} { lindex $box($key) 2 }]]
+    set band_b_ly [expr {$pingpong_srams == 4 ? [lindex $box(pp2) 3] + $macro_halo : $core_ly}]
+    set band_b [list $band_b_ly [expr {[lindex $box(pp0) 1] - $macro_halo}]]
+    set east_lx [tcl::mathfunc::max {*}[lmap key $east_keys { lindex $box($key) 2 }]]
 }
 
 set halo_violations 0
