@@ -2,24 +2,36 @@
 # gate_activity.mk : open share of every clock gate
 # ==============================================================================
 
-# The workload test runs on the grade's sources with
-# scripts/gate_activity_check.sv bound into every clock_gate. A run passes
-# when the bench passes and no gate opens on a larger share of the power
-# window than its group's limit in grade/gate_activity.txt.
+# The workload test runs on the sources of GRADE, or of grade 150 where
+# none is given, with scripts/gate_activity_check.sv bound into every
+# clock_gate. A run passes when the bench passes and no gate opens on a
+# larger share of the power window than its group's limit in the grade's
+# table.
 
 GATE_ACTIVITY_DIR     := $(BUILD)/gate_activity
-GATE_ACTIVITY_GRADE   := 150
+GATE_ACTIVITY_GRADE   := $(or $(GRADE),150)
 GATE_ACTIVITY_JSON    := grade/design_$(GATE_ACTIVITY_GRADE).json
-GATE_ACTIVITY_LIMITS  := grade/gate_activity.txt
 GATE_ACTIVITY_CHECKER := scripts/gate_activity_check.sv
 GATE_ACTIVITY_REPORT  := scripts/gate_activity.py
 
-# Power window of the workload run, as the bench prints it in this simulator
-# (FIGURE workload_from_ns and workload_to_ns). The report fails when they
-# differ. Sign-off's run of the bench counts its cycles from one edge later
-# and gives 132067 to 253248 ns, the same 18,179 cycles.
-GATE_ACTIVITY_FROM_NS := 132060
-GATE_ACTIVITY_TO_NS   := 253241
+# Limits and power window of the workload run, by grade. The window is the
+# one the bench prints in this simulator (FIGURE workload_from_ns and
+# workload_to_ns), and the report fails when they differ. Sign-off's run of
+# the bench counts its cycles from one edge later and gives 132067 to
+# 253248 ns for grade 150, the same 18,179 cycles. In 150_pp512 the first
+# result pixel comes one cycle later, behind the two-cycle read capture, so
+# its window also starts and ends one cycle later.
+gate_activity_limits_150         := grade/gate_activity.txt
+gate_activity_from_ns_150        := 132060
+gate_activity_to_ns_150          := 253241
+
+gate_activity_limits_150_pp512   := grade/gate_activity_150_pp512.txt
+gate_activity_from_ns_150_pp512  := 132067
+gate_activity_to_ns_150_pp512    := 253248
+
+GATE_ACTIVITY_LIMITS  := $(gate_activity_limits_$(GATE_ACTIVITY_GRADE))
+GATE_ACTIVITY_FROM_NS := $(gate_activity_from_ns_$(GATE_ACTIVITY_GRADE))
+GATE_ACTIVITY_TO_NS   := $(gate_activity_to_ns_$(GATE_ACTIVITY_GRADE))
 
 GATE_ACTIVITY_PLUSARGS := +test=workload +period_ns=6.666 \
                           +from_ns=$(GATE_ACTIVITY_FROM_NS) +to_ns=$(GATE_ACTIVITY_TO_NS)
@@ -65,7 +77,12 @@ gate-activity: $(GATE_ACTIVITY_SRC)/.patched $(GATE_ACTIVITY_CHECKER) $(GATE_ACT
 #   bound_row     ping-pong column bounds of half 1, row 13
 #   result_gate   solver results of half 0, region 0
 #   offset_write  offset_write in every solver result gate
-GATE_BROKEN_FAULTS ?= bound_row result_gate offset_write
+#   capture_half  150_pp512's read capture of each half, also open while
+#                 the other half is read
+gate_broken_faults_150        := bound_row result_gate offset_write
+gate_broken_faults_150_pp512  := bound_row result_gate offset_write capture_half
+
+GATE_BROKEN_FAULTS ?= $(gate_broken_faults_$(GATE_ACTIVITY_GRADE))
 
 gate_broken_file_bound_row    := rtl/pingpong_ctrl.sv
 gate_broken_edit_bound_row    := s/\.enable      (bound_write),/.enable      ((h == 1 \&\& r == 13) ? 1'b1 : bound_write),/
@@ -78,6 +95,10 @@ gate_broken_gates_result_gate := u_gain_solver.g_result_half[0].g_result_region[
 gate_broken_file_offset_write  := rtl/gain_solver.sv
 gate_broken_edit_offset_write  := s/\.enable      ((finish_load || offset_write) \&\& result_select),/.enable      ((finish_load || 1'b1) \&\& result_select),/
 gate_broken_gates_offset_write := u_gain_solver.g_result_half[
+
+gate_broken_file_capture_half  := rtl/pingpong_ctrl.sv
+gate_broken_edit_capture_half  := s/\.enable      (capture_enable\[h\]),/.enable      (capture_enable[h] || read_half != 1'(h)),/
+gate_broken_gates_capture_half := u_pingpong.g_capture[
 
 gate-activity-broken: $(addprefix gate-activity-broken-,$(GATE_BROKEN_FAULTS))
 

@@ -12,21 +12,38 @@
 //               p11) for a lane that it loads two cycles later, which is a
 //               lane served in a granted, unflushed cycle
 //   pp write    a valid C5 group (all lanes out of interpolation, no flush)
-//               whose region row half and row[3] select this SRAM
-//   pp read     a pixel beat that reaches the result packer's input two
-//               cycles later from this SRAM, so one issued with a credit, a
-//               tolerance beat and its region's gain
+//               of the SRAM's half, and where a half has two SRAMs, of its
+//               row[3]; with paired beats only a group of odd index, which
+//               writes the whole word
+//   pp read     a pixel beat that reaches the result packer's input
+//               PP_READ_CYCLES later from this SRAM, so one issued with a
+//               credit, a tolerance beat and its region's gain; with paired
+//               beats only a beat of even index, whose odd beat takes the
+//               upper half of the word captured for it
 //
 // Every other enabled cycle is needless, a read in the cycle of an abort
-// flush included. A read whose data an abort in the next cycle drops was
-// needed when it was made and is counted as flushed. Held re-reads and ring
+// flush included. A read whose data an abort after it drops was needed
+// when it was made and is counted as flushed. Held re-reads and ring
 // words overwritten unread are counted too but do not fail the check,
 // because the design relies on neither the macro's held output nor the
 // golden field's reach into the live stripe.
+//
+// The ping-pong's shape is set by each grade's bind file
+// (scripts/sram_enable_bind_GRADE.sv):
+//
+//   PP_SRAMS        SRAMs, two per half or one
+//   PP_ADDR_BITS    address width of each SRAM
+//   PP_READ_CYCLES  cycles from a read to its beat at the packer's input
+//   PP_PAIRED       one access per word of an even and an odd beat
 
 module sram_enable_check #(
-  parameter int LANES       = 4,
-  parameter int FIRST_SHOWN = 5
+  parameter int LANES          = 4,
+  parameter int FIRST_SHOWN    = 5,
+  parameter int PP_SRAMS       = 4,
+  parameter int PP_ADDR_BITS   = 8,
+  parameter int PP_READ_CYCLES = 2,
+  parameter bit PP_PAIRED      = 1'b0,
+  localparam int PP_SELECT_BITS = $clog2(PP_SRAMS)
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -49,33 +66,27 @@ module sram_enable_check #(
   input  logic        tap_row0_odd [LANES],
   input  logic        tap_row1_odd [LANES],
 
-  input  logic [3:0]  pp_enable,
-  input  logic [3:0]  pp_write,
-  input  logic [7:0]  pp_addr [4],
+  input  logic [PP_SRAMS-1:0]     pp_enable,
+  input  logic [PP_SRAMS-1:0]     pp_write,
+  input  logic [PP_ADDR_BITS-1:0] pp_addr [PP_SRAMS],
 
-  input  logic        group_valid,
-  input  logic        group_row_high,
-  input  logic        write_half,
-  input  logic        beat_valid,
-  input  logic        beat_record,
-  input  logic [1:0]  beat_sram
+  input  logic                      group_valid,
+  input  logic                      group_odd,
+  input  logic [PP_SELECT_BITS-1:0] group_sram,
+  input  logic                      beat_valid,
+  input  logic                      beat_record,
+  input  logic                      beat_upper,
+  input  logic [PP_SELECT_BITS-1:0] beat_sram
 );
 
   // ==========================================================================
   // Ports and tallies
   // ==========================================================================
 
-  // Port index: 0 to 3 ring writes, 4 to 7 ring reads, 8 to 11 ping-pong
-  localparam int PORTS = 12;
+  // Port index: 0 to 3 ring writes, 4 to 7 ring reads, 8 and up ping-pong
+  localparam int PORTS = 8 + PP_SRAMS;
 
-  typedef string names_t [PORTS];
-
-  localparam names_t PORT_NAMES = '{
-    "u_ring0 write", "u_ring1 write", "u_ring2 write", "u_ring3 write",
-    "u_ring0 read ", "u_ring1 read ", "u_ring2 read ", "u_ring3 read ",
-    "u_pp0        ", "u_pp1        ", "u_pp2        ", "u_pp3        "
-  };
-
+  string  port_names [PORTS];
   longint cycle;
   longint enabled  [PORTS];
   longint needed   [PORTS];
@@ -88,6 +99,13 @@ module sram_enable_check #(
   longint reasons  [PORTS][string];
 
   initial begin
+    for (int b = 0; b < 4; b++) begin
+      port_names[b]     = $sformatf("u_ring%0d write", b);
+      port_names[4 + b] = $sformatf("u_ring%0d read ", b);
+    end
+    for (int s = 0; s < PP_SRAMS; s++) begin
+      port_names[8 + s] = $sformatf("u_pp%0d        ", s);
+    end
     cycle = 0;
     for (int p = 0; p < PORTS; p++) begin
       enabled[p]  = 0;
@@ -215,41 +233,67 @@ module sram_enable_check #(
   // Ping-pong writes and reads
   // ==========================================================================
 
-  logic [3:0] pp_read;
-  logic [3:0] pp_read_d1;
-  logic [3:0] pp_read_d2;
-  logic [3:0] pp_write_due;
-  logic [3:0] beat_taken;
+  // Each read is held PP_READ_CYCLES edges, with the aborts in that time,
+  // until its beat meets the result packer's input.
+  logic [PP_SRAMS-1:0] pp_read;
+  logic [PP_SRAMS-1:0] pp_read_history [1:PP_READ_CYCLES];
+  logic                abort_history [1:PP_READ_CYCLES];
+  logic                read_dropped;
+  logic [PP_SRAMS-1:0] pp_write_due;
+  logic [PP_SRAMS-1:0] beat_taken;
 
   assign pp_read = pp_enable & ~pp_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pp_read_d1 <= '0;
-      pp_read_d2 <= '0;
+      for (int d = 1; d <= PP_READ_CYCLES; d++) begin
+        pp_read_history[d] <= '0;
+        abort_history[d]   <= 1'b0;
+      end
     end else begin
-      pp_read_d1 <= pp_read;
-      pp_read_d2 <= pp_read_d1;
+      pp_read_history[1] <= pp_read;
+      abort_history[1]   <= abort;
+      for (int d = 2; d <= PP_READ_CYCLES; d++) begin
+        pp_read_history[d] <= pp_read_history[d - 1];
+        abort_history[d]   <= abort_history[d - 1];
+      end
     end
   end
 
+  // An abort after the read and before the packer drops its beat
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      pp_write_due[s] = group_valid && {group_row_high, write_half} == 2'(s);
-      beat_taken[s]   = beat_valid && !beat_record && beat_sram == 2'(s);
+    read_dropped = 1'b0;
+    for (int d = 1; d < PP_READ_CYCLES; d++) read_dropped |= abort_history[d];
+    read_dropped &= !abort_history[PP_READ_CYCLES];
+  end
+
+  always_comb begin
+    for (int s = 0; s < PP_SRAMS; s++) begin
+      pp_write_due[s] = group_valid && (!PP_PAIRED || group_odd) && group_sram == PP_SELECT_BITS'(s);
+      beat_taken[s]   = beat_valid && !beat_record && (!PP_PAIRED || !beat_upper)
+                        && beat_sram == PP_SELECT_BITS'(s);
     end
   end
+
+  function automatic string write_reason();
+    if (PP_PAIRED && group_valid && !group_odd) return "write on a C5 group of even index";
+    return "write without a C5 group";
+  endfunction
+
+  function automatic string read_reason();
+    if (abort_history[PP_READ_CYCLES])         return "read in an abort cycle";
+    if (beat_valid && beat_record)             return "read for a record beat";
+    if (PP_PAIRED && beat_valid && beat_upper) return "read for a pixel beat of odd index";
+    return "read for no pixel beat";
+  endfunction
 
   // A ping-pong port is one enable, so a cycle is needless when its write
   // or its read is.
   always @(posedge clk) begin
     if (rst_n) begin
-      for (int s = 0; s < 4; s++) begin
-        tally(8 + s, pp_enable[s] & pp_write[s], pp_write_due[s], "write without a C5 group");
-        tally(8 + s, pp_read_d2[s], beat_taken[s],
-              abort_d2                    ? "read in an abort cycle" :
-              (beat_valid && beat_record) ? "read for a record beat" : "read for no pixel beat",
-              abort_d1 && !abort_d2);
+      for (int s = 0; s < PP_SRAMS; s++) begin
+        tally(8 + s, pp_enable[s] & pp_write[s], pp_write_due[s], write_reason());
+        tally(8 + s, pp_read_history[PP_READ_CYCLES][s], beat_taken[s], read_reason(), read_dropped);
       end
     end
   end
@@ -258,18 +302,18 @@ module sram_enable_check #(
   // Held re-reads and words overwritten unread
   // ==========================================================================
 
-  logic [7:0] last_ring_read [4];
-  logic       ring_read_seen [4];
-  logic [7:0] last_pp_read [4];
-  logic       pp_read_valid [4];
-  logic       word_unread [4][256];
+  logic [7:0]              last_ring_read [4];
+  logic                    ring_read_seen [4];
+  logic [PP_ADDR_BITS-1:0] last_pp_read [PP_SRAMS];
+  logic                    pp_read_valid [PP_SRAMS];
+  logic                    word_unread [4][256];
 
   initial begin
     for (int b = 0; b < 4; b++) begin
       ring_read_seen[b] = 1'b0;
-      pp_read_valid[b]  = 1'b0;
       for (int a = 0; a < 256; a++) word_unread[b][a] = 1'b0;
     end
+    for (int s = 0; s < PP_SRAMS; s++) pp_read_valid[s] = 1'b0;
   end
 
   always @(posedge clk) begin
@@ -289,7 +333,7 @@ module sram_enable_check #(
 
       // A write leaves the output alone (read enable low), so a read after
       // it at the same address still finds the word held.
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; s < PP_SRAMS; s++) begin
         if (pp_read[s]) begin
           if (pp_read_valid[s] && last_pp_read[s] == pp_addr[s]) held[8 + s]++;
           last_pp_read[s]  = pp_addr[s];
@@ -315,7 +359,7 @@ module sram_enable_check #(
     total_missed   = 0;
     $display("SRAM port            enabled    needed  needless    missed   flushed      held    unread");
     for (int p = 0; p < PORTS; p++) begin
-      $display("SRAM %s %9d %9d %9d %9d %9d %9d %9d", PORT_NAMES[p], enabled[p], needed[p],
+      $display("SRAM %s %9d %9d %9d %9d %9d %9d %9d", port_names[p], enabled[p], needed[p],
                needless[p], missed[p], flushed[p], held[p], unread[p]);
       total_enabled  += enabled[p];
       total_needless += needless[p];
@@ -323,12 +367,21 @@ module sram_enable_check #(
     end
     for (int p = 0; p < PORTS; p++) begin
       if (reasons[p].first(reason)) begin
-        do $display("SRAM %s needless %9d times: %s", PORT_NAMES[p], reasons[p][reason], reason);
+        do $display("SRAM %s needless %9d times: %s", port_names[p], reasons[p][reason], reason);
         while (reasons[p].next(reason));
       end
       for (int i = 0; i < first[p].size(); i++)
-        $display("SRAM %s needless at %s", PORT_NAMES[p], first[p][i]);
+        $display("SRAM %s needless at %s", port_names[p], first[p][i]);
     end
+
+    // Verdict by port
+    for (int p = 0; p < PORTS; p++) begin
+      if (needless[p] != 0 || missed[p] != 0)
+        $display("SRAM verdict %s FAIL %0d needless, %0d missed", port_names[p], needless[p], missed[p]);
+      else
+        $display("SRAM verdict %s PASS", port_names[p]);
+    end
+
     $display("SRAM needless %0d of %0d enabled port cycles (%0.2f%%), missed %0d",
              total_needless, total_enabled,
              (total_enabled == 0) ? 0.0 : 100.0 * real'(total_needless) / real'(total_enabled),
@@ -343,43 +396,3 @@ module sram_enable_check #(
   end
 
 endmodule
-
-// ============================================================================
-// Binding
-// ============================================================================
-
-bind mirandela sram_enable_check u_sram_enable_check (
-  .clk             (clk),
-  .rst_n           (core_rst_n),
-  .abort           (abort),
-  .ring_write      ({u_ring3.u_macro.A_MEN, u_ring2.u_macro.A_MEN,
-                     u_ring1.u_macro.A_MEN, u_ring0.u_macro.A_MEN}),
-  .ring_write_addr ('{u_ring0.u_macro.A_ADDR, u_ring1.u_macro.A_ADDR,
-                      u_ring2.u_macro.A_ADDR, u_ring3.u_macro.A_ADDR}),
-  .ring_read       ({u_ring3.u_macro.B_MEN, u_ring2.u_macro.B_MEN,
-                     u_ring1.u_macro.B_MEN, u_ring0.u_macro.B_MEN}),
-  .ring_read_addr  ('{u_ring0.u_macro.B_ADDR, u_ring1.u_macro.B_ADDR,
-                      u_ring2.u_macro.B_ADDR, u_ring3.u_macro.B_ADDR}),
-  .upper_row       (u_fetch_arbiter.bank_upper_row),
-  .upper_word      (u_fetch_arbiter.bank_upper_word),
-  .take_word       (u_ring_writer.take_word),
-  .slot_odd        (u_ring_writer.slot_q[0]),
-  .word_odd        (u_ring_writer.word_q[0]),
-  .lane_load       (u_bank_crossbar.lane_load),
-  .tap_col0        (u_bank_crossbar.c2_col0),
-  .tap_col1        (u_bank_crossbar.c2_col1),
-  .tap_row0_odd    (u_bank_crossbar.c2_row0_odd),
-  .tap_row1_odd    (u_bank_crossbar.c2_row1_odd),
-  .pp_enable       ({u_pingpong.u_pp3.u_macro.A_MEN, u_pingpong.u_pp2.u_macro.A_MEN,
-                     u_pingpong.u_pp1.u_macro.A_MEN, u_pingpong.u_pp0.u_macro.A_MEN}),
-  .pp_write        ({u_pingpong.u_pp3.u_macro.A_WEN, u_pingpong.u_pp2.u_macro.A_WEN,
-                     u_pingpong.u_pp1.u_macro.A_WEN, u_pingpong.u_pp0.u_macro.A_WEN}),
-  .pp_addr         ('{u_pingpong.u_pp0.u_macro.A_ADDR, u_pingpong.u_pp1.u_macro.A_ADDR,
-                      u_pingpong.u_pp2.u_macro.A_ADDR, u_pingpong.u_pp3.u_macro.A_ADDR}),
-  .group_valid     (c5_valid),
-  .group_row_high  (c5_row[3]),
-  .write_half      (u_pingpong.write_half),
-  .beat_valid      (u_pingpong.rd_valid),
-  .beat_record     (u_pingpong.rd_record),
-  .beat_sram       (u_pingpong.rd_sram)
-);
