@@ -503,13 +503,14 @@ utilization: $(UTIL_NETLIST) $(UTIL_DEF)
 # global placement. Each speed grade is placed too, on its own outline, and
 # gets its early run, its spare and gate activity checks and the floorplan
 # check with the copy off its fixed outline on its placed DEF, and each ECO
-# level its early run on its synthesized patched netlist. The four parts run
-# side by side.
-CI_PARTS := ci-rtl ci-base ci-grades ci-ecos
+# level its early run on its synthesized patched netlist. A derivative is
+# placed and checked as a grade is, in a part of its own. The five parts
+# run side by side.
+CI_PARTS := ci-rtl ci-base ci-grades ci-ecos ci-derivatives
 
 .PHONY: ci $(CI_PARTS)
 ci:
-	$(MAKE) -j4 --output-sync=target $(CI_PARTS)
+	$(MAKE) -j5 --output-sync=target $(CI_PARTS)
 
 ci-rtl:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_rtl
@@ -521,8 +522,12 @@ ci-base:
 	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/5_detail_place.def
 	$(MAKE) check-floorplan-broken
 
-ci-grades:
-	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) detail_place && \
+ci-derivatives: $(addprefix ci-grades-,$(DERIVATIVES))
+
+ci-grades: $(addprefix ci-grades-,$(GRADES))
+
+ci-grades-%:
+	$(foreach grade,$*,$(MAKE) GRADE=$(grade) detail_place && \
 	    $(SIGNOFF) run signoff/$(DESIGN)_$(grade).toml --early build/g$(grade)/flow/5_detail_place.def \
 	        --out $(BUILD)/signoff/ci_early_$(grade) && \
 	    $(MAKE) GRADE=$(grade) spare-check spare-check-broken spare-check-flop-broken SPARE_DEF=build/g$(grade)/flow/5_detail_place.def && \
@@ -550,15 +555,15 @@ ci-ecos:
 # a hand-off never starts a layout run: their content stamp stands in for
 # them as a prerequisite.
 HANDOFF_DIR     := $(BUILD)/handoff
-HANDOFF_LEVELS  ?= $(DESIGN) $(DESIGN)_eco2 $(GRADE_LEVELS) $(GRADE_ECO_LEVELS)
+HANDOFF_LEVELS  ?= $(DESIGN) $(DESIGN)_eco2 $(GRADE_LEVELS) $(GRADE_ECO_LEVELS) $(DERIVATIVE_LEVELS)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_spef.tcl scripts/port_timing.tcl \
                    scripts/pin_table.py
 
-level_flow = $(if $(filter $(DESIGN),$(1)),$(FLOW_DIR),$(if $(filter $(GRADE_ECO_LEVELS),$(1)),$(call grade_eco_flow,$(1)),$(if $(filter $(GRADE_LEVELS),$(1)),build/g,$(BUILD)/)$(patsubst $(DESIGN)_%,%,$(1))/flow))
-grade_eco_flow = build/g$(word 2,$(subst _, ,$(1)))/eco3/flow
-grade_of = $(if $(filter $(GRADE_LEVELS) $(GRADE_ECO_LEVELS),$(1)),$(word 2,$(subst _, ,$(1))))
+level_flow = $(if $(filter $(DESIGN),$(1)),$(FLOW_DIR),$(if $(filter $(GRADE_ECO_LEVELS),$(1)),$(call grade_eco_flow,$(1)),$(if $(filter $(GRADE_LEVELS) $(DERIVATIVE_LEVELS),$(1)),build/g,$(BUILD)/)$(patsubst $(DESIGN)_%,%,$(1))/flow))
+grade_eco_flow = build/g$(call grade_of,$(1))/eco3/flow
+grade_of = $(if $(filter $(GRADE_LEVELS) $(DERIVATIVE_LEVELS),$(1)),$(patsubst $(DESIGN)_%,%,$(1)),$(if $(filter $(GRADE_ECO_LEVELS),$(1)),$(patsubst $(DESIGN)_%_eco3,%,$(1))))
 
 # $(call handoff_level,LEVEL) sets the level's folders and inputs.
 define handoff_level
@@ -568,6 +573,10 @@ $$($(1)_TARGETS): LEVEL_FLOW  := $(call level_flow,$(1))
 $$($(1)_TARGETS): LEVEL_VIEWS := $(HANDOFF_DIR)/$(1)
 $$($(1)_TARGETS): LEVEL_WORK  := $(HANDOFF_DIR)/work/$(1)
 $$($(1)_TARGETS): LEVEL_FUNC  := $(if $(call grade_of,$(1)),func_$(call grade_of,$(1)),func)
+$$($(1)_TARGETS): export SRAM_LEFS := $(call sram_lefs,$(call srams_of,$(call grade_of,$(1))))
+$$($(1)_TARGETS): export SLOW_LIBS := $(CELL_SLOW_LIB) $(call sram_libs,$(call srams_of,$(call grade_of,$(1))),slow_1p08V_125C)
+$$($(1)_TARGETS): export FAST_LIBS := $(CELL_FAST_LIB) $(call sram_libs,$(call srams_of,$(call grade_of,$(1))),fast_1p32V_m55C)
+$$($(1)_TARGETS): export TYP_LIBS  := $(CELL_TYP_LIB) $(call sram_libs,$(call srams_of,$(call grade_of,$(1))),typ_1p20V_25C)
 $(HANDOFF_DIR)/$(1)/views.txt: $(HANDOFF_DIR)/work/$(1)/routed.md5 $(call stamps,$(SDC) $(SETTINGS) $(HANDOFF_SCRIPTS)) \
                                $(KIT_STAMP) $(FAST_STAMP)
 $(HANDOFF_DIR)/work/$(1)/measured: $(HANDOFF_DIR)/$(1)/views.txt $(call stamps,scripts/check_views.tcl)
@@ -710,7 +719,7 @@ check-views-broken: $(HANDOFF_DIR)/work/$(BROKEN_NAME)/measured
 # each level's netlist and layout. Each part runs even when one before it
 # fails, and the target fails if any part failed. SIGNOFF_FLAGS=--release
 # gives the release run.
-LEVELS        := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_eco2 $(GRADE_LEVELS) $(GRADE_ECO_LEVELS)
+LEVELS        := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_eco2 $(GRADE_LEVELS) $(GRADE_ECO_LEVELS) $(DERIVATIVE_LEVELS)
 SIGNOFF_FLAGS ?=
 
 # A sign-off run of one level peaks at about 14 GB, so no more than three run
@@ -718,9 +727,11 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 3
 
 .PHONY: signoff signoff-runs own-checks
+# The grades and the derivatives are laid out side by side, in folders of
+# their own.
 signoff:
 	$(MAKE) route stitch eco1 eco2
-	$(MAKE) $(GRADE_LEVELS)
+	$(MAKE) -j2 $(GRADE_LEVELS) $(DERIVATIVE_LEVELS)
 	$(MAKE) $(GRADE_ECO_LEVELS)
 	@status=0; \
 	 $(MAKE) signoff-runs || status=1; \
@@ -760,6 +771,8 @@ own-checks:
 	    $(MAKE) $(level)-equiv || status=1;) \
 	 $(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) grade-checks || status=1; \
 	    $(MAKE) GRADE=$(grade) eco3-checks || status=1;) \
+	 $(foreach derivative,$(DERIVATIVES),$(MAKE) GRADE=$(derivative) grade-checks || status=1; \
+	    $(MAKE) GRADE=$(derivative) derivative-checks || status=1;) \
 	 exit $$status
 
 # ------------------------------------------------------------------------------

@@ -55,6 +55,16 @@ grade-checks:
 	 $(MAKE) gate-activity gate-activity-broken || status=1; \
 	 exit $$status
 
+# A derivative's own checks beside its grade's: the enables of its
+# ping-pong SRAMs, while the ring reads keep their open row, and the hold
+# report on its sign-off run's extraction.
+.PHONY: derivative-checks
+derivative-checks:
+	@status=0; \
+	 $(MAKE) sram-enable-check-pingpong || status=1; \
+	 $(MAKE) hold-report || status=1; \
+	 exit $$status
+
 # A copy of the grade's placed DEF whose die is the base's height must fail
 # the floorplan check on the fixed outline of the grade's settings (its
 # north pins then also lie off the die's edge).
@@ -87,11 +97,12 @@ $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb ;
 # by default; CI gives the placed one. The broken copy drops the result
 # packer's groups, whose cells then lie beyond the goal.
 SPARE_DEF     ?= $(FLOW_DIR)/final.def
+SPARE_SETTINGS := flow/settings_$(call grade_base,$(GRADE)).tcl
 SPARE_UNITS   := g_lane,u_region_stats,u_norm_compare,u_result_packer
 SPARE_GOAL    := 250
 SPARE_USED    ?=
 SPARE_REPORT  ?= $(FLOW_DIR)/reports/spares_check.rpt
-spare_check = python3 scripts/spare_check.py --def $(1) --lef $(CELL_LEF) --settings $(GRADE_SETTINGS) --synth $(FLOW_DIR)/2_scan.v \
+spare_check = python3 scripts/spare_check.py --def $(1) --lef $(CELL_LEF) --settings $(SPARE_SETTINGS) --synth $(FLOW_DIR)/2_scan.v \
                   --units $(SPARE_UNITS) --goal $(SPARE_GOAL) --used '$(SPARE_USED)' --report $(2)
 
 .PHONY: spare-check spare-check-broken spare-check-flop-broken
