@@ -56,12 +56,13 @@ grade-checks:
 	 exit $$status
 
 # A derivative's own checks beside its grade's: the enables of its
-# ping-pong SRAMs, while the ring reads keep their open row, and the hold
-# report on its sign-off run's extraction.
+# ping-pong SRAMs, while the ring reads keep their open row, with the
+# broken copy of that verdict, and the hold report on its sign-off run's
+# extraction.
 .PHONY: derivative-checks
 derivative-checks:
 	@status=0; \
-	 $(MAKE) sram-enable-check-pingpong || status=1; \
+	 $(MAKE) sram-enable-check-pingpong sram-enable-check-pingpong-broken || status=1; \
 	 $(MAKE) hold-report || status=1; \
 	 exit $$status
 

@@ -113,6 +113,7 @@ sram-enable-check-broken: $(SRAM_CHECK_SRC)/.patched $(SRAM_CHECKER) $(SRAM_CHEC
 # run that does not finish cannot pass on them.
 .PHONY: sram-enable-check-pingpong
 sram-enable-check-pingpong:
+	@mkdir -p $(SRAM_CHECK_DIR)
 	rm -f $(addprefix $(SRAM_CHECK_DIR)/,$(addsuffix .log,$(SRAM_CHECK_RUNS)))
 	-@$(MAKE) --no-print-directory sram-enable-check
 	@status=0; \
@@ -124,3 +125,13 @@ sram-enable-check-pingpong:
 	    if ! grep -qx 'BENCH PASS' $$log || [ "$$ports" = 0 ] || [ "$$passed" != "$$ports" ]; then status=1; fi; \
 	 done; \
 	 exit $$status
+
+# On the broken copy above, whose ping-pong enables are tied on, the
+# ping-pong verdict must fail.
+.PHONY: sram-enable-check-pingpong-broken
+sram-enable-check-pingpong-broken: sram-enable-check-broken
+	@if $(MAKE) --no-print-directory sram-enable-check-pingpong SRAM_CHECK_SRC=$(SRAM_BROKEN_SRC) \
+	        SRAM_CHECK_RUNS=$(SRAM_BROKEN_RUN) SRAM_CHECK_DIR=$(SRAM_CHECK_DIR)/broken_pingpong; then \
+	    echo "sram-enable-check-pingpong-broken: the ping-pong verdict passed enables tied on"; exit 1; \
+	 fi
+	@echo "sram-enable-check-pingpong-broken: failed as it must"
