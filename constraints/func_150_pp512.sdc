@@ -18,7 +18,7 @@ source [file join [file dirname [info script]] func_150.sdc]
 # does not hold. The query must find both macros and their 128 capture
 # registers, or the constraints stop.
 set pp_read_macros   [get_cells u_pingpong/u_pp*/u_macro]
-set pp_read_captures [get_cells u_pingpong/read_capture*]
+set pp_read_captures [get_cells u_pingpong/g_capture*capture_q*]
 if {[llength $pp_read_macros] != 2 || [llength $pp_read_captures] != 128} {
     error "func_150_pp512.sdc: found [llength $pp_read_macros] ping-pong SRAMs and [llength $pp_read_captures] capture registers, not 2 and 128"
 }

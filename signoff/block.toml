@@ -28,11 +28,12 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# The flow platform's view of the single-port SRAM limits each output to
-# 6.4e-14 pF, which no capture flop meets; the kit's view gives 0.064 pF, which
-# the constraints hold on these pins.
+# The flow platform's view of the single-port SRAMs (256 x 64, and the
+# derivative's 512 x 64) limits each output to 6.4e-14 pF, which no capture
+# flop meets; the kit's view gives 0.064 pF, which the constraints hold on
+# these pins. The pattern takes the four ping-pong SRAMs of a level or two.
 [[timing.macro_pin]]
-name   = ["u_pingpong/u_pp0/u_macro/A_DOUT*", "u_pingpong/u_pp1/u_macro/A_DOUT*", "u_pingpong/u_pp2/u_macro/A_DOUT*", "u_pingpong/u_pp3/u_macro/A_DOUT*"]
+name   = ["u_pingpong/u_pp*/u_macro/A_DOUT*"]
 reason = "output capacitance limit in the platform view is a unit error; 0.064 pF from the kit's view is held in the SDC"
 
 # ------------------------------------------------------------------------------
