@@ -60,6 +60,27 @@ mirandela_150_eco3,setup_slack_ns,0.45975
 mirandela_150_eco3,synth_cells,38208
 mirandela_150_eco3,timed_endpoints,37809
 mirandela_150_eco3,wire_length_um,2.78811e+06
+mirandela_150_pp512,bench_aligned_rate_pct,97.28
+mirandela_150_pp512,bench_aligned_stripe_rate_pct,97.84
+mirandela_150_pp512,bench_cycles,74113
+mirandela_150_pp512,bench_rotated_rate_pct,90.81
+mirandela_150_pp512,bench_rotated_stripe_rate_pct,92.89
+mirandela_150_pp512,bench_workload_from_ns,132073
+mirandela_150_pp512,bench_workload_to_ns,253255
+mirandela_150_pp512,cell_area_um2,866775
+mirandela_150_pp512,core_area_um2,3.03313e+06
+mirandela_150_pp512,die_area_um2,3.11064e+06
+mirandela_150_pp512,excepted_endpoints,5806
+mirandela_150_pp512,exceptions,14
+mirandela_150_pp512,hold_slack_ns,0.068539
+mirandela_150_pp512,max_delays_ns,69.999
+mirandela_150_pp512,multicycles,3
+mirandela_150_pp512,period_ns,6.666
+mirandela_150_pp512,power_mw,72.8663
+mirandela_150_pp512,setup_slack_ns,0.421317
+mirandela_150_pp512,synth_cells,38169
+mirandela_150_pp512,timed_endpoints,36947
+mirandela_150_pp512,wire_length_um,2.65567e+06
 mirandela_eco1,bench_aligned_rate_pct,97.28
 mirandela_eco1,bench_aligned_stripe_rate_pct,97.85
 mirandela_eco1,bench_cycles,74112
