@@ -32,7 +32,10 @@ to V10 from a review of that plan by a reader who had only section 10.6,
 the clock and reset section, the interface specification and the
 requirements. Rows A1 and A2 come from the review of the plan for the
 grade's own outline (specification, section 10.7), and rows H1 to H4 from
-the reading of release 1.3.
+the reading of release 1.3. Row T1 comes from the reading of release 1.4,
+and rows M1 to M4 from a review of the six-macro derivative
+mirandela_150_pp512 (specification, section 11) against the requirements
+and the landed design.
 
 .. list-table::
    :header-rows: 1
@@ -424,3 +427,28 @@ the reading of release 1.3.
      - low
      - Corrected in runs/grade_150.rst section 7, the specification's section 10.4, the integration notes' section 12 and the README, from the flow's spares report and log
      - build/g150/flow/reports/spares.rpt and the detailed placement log ("spares: N groups, M cells") of each layout
+   * - T1
+     - Release 1.4's grade, on its own outline, has 217 more clock tree buffers than release 1.3's on the base's outline (1,775 against 1,558, with 568 drive-4 buffers against 417), which costs about 0.8 mW of tree cells. The cause was not traced, and the derivative's tree is built the same way on a smaller outline still
+     - low
+     - Traced on both releases' databases. Every added buffer comes from the tree step, which built the same counts again on copies of both placements. They are leaf buffers of the 2,368 registers outside the clock gates (5.0 registers a leaf against 7.6) and their drivers. The buffer distance, the wire values, the outline's density and repair were each ruled out. The cause is the tree builder's sink clustering on the given placement, not a setting: the derivative's tree took 1,713 buffers on its first placement and 1,566 on its final one with the same settings. A bound of 400 um on the cluster diameter saved 0.38 mW on the derivative but cost 0.20 ns of latency, 0.13 ns of setup and 69 hold cells, and was not adopted
+     - runs/derivative_150_pp512.rst, section 6 (tree buffers, latency, slack, hold cells and power with and without the bound). The derivative's clock tree report (build/g150_pp512/flow/reports/7_clock_tree.cts.rpt, 1,566 buffers against the grade's 1,775)
+   * - M1
+     - The derivative has ECO 3 in its RTL. With the grade's bench, whose stimulus fills header bit 33 at random and whose model ignores it, a region with bits 33:32 = 10 and a pixel below its minimum is expected with its defect bit (16j + 9) set and sent with it clear, so the bench fails in the first stripe with defects
+     - high
+     - The derivative's bench is that of mirandela_150_eco3, with the bench parts of the ECO 1, ECO 2 and ECO 3 patches, and its sign-off configuration carries ECO 3's two faults beside the grade's (specification, section 11.7)
+     - sign-off bench check of mirandela_150_pp512 (all twelve runs pass, test=eco among them). Faults check of the five entries in signoff/mirandela_150_pp512.toml (five of five caught), in which pp512_label_not_cleared and pp512_label_wrong_region fail test=eco with 23 and 22 errors
+   * - M2
+     - With a read every second cycle and a capture register that loads on every cycle, as the grade's does, the register loads again one cycle after each capture, from an output that its macro launched one cycle earlier. The beat of odd index then takes the upper half of a wrong word at the fast corner and violates setup at the slow one, and the multicycle path hides it from timing
+     - medium
+     - One clock gate per macro's capture register, enabled by the read two cycles earlier, with its test enable on scan_en, so no logic enters the read path. The assertions a_capture_after_read, a_read_then_capture and a_no_access_between end any run in which a capture does not follow a read of its macro by two cycles with no access in between, or loads without that read (specification, section 11.2)
+     - the three assertions in every run of the derivative's bench. The fault pp512_capture_early (grade/faults/pp512_capture_early.patch, the capture one cycle after the read), whose twelve runs each end on a_no_access_between. make GRADE=150_pp512 gate-activity (124 gates pass, the capture gates open on 22.53% of the window against a limit of 45.56%) and gate-activity-broken, whose copy capture_half also opens each capture gate while the other half is read and fails at 71.29% and 73.78% with the bench passing
+   * - M3
+     - The first power estimate of the derivative took the A_CLK energy of a cycle with the macro disabled (0.554 and 0.527 pJ) as the access energy, and the leakage in uW instead of nW. The real access energies (write 80.02 against 63.44 pJ, read 68.90 against 49.63 pJ) give about 0.66 of the grade's access energy per region row, not 0.525
+     - low
+     - Figures corrected (specification, section 11.4). Whole-word writes with A_BM tied high also remove about 5 mW of bit-mask switching, so the estimate is 75 to 78 mW against the derivative's goal of 85.0 mW
+     - sign-off power check of mirandela_150_pp512, 72.866 mW against the goal of 85.0 mW, and its breakdown by class and unit (runs/power.rst, section 4), in which the ping-pong SRAMs fall from 20.22 to 9.21 mW
+   * - M4
+     - The derivative was first called seven-macro, while four ring banks and two ping-pong SRAMs make six, and the floorplan's macro query stops unless it finds four of each
+     - low
+     - Six in every document and file. The floorplan expects four ring banks and pingpong_srams ping-pong SRAMs (2 in flow/settings_150_pp512.tcl), and its check expects 4 + pingpong_srams macros, with the keys pp0 and pp1 alone
+     - floorplan check of the derivative's placed layout (macros.count with 6 SRAM macros, macros.pp0 and macros.pp1 in the south half with pins south, scan.twins with 7,628 scan flops, every check passing). The query of constraints/func_150_pp512.sdc, which stops unless it finds the two ping-pong SRAMs and their 128 capture registers

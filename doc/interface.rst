@@ -155,9 +155,9 @@ Bits    Field      Meaning
 15:0    mean       golden mean, unsigned, 8 fraction bits
 31:16   dev        golden deviation, unsigned, 8 fraction bits
 47:32   reserved   stored whole and echoed in the region record (bit 32
-                   is the region mask of section 8.2 in mirandela_eco2,
-                   mirandela_150 and mirandela_150_eco3, and bit 33 the
-                   label of section 8.3 in mirandela_150_eco3 alone)
+                   is the region mask of section 8.2 in mirandela_eco2 and
+                   every later revision, and bit 33 the label of section
+                   8.3 in mirandela_150_eco3 and mirandela_150_pp512)
 50:48   region     region index k
 63:51   unused     ignored
 ======= ========== =========================================================
@@ -416,9 +416,12 @@ Sections 1 to 7 describe the base revision, mirandela. Three later revisions
 change the arithmetic and the use of the region header, and keep every port,
 beat format and stream rule. mirandela_eco1 makes the changes of section 8.1.
 mirandela_eco2 makes those of sections 8.1 and 8.2, and so does the 150 MHz
-grade mirandela_150. mirandela_150_eco3 makes those of sections 8.1 to 8.3.
-No port or result identifies the revision, so the software that writes the
-region headers must know which revision it drives.
+grade mirandela_150. mirandela_150_eco3 makes those of sections 8.1 to 8.3,
+and so does the six-macro derivative mirandela_150_pp512, which changes no
+port, no port timing budget and no stream rule. Its result latency is one
+cycle longer, inside the readout, which the stream handshake hides. No port
+or result identifies the revision, so the software that writes the region
+headers must know which revision it drives.
 
 8.1 Rounding and bounds (mirandela_eco1)
 ----------------------------------------

@@ -205,6 +205,9 @@ u_ring0 to 3  RM_IHPSG13_2P_256x32_c2_bm_bist    702.83 x 136.97 ring banks
 u_pp0 to 3    RM_IHPSG13_1P_256x64_c2_bm_bist    784.48 x 118.78 ping-pong
 ============= ================================== =============== ==========
 
+The six-macro derivative holds each ping-pong half in one 512 x 64 SRAM
+instead of two of these, and its memories are given in section 11.1.
+
 5 Budgets
 =========
 
@@ -1273,3 +1276,463 @@ grade's outline, pins and supply beside the base's, and which abstract
 belongs to which level and release. The outline of release 1.3's grade was
 the base's; it stays buildable from its release commit and is not
 maintained beside the new one under the same level names.
+
+11 Six-macro derivative
+=======================
+
+The level mirandela_150_pp512 is a derivative of the grade for a new mask
+set, made to save die area. It holds each ping-pong half in one single-port
+512 x 64 SRAM instead of two 256 x 64 SRAMs, so the block has six SRAM
+macros: the four ring banks and two ping-pong SRAMs. Its function is that of
+mirandela_150_eco3, with ECO 1, ECO 2 and ECO 3 in its RTL, because a new
+mask set takes the metal change in. It keeps the grade's ports, the edge and
+order of its pins, both clocks at 6.666 ns, both modes, the port budgets,
+the clock gates of section 10.6, the spare cells of section 10.4 and the
+eight scan chains. It has an outline of its own (section 11.5) and no ECO
+level of its own, and it changes none of the other levels.
+
+make GRADE=150_pp512 builds the derivative from synthesis in a folder of its
+own (build/g150_pp512). Its sources are the grade's patched sources with
+ECO 3 (eco/eco3.patch) and the derivative's RTL patch
+(grade/rtl_150_pp512.patch). Its functional constraints
+(constraints/func_150_pp512.sdc) and layout settings
+(flow/settings_150_pp512.tcl) are the grade's with the changes given below.
+The RTL patch changes pingpong_ctrl and result_packer and adds the wrapper
+sram_1p_512x64, and no other unit changes.
+
+11.1 Memories and access
+------------------------
+
+The table gives the derivative's memories. The 512 x 64 macro has the pin
+edge and pin order of the 256 x 64 with one more address bit, and its
+wrapper ties the BIST inputs off and A_DLY to 1 as the others do (section 4).
+
+============= ================================== =============== ==========
+Instances     Macro                              Size (um)       Use
+============= ================================== =============== ==========
+u_ring0 to 3  RM_IHPSG13_2P_256x32_c2_bm_bist    702.83 x 136.97 ring banks
+u_pp0         RM_IHPSG13_1P_512x64_c2_bm_bist    784.48 x 191.34 ping-pong
+                                                                 half 0
+u_pp1         RM_IHPSG13_1P_512x64_c2_bm_bist    784.48 x 191.34 ping-pong
+                                                                 half 1
+============= ================================== =============== ==========
+
+Word {row, index[5:1]} of a half holds the pixel beat of even index in its
+lower 32 bits and the beat of odd index after it in its upper 32 bits. The
+grade writes each beat into its half of a word under the bit mask, and reads
+a word for every pixel beat.
+
+The 512 x 64 macro is too slow for a read in one cycle. Its clock-to-output
+at the slow corner is 6.42 to 6.56 ns in the kit's Liberty, or 6.74 to
+6.88 ns derated, against 5.15 to 5.27 ns for the 256 x 64. With the capture
+flop's setup, the setup uncertainty and the clock paths' derate, a read in
+one cycle needs at least 7.44 ns before any wire, against the period of
+6.666 ns. The table gives the read paths on the terms of section 10.1. The
+last column is what is left for wire and skew.
+
+============================= ============================== ================
+Path                          Fixed part, derated            Left
+============================= ============================== ================
+256 x 64 read in one cycle    clock-to-output 5.41 to 5.53,  0.39 to 0.56 ns
+(grade)                       setup 0.30 to 0.35, derate
+                              0.15
+512 x 64 read in one cycle    clock-to-output 6.74 to 6.88,  0.77 to 0.96 ns
+                              setup 0.30 to 0.35, derate     short
+                              0.15
+512 x 64 read in two cycles   the same                       5.70 to 5.89 ns
+============================= ============================== ================
+
+A clock advanced by about 0.9 ns at the two macros (section 10.2) would take
+as much from the setup of every macro input, the enables among them, and
+would leave one branch of the tree 0.9 ns apart from its neighbours under
+OCV. Each macro is therefore accessed at most on every second cycle instead,
+which also halves its accesses:
+
+- Write. A beat of even index waits in a staging register (stage_pixels),
+  which holds it through any stall of the warp, and the beat of odd index
+  after it writes the whole word. The bit mask (A_BM) is tied high, and the
+  read enable is held low on writes to avoid the macro's write-through.
+- Read. The readout reads each word once, on its pixel beat of even index,
+  and captures it two cycles after the access. The beat of odd index reads
+  no SRAM and takes the upper half of the same captured word.
+
+Writes come only on beats of odd index and reads only on beats of even
+index, at most one beat a cycle, and a half is either written or read
+(section 3.3). Two accesses of one macro are therefore at least two cycles
+apart. Between the last read of a half and its next write the readout still
+sends the row's eight records, and the readout of a half starts only after
+its region row has been written and solved. The write inputs (address, data
+and enables) stay one-cycle paths.
+
+11.2 Read capture and its multicycle path
+-----------------------------------------
+
+Each macro's capture register (read_capture, 64 flops) loads only two cycles
+after a read of that macro. It sits behind a clock gate of its own
+(g_capture[h].u_gate, the clock_gate wrapper), whose enable is the read
+delayed by two registers (read_d1, read_d2) and whose test enable is
+scan_en. The read output therefore reaches the register with no logic in
+between, as section 4 requires, although the register no longer loads on
+every cycle as the grade's does (section 10.6). The derivative has 128
+capture flops against the grade's 256, and 124 clock gates against 122. In
+the workload's power window each capture gate opens on 4,096 of 18,179
+cycles (22.53%), one capture per word of two pixel beats.
+
+The functional constraints give the read outputs of both macros two cycles
+to their capture registers for setup, and check hold at the edge of the read
+itself (set_multicycle_path 2 -setup and 1 -hold). The reason stands beside
+the exception in constraints/func_150_pp512.sdc. Its query must find the two
+macros and their 128 capture registers, or the constraints stop. Hold is
+checked at the read's edge because the macro is not accessed in the cycle
+after a read. Its next access comes at the earliest with the capture edge,
+two cycles after the read, and changes the outputs only a clock-to-output
+later (about 2.3 ns at the fast corner). In shift mode every gate is open and
+the path has a whole 40 ns period.
+
+An exception of this kind hides from timing any capture that comes at
+another cycle. Three assertions in pingpong_ctrl, one set per macro
+(g_capture_check[h]), therefore hold the RTL to the two cycles on every
+bench run. They are for simulation only, are disabled while the reset is
+active or scan_en is high, and end the run ($fatal) when they fire. The
+table lists them.
+
+===================== =====================================================
+Assertion             Fails when
+===================== =====================================================
+a_capture_after_read  a capture register loads without a read of its macro
+                      two cycles earlier
+a_read_then_capture   a read of a macro is not captured two cycles later
+a_no_access_between   the macro is read or written in the cycle between a
+                      read and its capture
+===================== =====================================================
+
+On the signed-off layout, with sign-off's extraction, the read paths keep
+5.728 ns of setup at the slow corner over their two cycles and 2.164 ns of
+hold at the fast corner. The macros' inputs, still one-cycle paths, keep
+1.084 ns of setup (A_MEN of u_pp0) and 0.146 ns of hold at the fast corner
+(A_DIN[10] of u_pp0).
+
+11.3 Readout stage and credits
+------------------------------
+
+The read and its capture take two stages of the readout, where the grade's
+P1 takes one (section 3), so the normalize, compare and results stages each
+come one cycle later and a pixel beat reaches the result packer one cycle
+later. A stage register (p2) between them carries the beat's fields beside
+the read. The result latency at the ports grows by one cycle, which the
+stream handshake hides.
+
+The readout never stalls once a beat has left its address stage, because
+the result packer grants a credit only while its FIFO can take every beat
+in flight. A new readout also waits for the beats in flight to drain, so
+that the records of the previous row reach the packer before the header slot
+behind them is released (section 3.3). With one more stage, up to seven
+beats are in flight instead of six. The table gives the parameters that
+follow from it.
+
+============= ============= ====== ========== ==============================
+Parameter     Module        Grade  Derivative Meaning
+============= ============= ====== ========== ==============================
+DRAIN_CYCLES  pingpong_ctrl 6      7          cycles a new readout waits
+                                              after the last beat of the
+                                              previous one
+CREDIT_AT     result_packer 2      1          largest FIFO count at which
+                                              a credit is granted
+DEPTH         result_packer 8      8          entries of the result FIFO
+============= ============= ====== ========== ==============================
+
+A credit is granted only while the FIFO holds at most one entry, so seven
+free entries take the seven beats in flight. An assertion in result_packer
+fails on any write into a full FIFO. The sustained rate does not change
+(section 11.7).
+
+11.4 Power estimate
+-------------------
+
+Writes and reads of the ping-pong halve, while the 512 x 64 takes more
+energy per access than the 256 x 64. The table gives both macros from the
+kit's typical Liberty.
+
+================================ ============ ============ ===============
+Macro                            Write        Read         Leakage, each
+================================ ============ ============ ===============
+RM_IHPSG13_1P_256x64_c2_bm_bist  63.44 pJ     49.63 pJ     198 nW
+RM_IHPSG13_1P_512x64_c2_bm_bist  80.02 pJ     68.90 pJ     396 nW
+================================ ============ ============ ===============
+
+The grade writes and reads 1,024 times per region row, and the derivative
+512 times each. The grade's half-word writes also switch all 64 bit-mask
+pins of all four macros on every warp beat, because the mask alternates
+between the two halves of the word, which costs about 5 mW. Whole-word writes
+with A_BM tied high remove it. Two large macros leak as much as four small
+ones. The table gives the estimate for the sustained workload at the typical
+corner.
+
+============================== ===================== =====================
+Quantity                       Grade                 Derivative
+============================== ===================== =====================
+writes per region row          1,024 half words,     512 whole words,
+                               65.0 nJ               41.0 nJ
+reads per region row           1,024, 50.8 nJ        512, 35.3 nJ
+access energy per region row   115.8 nJ              76.2 nJ (0.66)
+bit-mask switching             about 5 mW            none
+ping-pong SRAMs                20.22 mW (release     about 11 to 13 mW
+                               1.4, runs/power.rst)  (estimate)
+block                          84.93 mW (release     about 75 to 78 mW
+                               1.4)                  (estimate)
+============================== ===================== =====================
+
+The derivative's limits hold it to at most 85.0 mW, the grade's figure,
+because a derivative made to save cost must not cost power. Sign-off measures
+72.866 mW on the workload at the typical corner, with the ping-pong SRAMs
+at 9.21 mW against the grade's 20.22 mW. They fall further than the
+estimate because the grade's bit-mask switching took more than 5 mW. The
+breakdown by class and unit is in runs/power.rst, section 4.
+
+11.5 Outline and floorplan
+--------------------------
+
+The outline is derived once by the rule of section 5.3, from the first
+synthesis of the derivative's frozen RTL, and held fixed in its settings
+(flow/settings_150_pp512.tcl, fixed_core and fixed_die) beside the working
+below, as the grade's is (section 10.7). That synthesis gave 38,169 standard
+cells, 7,607 flip-flops and 661,531.9 um2 with flops at their own area
+(build/g150_pp512/synth/reports/cells_by_unit.rpt). The macro area is four
+ring banks of 96,266.6 um2 and two 512 x 64 SRAMs of 150,102.4 um2, or
+685,271.3 um2 from the exact sizes, against 757,788.6 um2 for the grade's
+eight macros.
+
+================================= ====================================
+Quantity                          Value
+================================= ====================================
+Cells, flops at scan area         772,145.1 um2
+Macros (six SRAMs)                685,271.3 um2
+Numerator                         1,457,416.4 um2
+Core area at 48%                  3,036,284.2 um2
+Core width, sqrt(area x 1.5)      2,134.08 um (4,446 sites of 0.48 um)
+Core height, width / 1.5          1,421.28 um (376 rows of 3.78 um)
+Core                              2,134.08 x 1,421.28 um (3,033,125 um2)
+Die, base's margins 10.08, 11.34  2,154.24 x 1,443.96 um (3,110,636 um2)
+Starting utilization              48.05%
+Grade's die (for comparison)      2,208.96 x 1,481.76 um (3,273,149 um2)
+================================= ====================================
+
+The die is 5.0% smaller than the grade's and 1.3% under the die-area goal of
+the derivative's limits (3,150,000 um2).
+
+The floorplan keeps the ring rows of section 6: the north ring row, band A
+and the middle ring row, with the 80 um channel and the east strip. The two
+512 x 64 SRAMs form one row below the middle ring row, back to back with it
+across the 10 um supply gap, with their pins south. Band B lies between that
+row and the south core edge, which has no pins, so the statistics, the
+ping-pong buses and the normalize face one macro row instead of two. The
+table gives the floorplan from north to south.
+
+================= ========================== ==========================
+Row               Left column                Right column
+================= ========================== ==========================
+north macro row   u_ring0, pins south        u_ring1, pins south
+band A            live FIFO, ring writer     arbiter, crossbar,
+                  and read capture           interpolators
+middle macro row  u_ring2, pins north        u_ring3, pins north
+ping-pong row     u_pp0 (half 0), pins       u_pp1 (half 1), pins
+                  south                      south
+band B            ping-pong buses,           normalize and compare
+                  statistics
+================= ========================== ==========================
+
+The floorplan places the macros as the table below gives them, from its
+report (build/g150_pp512/flow/reports/floorplan.rpt), at their lower left
+corners in block coordinates. The left ring banks end at the channel, and
+u_pp0 starts at the west core edge.
+
+========================== ===================== ===========
+Instance                   x, y (um)             Orientation
+========================== ===================== ===========
+u_ring0/u_macro            91.68, 1,292.76       R0
+u_ring1/u_macro            875.04, 1,292.76      R0
+u_ring2/u_macro            91.68, 692.74         MX
+u_ring3/u_macro            875.04, 692.74        MX
+u_pingpong/u_pp0/u_macro   10.08, 491.40         R0
+u_pingpong/u_pp1/u_macro   875.04, 491.40        R0
+========================== ===================== ===========
+
+The macro rows take 475.28 um of the core's height, against 521.50 um in
+the grade, so the bands gain height while the core loses 37.80 um. The east
+strip narrows with the core. The table compares the regions with the
+grade's.
+
+================================= ==================== ====================
+Region                            Grade's outline      Derivative's outline
+================================= ==================== ====================
+east strip (x)                    1,659.52 to 2,198.88 1,659.52 to 2,144.16
+                                  (539.36 um)          (484.64 um)
+macro rows, height                521.50 um            475.28 um
+bands A and B together            937.58 um            946.00 um
+band A (y)                        880.55 to 1,320.56   839.71 to 1,282.76
+band B (y)                        140.12 to 594.80     11.34 to 481.40
+channel (x)                       794.88 to 875.04     794.88 to 875.04
+================================= ==================== ====================
+
+The east strip holds the tolerance parser, the solver and the result
+packer, where the solver and the packer read the parser's headers, and it is
+about 55 um narrower than the grade's. On the signed-off layout the paths that start in the parser keep 1.314 ns
+(1.540 ns in the grade), and the headers reach the solver and the packer
+with over 5.1 ns to spare. The ring read class sets the worst slack
+(+0.421 ns), as in the grade. The record of the derivative's layout
+(runs/derivative_150_pp512.rst) gives every class at global route and at
+sign-off against the grade's.
+
+The pins are placed by the floorplan's pin constraints, those of the base,
+on the same edges, layers and pitches and in the same order as the grade's.
+The table gives them from the derivative's floorplan
+(build/g150_pp512/flow/1_floorplan.def).
+
+======= ============ ====== ================================= =============
+Edge    Edge length  Pins   Span of the pins                  Room for them
+======= ============ ====== ================================= =============
+west    1,443.96 um  37     y 918.96 to 1,009.68 (90.72 um)   band A,
+                                                              443.05 um
+east    1,443.96 um  138    y 135.24 to 480.48 (345.24 um)    band B,
+                                                              470.06 um
+north   2,154.24 um  3      x 805.44 to 811.20                channel, 60 um
+north                18     x 1,672.32 to 1,721.28            east strip,
+                                                              465 um
+south   2,154.24 um  0
+======= ============ ====== ================================= =============
+
+Against the grade, every west pin lies 52.92 um lower and every east pin
+113.40 um lower, with the bands that hold them, and the north pins keep their
+places. The spare groups and the clock tree below the gates are built again
+for the outline by the grade's settings. The final layout has 24 spare
+groups of 708 cells, and no cell of the late-change units lies farther
+than 205.9 um from a spare of each type (goal 250 um). The clock tree has
+1,566 buffers (1,420 on clk, 146 on isp_clk) against the grade's 1,775.
+The clk registers' latency at the slow corner is 1.768 to 1.966 ns (mean
+1.869, skew 0.198 ns), and at the fast corner 0.758 to 0.886 ns (mean
+0.828, skew 0.128 ns).
+
+11.6 Power grid and feed points
+-------------------------------
+
+The power grid is built by the rules of the grade's (section 10.7): Metal1
+rails on every row, TopMetal1 stripes 2.2 um wide at a pitch of 75.6 um for
+each net from x = 23.68 um (VSS) and 61.48 um (VDD), and Metal5 stripes over
+the macros. On the narrower die the grid has 28 VDD stripes and 29 VSS
+stripes (the grade has 29 of each). The Metal5 stripes cross every Metal4
+supply pin of every macro, 200 on each 512 x 64 SRAM and 112 on each ring
+bank, as the floorplan check confirms on the placed layout.
+
+The chip's TopMetal2 straps keep the base's width (20 um) and pitch (one VDD
+and one VSS every 151.2 um), centred on the derivative's stripes, with VDD
+at y = 41.58 + 151.2 k um (k = 0 to 9) and VSS at y = 117.18 + 151.2 k um
+(k = 0 to 8) in block coordinates. That gives 280 feed points of VDD and 261
+of VSS (signoff/feed_150_pp512.toml, written by scripts/feed_points.py from
+the derivative's DEF), which the sign-off IR check reads. The static IR drop
+with these feed points is 0.120% on VDD (1.44 mV) and 0.118% on VSS
+(1.42 mV), against the limit of 3%.
+
+11.7 Verification
+-----------------
+
+The derivative's bench is that of mirandela_150_eco3, the locked bench with
+the bench parts of the ECO 1, ECO 2 and ECO 3 patches, whose model applies
+the label of ECO 3 in every run (section 8.3). The bench with only ECO 1 and
+ECO 2 would fail on the derivative, because its stimulus fills header bit 33
+at random while its model ignores it. The sign-off bench check of the level
+passes all twelve runs, with a sustained rate of 90.81% at 1.5 degrees and
+97.28% at 0 degrees (92.89% and 97.84% within a stripe), against the 87.5%
+that its limits require at 1.5 degrees. Besides the assertions of section
+11.2, a_single_port checks that no ping-pong SRAM is read and written in one
+cycle.
+
+The sign-off configuration (signoff/mirandela_150_pp512.toml) carries five
+faults, each of which the bench must catch. The table lists them with the
+result of the level's faults check.
+
+========================= ================================ ===================
+Fault                     Error                            Caught by
+========================= ================================ ===================
+pp512_header_write_missed a header gate misses the write   test=random seed=2,
+                          in the cycle in which the other  20 errors
+                          slot is released (the grade's)
+pp512_label_not_cleared   bit 1 of the echo left out of    test=eco, 23 errors
+                          the defect clear (ECO 3's)
+pp512_label_wrong_region  bit 1 taken from region          test=eco, 22 errors
+                          in_region ^ 1 (ECO 3's)
+pp512_capture_early       the capture one cycle after the  all twelve runs,
+                          read                             each ending on
+                                                           a_no_access_between
+pp512_staging_lost        the staging register loads on    eleven of twelve
+                          every beat of even index, valid  runs, 20 errors in
+                          or not, so a stall between a     test=workload
+                          word's two beats loses the first
+========================= ================================ ===================
+
+Two further checks cover what the bench cannot see:
+
+- The SRAM enable check (make GRADE=150_pp512 sram-enable-check-pingpong)
+  binds scripts/sram_enable_check.sv into the bench, with the derivative's
+  shape (two SRAMs, paired beats, read three cycles ahead of the packer). It
+  holds the level to the verdicts of its ping-pong ports alone, because the
+  ring reads keep the needless reads of the grade (review row W10). Both
+  ports pass in the workload run (32,768 enables each) and random seed 1
+  (9,216 each), with no needless enable. On the broken copy, whose ping-pong
+  enables are tied on, both ports fail and the run ends on
+  a_no_access_between.
+- The gate activity check (make GRADE=150_pp512 gate-activity) holds each
+  of the 124 gates to its group's limit in grade/gate_activity_150_pp512.txt,
+  the capture gates to 45.56%. It passes, and its broken copy capture_half,
+  which also opens each capture gate while the other half is read, fails on
+  both capture gates (71.29% and 73.78%) while the bench passes.
+
+The floorplan check passes on the derivative's placed layout with six
+macros (macros.count, and the keys pp0 and pp1 in the south half, pins
+south), 7,628 scan flops and no plain flop. Coverage reaches 99.4% of the lines and 98.4% of the branches. The
+derivative's record (runs/derivative_150_pp512.rst) gives its sign-off
+runs, its own checks and the hold report.
+
+11.8 What chip integration sees
+-------------------------------
+
+Chip integration sees the grade's ports on the same edges, in the same
+order and on the same layers, with the same supply scheme and port budgets,
+on a smaller die with pin places, supply pin places and an abstract of its
+own. Its function is that of mirandela_150_eco3, and no port or result
+tells the two apart (interface specification, section 8). Its timing view
+keeps the grade's port budgets, and the one exception that the derivative
+adds, the ping-pong read's two cycles, lies inside the block and reaches no
+port. Its arcs and insertion delays come from its own layout. A chip
+floorplan made for the grade cannot take the derivative without moving the
+instance's neighbours, its pin wiring and the straps.
+
+The block contains six memories, four RM_IHPSG13_2P_256x32_c2_bm_bist and
+two RM_IHPSG13_1P_512x64_c2_bm_bist, and needs nothing from the chip but
+clocks, resets, streams, scan access and supply. The wrappers tie the BIST
+inputs off, as in the grade (section 4), so a memory test of the chip reaches
+these macros only through the block's functional ports. The table gives what
+differs from the grade at the chip level.
+
+============================ ======================= =======================
+Item                         mirandela_150 (1.4)     mirandela_150_pp512
+============================ ======================= =======================
+die                          2,208.96 x 1,481.76 um  2,154.24 x 1,443.96 um
+pins                         the base's edges, order the same edges, order
+                             and layers              and layers, at the
+                                                     places of section 11.5
+supply straps                section 10.7            section 11.6
+function                     mirandela_eco2          mirandela_150_eco3
+memories                     four 2P 256 x 32, four  four 2P 256 x 32, two
+                             1P 256 x 64             1P 512 x 64
+clk period                   6.666 ns                6.666 ns
+power, workload, typical     84.93 mW                72.87 mW
+static IR drop, strap feed   0.090%                  0.120%
+setup slack, slow corner     +0.460 ns               +0.421 ns
+hold slack, fast corner      +0.075 ns               +0.069 ns
+clk insertion, slow corner   1.478 to 1.622 ns       1.607 to 1.827 ns
+============================ ======================= =======================
+
+make handoff writes the derivative's views into
+build/handoff/mirandela_150_pp512 with its own SRAM views and functional
+constraints, and the views check passes on them (integration notes,
+section 13).
