@@ -34,16 +34,17 @@ floorplan takes one or the other.
 
 ``make handoff`` writes the views of each revision into a folder of its own,
 build/handoff/mirandela, build/handoff/mirandela_eco2,
-build/handoff/mirandela_150 and build/handoff/mirandela_150_eco3, from the
-routed results as they stand (build/flow/final.* for the base,
-build/eco2/flow/final.* for ECO 2, build/g150/flow/final.* for the grade
-and build/g150/eco3/flow/final.* for ECO 3). ``make handoff
+build/handoff/mirandela_150, build/handoff/mirandela_150_eco3 and
+build/handoff/mirandela_150_pp512, from the routed results as they stand
+(build/flow/final.* for the base, build/eco2/flow/final.* for ECO 2,
+build/g150/flow/final.* for the grade, build/g150/eco3/flow/final.* for
+ECO 3 and build/g150_pp512/flow/final.* for the six-macro derivative). ``make handoff
 HANDOFF_LEVELS=LEVEL`` writes one revision. The files of a folder are
 listed in the table below, with LEVEL for the revision's name. The cell is
 named mirandela in every view of every revision.
 
 Each abstract belongs to one level of one release, as the table gives.
-The two outlines differ, so the chip must take the abstract, the GDS and
+The three outlines differ, so the chip must take the abstract, the GDS and
 the supply straps of one row together.
 
 ==================== ========= ======================= ========================
@@ -54,9 +55,10 @@ mirandela_eco2       1.0 on    2,246.88 x 1,508.22     build/eco2/flow
 mirandela_150        1.1 to    2,246.88 x 1,508.22     commit 62ffe35 (release
                      1.3       (the base's)            1.3), no longer built
                                                        under this name
-mirandela_150        1.4       2,208.96 x 1,481.76     build/g150/flow
+mirandela_150        1.4 on    2,208.96 x 1,481.76     build/g150/flow
 mirandela_150_eco3   1.2, 1.3  2,246.88 x 1,508.22     commit 62ffe35, as above
-mirandela_150_eco3   1.4       2,208.96 x 1,481.76     build/g150/eco3/flow
+mirandela_150_eco3   1.4 on    2,208.96 x 1,481.76     build/g150/eco3/flow
+mirandela_150_pp512  1.5       2,154.24 x 1,443.96     build/g150_pp512/flow
 ==================== ========= ======================= ========================
 
 Release 1.3's grade and ECO 3 stay buildable from their release commit,
@@ -810,3 +812,143 @@ so the chip's timing of the grade serves ECO 3 except on the paths through
 the change, which keep 2.02 ns of setup slack at the slow corner. The spare
 flops are not used by ECO 3, so both revisions have 7,648 scan flops on the
 same chains in the same order.
+
+
+13 The six-macro derivative
+===========================
+
+mirandela_150_pp512 has the function of mirandela_150_eco3 and holds each
+ping-pong half in one single-port 512 x 64 SRAM instead of two 256 x 64
+(doc/spec.rst, section 11). It belongs to release 1.5 and takes a mask set
+of its own. Its ports, their edges, layers and order, the supply scheme,
+both clocks at 6.666 ns, the port budgets and the eight scan chains are
+the grade's. Its die is 2,154.24 x 1,443.96 um, derived once from its
+netlist at 48% starting utilization and fixed, so its pins, its supply
+pins and its abstract are its own. A chip floorplan made for the grade
+cannot take it without moving the instance's neighbours, its pin wiring
+and the supply straps. ``make handoff`` writes its views into
+build/handoff/mirandela_150_pp512 from build/g150_pp512/flow, with the
+512 x 64 macro's own views and the derivative's functional constraints
+(constraints/func_150_pp512.sdc). The figures of this section are those of
+its layout at commit a644578 (final DEF md5 3c57fe8f9b60). Every item of
+``check-views`` passes on its views, lef.ports.base among them. The
+largest gap of an arc is 6.6 ps (hold of tol_tdata[56], falling clk, slow
+corner).
+
+The pins, from its pin table (build/handoff/mirandela_150_pp512/
+mirandela_150_pp512_pins.rst), beside the grade's of release 1.4. Every pin
+keeps its edge, layer, shape and neighbours.
+
+================ ======= ===================== =========================
+Pins             Edge    mirandela_150, um     mirandela_150_pp512, um
+================ ======= ===================== =========================
+clk              north   x 805.44              x 805.44
+rst_n            north   x 808.32              x 808.32
+isp_rst_n        north   x 811.20              x 811.20
+scan_en          north   x 1672.32             x 1672.32
+test_mode        north   x 1675.20             x 1675.20
+scan_in[7:0]     north   x 1678.08 to 1698.24  x 1678.08 to 1698.24
+scan_out[7:0]    north   x 1701.12 to 1721.28  x 1701.12 to 1721.28
+live_tdata[31:0] west    y 971.88 to 1050.00   y 918.96 to 997.08
+live_tuser       west    y 1052.52             y 999.60
+live_tlast       west    y 1055.04             y 1002.12
+live_tvalid      west    y 1057.56             y 1004.64
+live_tready      west    y 1060.08             y 1007.16
+isp_clk          west    y 1062.60             y 1009.68
+tol_tdata[63:0]  east    y 248.64 to 407.40    y 135.24 to 294.00
+tol_tuser[1:0]   east    y 409.92 to 412.44    y 296.52 to 299.04
+tol_tlast        east    y 414.96              y 301.56
+tol_tvalid       east    y 417.48              y 304.08
+tol_tready       east    y 420.00              y 306.60
+res_tdata[63:0]  east    y 422.52 to 581.28    y 309.12 to 467.88
+res_tuser[1:0]   east    y 583.80 to 586.32    y 470.40 to 472.92
+res_tlast        east    y 588.84              y 475.44
+res_tvalid       east    y 591.36              y 477.96
+res_tready       east    y 593.88              y 480.48
+VDD              stripes 29, x 61.48 to        28, x 61.48 to 2102.68
+                         2178.28
+VSS              stripes 29, x 23.68 to        29, x 23.68 to 2140.48
+                         2140.48
+================ ======= ===================== =========================
+
+The east edge is at x = 2,154.24 um and the north edge at y = 1,443.96 um
+in the derivative's block coordinates. The chip's TopMetal2 straps keep
+the base's width (20 um) and pitch (151.2 um), with VDD centred at y =
+41.58 + 151.2 k um (k = 0 to 9) and VSS at y = 117.18 + 151.2 k um (k = 0
+to 8). Fed at their 280 and 261 crossings with the stripes, the block's
+static IR drop is 0.120% (1.44 mV, VDD).
+
+The block holds six memories, which the chip's memory test plan must
+list. The wrappers tie every BIST input off and the bit mask high, so no
+BIST controller of the chip reaches them, and the scan chains do not cover
+their contents. They are exercised through the block's own function.
+
+========================== ================================ ========= =====
+Instance                   Macro                            Words x   Use
+                                                            bits
+========================== ================================ ========= =====
+u_ring0/u_macro to         RM_IHPSG13_2P_256x32_c2_bm_bist  256 x 32  ring
+u_ring3/u_macro                                                       banks
+u_pingpong/u_pp0/u_macro   RM_IHPSG13_1P_512x64_c2_bm_bist  512 x 64  half 0
+u_pingpong/u_pp1/u_macro   RM_IHPSG13_1P_512x64_c2_bm_bist  512 x 64  half 1
+========================== ================================ ========= =====
+
+The flow's clock report of the derivative's layout (build/g150_pp512/flow/
+reports/final.clocks.rpt) gives the registers' arrivals below. The tree
+has 1,566 buffers and 124 clock gates, two of them in front of the
+ping-pong's capture registers.
+
+========= ====== ==================== ======= ====================
+Clock     Corner Register latency, ns Skew    SRAM clock pins, ns
+========= ====== ==================== ======= ====================
+clk       slow   1.768 to 1.966       0.198   1.746 to 1.844
+clk       fast   0.758 to 0.886       0.128   0.735 to 0.830
+isp_clk   slow   0.888 to 0.937       0.049
+isp_clk   fast   0.388 to 0.418       0.030
+========= ====== ==================== ======= ====================
+
+The timing views carry the insertion delays below, read as those of
+section 5. They differ from the grade's, so the chip must time the
+derivative with its own views. The two-cycle read of the ping-pong SRAMs
+is an exception inside the block that reaches no port, and the views hold
+no arc of it.
+
+========= ====== ======================== ========================
+Clock     Corner min_clock_tree_path, ns  max_clock_tree_path, ns
+========= ====== ======================== ========================
+clk       slow   1.607                    1.827
+clk       typ    1.015                    1.201
+clk       fast   0.694                    0.845
+isp_clk   slow   0.831                    0.880
+isp_clk   typ    0.529                    0.573
+isp_clk   fast   0.368                    0.398
+========= ====== ======================== ========================
+
+The table gives what differs from the grade at the chip level, from the
+derivative's sign-off run recorded in runs/signoff.csv and its views.
+
+============================ ======================= =======================
+Item                         mirandela_150 (1.4)     mirandela_150_pp512
+============================ ======================= =======================
+die                          2,208.96 x 1,481.76 um  2,154.24 x 1,443.96 um
+                             (3,273,149 um2)         (3,110,636 um2)
+pins                         section 11              the same edges, order
+                                                     and layers, at the
+                                                     places above
+function                     mirandela_eco2          mirandela_150_eco3
+memories                     four 2P 256 x 32, four  four 2P 256 x 32, two
+                             1P 256 x 64             1P 512 x 64
+power, workload, typical     84.9 mW                 72.9 mW
+static IR drop, strap feed   0.090%                  0.120%
+clk skew at the registers,   0.134 ns                0.198 ns
+slow corner
+setup slack, slow corner     +0.460 ns               +0.421 ns
+hold slack, fast corner      +0.075 ns               +0.069 ns
+clk insertion, slow corner   1.478 to 1.622 ns       1.607 to 1.827 ns
+clock gates                  122                     124
+spare cells                  23 groups, section 12   24 groups, 708 cells
+scan flops                   7,648                   7,631
+============================ ======================= =======================
+
+The derivative has no ECO level. A later metal-only change of it would
+start from its own routed layout, as ECO 3 starts from the grade's.
