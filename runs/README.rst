@@ -298,3 +298,33 @@ them. The record of each run is the file named in the last column.
      - 0
      - 0.902 / 0.904 / 0.905 / 0.877 / 0.877
      - signoff_report.txt
+   * - six-macro derivative, first
+     - e24af5b
+     - the derivative on its own outline, synthesis to routing in one run; sign-off run failed rtl (capture array read as a memory) and electrical (pin entry of the grade's SRAM names)
+     - +0.423 (flow)
+     - 0
+     - +0.066 (flow)
+     - 0
+     - 0 (router); decks stopped
+     - 0.866
+     - derivative_150_pp512.rst
+   * - six-macro derivative
+     - a644578
+     - capture registers in their gate's block, one pin pattern; synthesis to routing in one run, record run without the decks
+     - +0.421 (sign-off)
+     - 0
+     - +0.069
+     - 0
+     - 0 (router)
+     - 0.867
+     - derivative_150_pp512.rst
+   * - derivative, tree trial
+     - a644578
+     - clock tree with a cluster diameter of 400 um, from the tree on; not adopted (0.20 ns more latency, 69 more hold cells, 0.38 mW less)
+     - +0.292 (flow)
+     - 0
+     - +0.070 (flow)
+     - 0
+     - 0 (router)
+     - 0.865
+     - derivative_150_pp512.rst
