@@ -319,6 +319,16 @@ own timing (largest gap 6.6 ps, hold of tol_tdata[56] at the slow corner),
 and the constraints give the project's slacks in both modes at every
 corner. doc/integration.rst, section 13, gives the views to the chip.
 
+Sign-off's mutant check caught 28 of 30 mutants and 20 of 20 control
+mutants. Two survive, as in release 1.4's grade: the solver's result gate
+enable stuck at 1 (offset_write), which the gate activity check's broken
+copy offset_write fails, and the flush term of region 6's hit in the
+statistics stuck at 0. The second survivor was not analysed at the grade.
+It can matter only if a group of region 6 reaches the statistics in the
+cycle of an abort, and whether any input sequence shows it was not
+settled. It stays a listed weakness, because the bench is locked and the
+design is not changed for a mutant.
+
 8 Not checked
 =============
 
