@@ -237,6 +237,9 @@ Check                                  Result
 scan shift, 8 chains                   SCAN PASS, 7,631 flops (7 chains of
                                        1,003 to 1,007 clk flops, 586 isp_clk)
 scan shift, a gate's test enable low   SCAN FAIL, as it must
+scan shift, a chain's data from        SCAN FAIL, as it must (run on the
+another chain                          working build; make signoff runs
+                                       this copy on the base alone)
 four-state reset, RTL and netlist      XCHECK PASS on both
 starting utilization                   48.05%, within 47.5% to 48.5%
 floorplan and scan check, final DEF    every check passes (6 macros, outline
