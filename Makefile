@@ -486,6 +486,44 @@ xcheck-broken: $(XCHECK_NETLIST)
 	@grep -q '^UNKNOWN  res_tvalid ' $(XCHECK_DIR)/broken.log || { echo "the broken copy did not fail on res_tvalid"; exit 1; }
 	@echo "the reset check failed on the broken copy, as it must"
 
+# ------------------------------------------------------------------------------
+# Region sums around an abort
+# ------------------------------------------------------------------------------
+
+# A unit test of the statistics on a level's RTL (tb/unit/region_flush_tb.sv):
+# after a flush that cuts a region row off behind a group of each region, the
+# next region row's snapshot must hold its own pixels alone. The copy whose
+# region 6 keeps a group that arrives with the flush, as the surviving mutant
+# of the grade and the derivative has it, must fail on region 6. Levels from
+# ECO 2 on give the unit a region mask, held at zero.
+REGION_RTL ?= $(RTL_LIST)
+REGION_DIR ?= $(BUILD)/unit
+region_files      = $(filter %/mirandela_pkg.sv %/clock_gate.sv,$(1)) $(2)
+region_flush_run  = $(call simulate,region_flush_tb,$(wordlist 1,2,$(CELL_MODELS)) $(1) tb/unit/region_flush_tb.sv,$(2),\
+                        $$(grep -q in_mask $(3) && echo -DREGION_MASK))
+region_flush_lines = grep -E '^(FAIL|region rows|REGION FLUSH)' $(1) || tail -20 $(1)
+REGION_STATS = $(filter %/region_stats.sv,$(REGION_RTL))
+
+.PHONY: region-flush region-flush-broken
+region-flush: $(REGION_RTL) tb/unit/region_flush_tb.sv
+	@mkdir -p $(REGION_DIR)
+	@$(call region_flush_run,$(call region_files,$(REGION_RTL),$(REGION_STATS)),$(REGION_DIR)/region_flush.log,$(REGION_STATS)); \
+	 status=$$?; $(call region_flush_lines,$(REGION_DIR)/region_flush.log); \
+	 [ $$status = 0 ] && grep -qx 'REGION FLUSH PASS' $(REGION_DIR)/region_flush.log
+
+region-flush-broken: $(REGION_RTL) tb/unit/region_flush_tb.sv
+	@mkdir -p $(REGION_DIR)
+	sed -e "s/^\( *assign hit *= group_valid && group_region == 3'(k) && \)!flush;/\1!(flush \&\& k != 6);/" \
+	    $(REGION_STATS) > $(REGION_DIR)/region_stats_broken.sv
+	@if cmp -s $(REGION_STATS) $(REGION_DIR)/region_stats_broken.sv; then echo "the broken copy's hit was not changed"; exit 1; fi
+	@$(call region_flush_run,$(call region_files,$(REGION_RTL),$(REGION_DIR)/region_stats_broken.sv),$(REGION_DIR)/region_flush_broken.log,$(REGION_STATS)); \
+	 $(call region_flush_lines,$(REGION_DIR)/region_flush_broken.log)
+	@if grep -qx 'REGION FLUSH PASS' $(REGION_DIR)/region_flush_broken.log; then \
+	    echo "the region flush test passed a copy whose region 6 ignores the flush"; exit 1; fi
+	@grep -q '^FAIL row [0-9]* region 6:' $(REGION_DIR)/region_flush_broken.log \
+	    || { echo "the broken copy did not fail on region 6"; exit 1; }
+	@echo "the region flush test failed on the broken copy, as it must"
+
 utilization: $(UTIL_NETLIST) $(UTIL_DEF)
 	@mkdir -p $(LOG_DIR)
 	NETLIST=$(UTIL_NETLIST) UTIL_DEF=$(UTIL_DEF) $(call view,scripts/utilization.tcl,$(LOG_DIR)/utilization.log)
@@ -514,6 +552,8 @@ ci:
 
 ci-rtl:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_rtl
+	$(MAKE) region-flush region-flush-broken
+	$(foreach grade,$(GRADES) $(DERIVATIVES),$(MAKE) GRADE=$(grade) region-flush region-flush-broken &&) true
 
 ci-base:
 	$(MAKE) detail_place
@@ -760,12 +800,14 @@ own-checks:
 	 $(MAKE) scan-sim SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	 $(MAKE) scan-sim-broken SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	 $(MAKE) xcheck xcheck-broken || status=1; \
+	 $(MAKE) region-flush region-flush-broken || status=1; \
 	 $(MAKE) utilization || status=1; \
 	 $(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/final.def || status=1; \
 	 $(foreach level,$(ECO_LEVELS),\
 	    $(MAKE) $(level)-scan-sim || status=1; \
 	    $(MAKE) xcheck XCHECK_RTL="$($(level)_rtl)" XCHECK_NETLIST=$($(level)_netlist) \
 	        XCHECK_DIR=$(BUILD)/$(level)/xcheck || status=1; \
+	    $(MAKE) region-flush REGION_RTL="$($(level)_rtl)" REGION_DIR=$(BUILD)/$(level)/unit || status=1; \
 	    $(MAKE) utilization UTIL_NETLIST=$($(level)_netlist) || status=1; \
 	    $(MAKE) check-floorplan CHECK_DEF=$($(level)_flow)/final.def || status=1; \
 	    $(MAKE) $(level)-equiv || status=1;) \

@@ -32,7 +32,8 @@ $(GRADE_SOURCES) $(filter-out $(GRADE_SOURCES),$(RTL_LIST)) &: $(call stamps,$(w
 # The project's own checks of the grade: scan shift through every chain of the
 # layout netlist and its failure with one clock gate's test enable tied low,
 # the four-state reset check on the patched RTL and the
-# synthesized netlist, the starting utilization, the floorplan and scan check
+# synthesized netlist, the region flush test and its broken copy on the
+# patched RTL, the starting utilization, the floorplan and scan check
 # of the final DEF with its broken copy off the fixed outline, the proof of the layout netlist against the patched
 # RTL, the spare check, and the clock gates' activity on the workload with
 # its broken copies. Each runs even when one before it fails.
@@ -47,6 +48,7 @@ grade-checks:
 	 $(MAKE) scan-sim SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	 $(MAKE) scan-sim-gate-broken SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	 $(MAKE) xcheck || status=1; \
+	 $(MAKE) region-flush region-flush-broken || status=1; \
 	 $(MAKE) utilization || status=1; \
 	 $(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/final.def || status=1; \
 	 $(MAKE) check-floorplan-outline-broken || status=1; \
