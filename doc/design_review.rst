@@ -347,6 +347,11 @@ and the landed design.
      - medium
      - An own check of the gates' activity on the workload: scripts/gate_activity_check.sv counts each gate's clock pulses over the power window, and every group is held to twice its open share in the plan plus half a point (grade/gate_activity.txt)
      - make GRADE=150 gate-activity (122 gates pass) and gate-activity-broken (each of the three mutants fails, the bench passing); the mutant check itself still lists them as survivors
+   * - W13
+     - Sign-off's mutant check left alive, at release 1.4's grade and at the derivative, region 6's hit in the statistics with its flush term stuck at 0: an abort that arrives while a group of region 6 is on its way into the accumulators leaves that group's sums in region 6, and the next region row's record carries them. The bench's aborts fall at random points and never met such a group
+     - medium
+     - A unit test of the statistics, written from the specification (tb/unit/region_flush_tb.sv): a flush behind a group of each region, at three points of the row and in the same cycle as the group, each followed by a whole region row whose snapshot must hold its own pixels alone. The design is unchanged and the bench stays the level's
+     - make region-flush and GRADE=150, GRADE=150_pp512 region-flush (pass on every level's RTL) and region-flush-broken (the copy with region 6's flush term removed fails on region 6, as it must); the mutant check itself still lists the mutant as a survivor
    * - V1
      - Enables that are narrower than the old load condition (registers that loaded on every cycle) are not covered by the superset argument
      - high

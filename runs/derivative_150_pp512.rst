@@ -327,10 +327,17 @@ mutants. Two survive, as in release 1.4's grade: the solver's result gate
 enable stuck at 1 (offset_write), which the gate activity check's broken
 copy offset_write fails, and the flush term of region 6's hit in the
 statistics stuck at 0. The second survivor was not analysed at the grade.
-It can matter only if a group of region 6 reaches the statistics in the
-cycle of an abort, and whether any input sequence shows it was not
-settled. It stays a listed weakness, because the bench is locked and the
-design is not changed for a mutant.
+It matters when an abort arrives while a group of region 6 is on its way
+into the accumulators: the group's sums stay in region 6, and the next
+region row's record carries them. The bench's aborts fall at random points
+and never met such a group. A unit test of the statistics now places the
+flush behind a group of each region (``make GRADE=150_pp512 region-flush``,
+tb/unit/region_flush_tb.sv, doc/design_review.rst row W13). It passes on
+the RTL of the base, both ECO levels, the grade and the derivative, and
+the copy with region 6's flush term removed
+fails on region 6, as it must (``region-flush-broken``). The sign-off
+mutant check still counts the mutant as a survivor, because the level's
+bench is ECO 3's, unchanged, and the design is not changed for a mutant.
 
 8 Not checked
 =============
