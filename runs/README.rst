@@ -328,3 +328,23 @@ them. The record of each run is the file named in the last column.
      - 0 (router)
      - 0.865
      - derivative_150_pp512.rst
+   * - derivative, extra DRC
+     - b29b478
+     - the release 1.5 run's derivative layout, DRC with the kit's extra rules (862 rules) in a run of its own
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 0.867
+     - derivative_150_pp512.rst
+   * - clean release 1.5
+     - b29b478
+     - make signoff --release from a clean checkout, six levels, SIGNOFF PASS at each, every own check passed
+     - +0.743 / +0.086 / +0.088 / +0.460 / +0.460 / +0.421
+     - 0
+     - +0.075 / +0.075 / +0.075 / +0.075 / +0.075 / +0.069
+     - 0
+     - 0
+     - 0.902 / 0.904 / 0.905 / 0.877 / 0.877 / 0.867
+     - signoff_report.txt

@@ -129,7 +129,10 @@ function,logic,timing,layout,project`` on run 2's layout, which passed all
 equivalence, RTL, crossings, frozen ports and pin order, macros, grid,
 routing, antenna, power, IR, parasitics, slack, clocks, electrical,
 constraints, exceptions, goals and faults among them), the flow's reports
-and the own checks. DRC and LVS come from the release run. Path classes
+and the own checks. DRC and LVS come from the release 1.5 run (commit
+b29b478, runs/signoff_report.txt), which rebuilt this layout byte for byte
+and passed all 32 checks of the level, DRC with the kit's main rules (590)
+and LVS among them. Path classes
 are on the flow's extraction of the final layout (``make GRADE=150_pp512
 paths PATHS_STAGE=final PATHS_THRESHOLD=10``). Its worst path equals
 sign-off's worst slack (+0.421 ns).
@@ -254,6 +257,9 @@ SRAM enables, ping-pong ports          2 of 2 pass in workload and random
                                        seed 1 (ring reads keep their row)
 SRAM enables, broken copy              0 of 2 pass, as it must
 hold report                            PASS, 422 hold cells on branches
+region flush unit test, patched RTL    REGION FLUSH PASS, and the copy with
+                                       region 6's flush term removed fails
+                                       on region 6 (release 1.5 run)
 views check                            VIEWS PASS (section 7)
 ====================================== =========================================
 
@@ -342,8 +348,10 @@ bench is ECO 3's, unchanged, and the design is not changed for a mutant.
 8 Not checked
 =============
 
-The kit's extra DRC rules, which a release leaves out, had not been run on
-run 2's layout when this record was written. Metal density, the chip's
+The kit's extra DRC rules, which a release leaves out, passed on the
+release 1.5 run's own layout in its checkout (``signoff run
+signoff/mirandela_150_pp512.toml --only drc``, 862 rules, 3 of 3 items, no
+marker, 26 minutes). Metal density, the chip's
 straps and bumps, and ATPG of the enable faults are not checked, as at the
 grade. The assertions of the two-cycle capture hold the RTL and its bench,
 not the netlist, and the equivalence proof carries them to the layout.
