@@ -71,6 +71,9 @@ module mirandela
   // ISP reset seen by the core
   // --------------------------------------------------------------------------
 
+  // The abort follows the read side's clear of the live FIFO, which holds
+  // any ISP reset until the second clk edge after its release, so that every
+  // ISP reset that clears the FIFO aborts the stripe in progress.
   logic isp_alive;
   logic isp_alive_q;
   logic abort;
@@ -78,7 +81,7 @@ module mirandela
   sync_2ff #(.WIDTH(1)) u_isp_alive_sync (
     .clk   (clk),
     .rst_n (core_rst_n),
-    .d     (isp_rst_n),
+    .d     (fifo_rd_rst_n),
     .q     (isp_alive)
   );
 
