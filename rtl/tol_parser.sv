@@ -127,6 +127,8 @@ module tol_parser (
   logic [1:0] config_beat;
   logic [2:0] header_beat;
   logic       header_slot;
+  logic       wrap_done;
+  logic       wrap_found;
 
   assign is_config    = head_kind == KIND_CONFIG;
   assign is_header    = head_kind == KIND_HEADER;
@@ -139,7 +141,7 @@ module tol_parser (
 
   always_comb begin
     unique case (head_kind)
-      KIND_CONFIG:    consume = head_valid && config_room;
+      KIND_CONFIG:    consume = head_valid && config_room && (config_beat != 2'd3 || wrap_done);
       KIND_HEADER:    consume = head_valid && (resync || header_drop || header_room);
       KIND_TOLERANCE: consume = head_valid && (!tolerance_keep || !fifo_full);
       default:        consume = head_valid;
@@ -166,7 +168,7 @@ module tol_parser (
   assign config_accept  = config_last && (!resync || config_restart);
   assign config_rows    = head_data[23:16];
 
-  // Lowest failing code first, the codes end at 4
+  // Lowest failing code first, the codes end at 5
   always_comb begin
     if ($signed(cfg_a21) > A21_LIMIT || $signed(cfg_a21) < -A21_LIMIT) begin
       config_error = 3'd1;
@@ -176,12 +178,127 @@ module tol_parser (
       config_error = 3'd3;
     end else if (cfg_a22[31]) begin
       config_error = 3'd4;
+    end else if (wrap_found) begin
+      config_error = 3'd5;
     end else begin
       config_error = 3'd0;
     end
   end
 
   assign cfg_error = {1'b0, shadow_error};
+
+  // --------------------------------------------------------------------------
+  // Wrap check (code 5)
+  // --------------------------------------------------------------------------
+
+  // A map fails code 5 when x or y leaves the signed 32-bit range anywhere in
+  // the golden stripe, u = 0 to 255 and v = 0 to K = 16N - 1. The map is
+  // affine, so the four corners decide. For each axis, with offset b, column
+  // step c and row step r, the check forms b + 255 c, then r K from the most
+  // significant bit of K down, then r K + b and r K + b + 255 c, and marks
+  // the axis when any of them leaves the range. It takes 15 cycles an axis,
+  // x first, while the configuration's last beat waits at the head; the
+  // other beats do not wait for it. A partial product past 2^32 in
+  // magnitude only grows, and leaves the range at corner (0, K), so the
+  // check stops the product there and 35 bits hold every sum it forms.
+  localparam int WRAP_BITS = 35;
+
+  logic                        wrap_wait;
+  logic                        wrap_axis;
+  logic [3:0]                  wrap_step;
+  logic                        wrap_over;
+  logic                        wrap_x;
+  logic signed [WRAP_BITS-1:0] wrap_acc;
+  logic signed [WRAP_BITS-1:0] wrap_sum;
+  logic signed [WRAP_BITS-1:0] wrap_a;
+  logic signed [WRAP_BITS-1:0] wrap_b;
+  logic signed [WRAP_BITS-1:0] wrap_base;
+  logic signed [WRAP_BITS-1:0] wrap_row;
+  logic signed [39:0]          wrap_col;
+  logic [31:0]                 wrap_c;
+  logic [15:0]                 wrap_k;
+  logic                        wrap_k_bit;
+  logic                        wrap_col_big;
+  logic                        wrap_leaves;
+
+  assign wrap_wait = head_valid && is_config && config_beat == 2'd3 && config_room;
+  assign wrap_k    = {4'd0, config_rows - 8'd1, 4'hf};
+  assign wrap_c    = wrap_axis ? cfg_a21 : cfg_a11;
+  assign wrap_base = WRAP_BITS'($signed(wrap_axis ? cfg_ty : cfg_tx));
+  assign wrap_row  = WRAP_BITS'($signed(wrap_axis ? cfg_a22 : cfg_a12));
+
+  // 255 c, and whether it lies beyond 2^32 in magnitude
+  assign wrap_col     = $signed({wrap_c, 8'd0}) - 40'($signed(wrap_c));
+  assign wrap_col_big = wrap_col[39:32] != {8{wrap_col[32]}};
+  assign wrap_k_bit   = wrap_k[4'd12 - wrap_step];
+
+  always_comb begin
+    if (wrap_step == 4'd0) begin
+      wrap_a = wrap_base;
+      wrap_b = WRAP_BITS'(wrap_col);
+    end else if (wrap_step == 4'd13) begin
+      wrap_a = wrap_acc;
+      wrap_b = wrap_base;
+    end else if (wrap_step == 4'd14) begin
+      wrap_a = wrap_acc;
+      wrap_b = WRAP_BITS'(wrap_col);
+    end else begin
+      wrap_a = wrap_acc <<< 1;
+      wrap_b = wrap_k_bit ? wrap_row : '0;
+    end
+  end
+
+  assign wrap_sum = wrap_a + wrap_b;
+
+  // A corner sum must lie within 32 signed bits; a partial product that
+  // passes 2^32 in magnitude ends the axis as a wrap as well
+  always_comb begin
+    if (wrap_step == 4'd0) begin
+      wrap_leaves = wrap_col_big || wrap_sum[WRAP_BITS-1:31] != {(WRAP_BITS - 31){wrap_sum[31]}};
+    end else if (wrap_step >= 4'd13) begin
+      wrap_leaves = wrap_sum[WRAP_BITS-1:31] != {(WRAP_BITS - 31){wrap_sum[31]}};
+    end else begin
+      wrap_leaves = wrap_sum[WRAP_BITS-1:32] != {(WRAP_BITS - 32){wrap_sum[32]}};
+    end
+  end
+
+  assign wrap_found = wrap_x || wrap_over;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wrap_axis <= 1'b0;
+      wrap_step <= '0;
+      wrap_over <= 1'b0;
+      wrap_x    <= 1'b0;
+      wrap_done <= 1'b0;
+    end else if (!wrap_wait || wrap_done) begin
+      wrap_axis <= 1'b0;
+      wrap_step <= '0;
+      wrap_over <= 1'b0;
+      wrap_x    <= 1'b0;
+      wrap_done <= 1'b0;
+    end else begin
+      wrap_over <= wrap_over || wrap_leaves;
+      if (wrap_step == 4'd14) begin
+        wrap_step <= '0;
+        wrap_axis <= 1'b1;
+        if (wrap_axis) begin
+          wrap_done <= 1'b1;
+        end else begin
+          wrap_x    <= wrap_over || wrap_leaves;
+          wrap_over <= 1'b0;
+        end
+      end else begin
+        wrap_step <= wrap_step + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wrap_wait && !wrap_over) begin
+      wrap_acc <= (wrap_step == 4'd0) ? '0 : wrap_sum;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

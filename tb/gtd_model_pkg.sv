@@ -123,6 +123,24 @@ package gtd_model_pkg;
       if (live_rows < 2)                return 2;
       if (region_rows == 0)             return 3;
       if (a22 < 0)                      return 4;
+      if (wraps())                      return 5;
+      return 0;
+    endfunction
+
+    // x or y leaves the signed 32-bit range at a corner of the golden stripe
+    function bit wraps();
+      longint u;
+      longint v;
+      longint x;
+      longint y;
+      for (int corner = 0; corner < 4; corner++) begin
+        u = (corner % 2) ? 255 : 0;
+        v = (corner / 2) ? 16 * longint'(region_rows) - 1 : 0;
+        x = longint'(tx) + longint'(a11) * u + longint'(a12) * v;
+        y = longint'(ty) + longint'(a21) * u + longint'(a22) * v;
+        if (x < -(64'sd1 <<< 31) || x > (64'sd1 <<< 31) - 1) return 1;
+        if (y < -(64'sd1 <<< 31) || y > (64'sd1 <<< 31) - 1) return 1;
+      end
       return 0;
     endfunction
   endclass
