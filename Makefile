@@ -524,6 +524,103 @@ region-flush-broken: $(REGION_RTL) tb/unit/region_flush_tb.sv
 	    || { echo "the broken copy did not fail on region 6"; exit 1; }
 	@echo "the region flush test failed on the broken copy, as it must"
 
+# ------------------------------------------------------------------------------
+# Configuration check
+# ------------------------------------------------------------------------------
+
+# A unit test of the tolerance parser on a level's RTL (tb/unit/config_check_tb.sv):
+# the code of every configuration, the wrapping maps of code 5 among them,
+# against the reference model's check. The broken copy leaves code 5 out, as
+# the parser did before it had the wrap check, and must fail on the maps
+# that wrap. Levels from the grade on give the parser a scan enable.
+CONFIG_RTL ?= $(RTL_LIST)
+CONFIG_DIR ?= $(BUILD)/unit
+CONFIG_PARSER = $(filter %/tol_parser.sv,$(CONFIG_RTL))
+config_check_run   = $(call simulate,config_check_tb,$(wordlist 1,2,$(CELL_MODELS)) tb/gtd_model_pkg.sv \
+                         $(filter %/clock_gate.sv,$(CONFIG_RTL)) $(1) tb/unit/config_check_tb.sv,$(2),\
+                         $$(grep -q scan_en $(CONFIG_PARSER) && echo -DPARSER_SCAN_EN))
+config_check_lines = grep -E '^(FAIL|maps checked|[0-9]+ mismatches|CONFIG CHECK)' $(1) || tail -20 $(1)
+
+.PHONY: config-check config-check-broken
+config-check: $(CONFIG_RTL) tb/gtd_model_pkg.sv tb/unit/config_check_tb.sv
+	@mkdir -p $(CONFIG_DIR)
+	@$(call config_check_run,$(CONFIG_PARSER),$(CONFIG_DIR)/config_check.log); \
+	 status=$$?; $(call config_check_lines,$(CONFIG_DIR)/config_check.log); \
+	 [ $$status = 0 ] && [ "$$(tail -1 $(CONFIG_DIR)/config_check.log)" = 'CONFIG CHECK PASS' ]
+
+config-check-broken: $(CONFIG_RTL) tb/gtd_model_pkg.sv tb/unit/config_check_tb.sv
+	@mkdir -p $(CONFIG_DIR)
+	sed -e 's/^\( *end else if (\)wrap_found\() begin\)/\11'"'"'b0\2/' $(CONFIG_PARSER) > $(CONFIG_DIR)/tol_parser_broken.sv
+	@if cmp -s $(CONFIG_PARSER) $(CONFIG_DIR)/tol_parser_broken.sv; then echo "the broken copy's code 5 was not removed"; exit 1; fi
+	@$(call config_check_run,$(CONFIG_DIR)/tol_parser_broken.sv,$(CONFIG_DIR)/config_check_broken.log); \
+	 $(call config_check_lines,$(CONFIG_DIR)/config_check_broken.log)
+	@if grep -qx 'CONFIG CHECK PASS' $(CONFIG_DIR)/config_check_broken.log; then \
+	    echo "the configuration check test passed a copy without code 5"; exit 1; fi
+	@grep -q '^FAIL .*: code 0, expected 5' $(CONFIG_DIR)/config_check_broken.log \
+	    || { echo "the broken copy did not fail on a map that wraps"; exit 1; }
+	@echo "the configuration check test failed on the copy without code 5, as it must"
+
+# ------------------------------------------------------------------------------
+# ISP resets and wrapping maps at the ports
+# ------------------------------------------------------------------------------
+
+# A testbench of the whole block on a level's RTL and its own model and
+# stimulus packages (tb/unit/port_defects_tb.sv): ISP reset pulses of any
+# width give one abort record each and a clean restart, and maps that wrap
+# give error code 5 and leave the next stripe intact. The broken copies are
+# the block before those fixes: the core's synchronizer of the ISP reset on
+# the pin, and the parser without code 5. live-ready-check asks for
+# live_tready to change only at isp_clk edges while the ISP runs, which the
+# block does not meet (listed open).
+PORT_RTL   ?= $(RTL_LIST)
+PORT_DIR   ?= $(BUILD)/unit
+PORT_CLK   ?= $(if $(GRADE),6.666,7.518)
+PORT_TESTS := short_isp_reset wrap_x wrap_y_row wrap_y_rows
+PORT_TOP    = $(filter %/mirandela.sv,$(PORT_RTL))
+PORT_TB     = $(dir $(PORT_TOP))../tb
+# $(call port_run,RTL FILES,TEST,LOG)
+port_run   = $(call simulate,port_defects_tb,$(CELL_MODELS) $(PORT_TB)/gtd_model_pkg.sv $(PORT_TB)/gtd_stim_pkg.sv \
+                 $(1) tb/unit/port_defects_tb.sv,$(3),+test=$(2) +clk_ns=$(PORT_CLK) +isp_ns=6.666)
+port_lines = grep -E '^(FAIL|abort records|PORT TEST)' $(1) | head -8 || tail -20 $(1)
+port_pass  = [ "$$(tail -1 $(1))" = 'PORT TEST PASS' ]
+
+.PHONY: port-defects port-defects-broken live-ready-check
+port-defects: $(PORT_RTL) tb/unit/port_defects_tb.sv
+	@mkdir -p $(PORT_DIR)
+	@status=0; \
+	 for test in $(PORT_TESTS); do \
+	    $(call port_run,$(PORT_RTL),$$test,$(PORT_DIR)/port_$$test.log); \
+	    echo "$$test:"; $(call port_lines,$(PORT_DIR)/port_$$test.log); \
+	    $(call port_pass,$(PORT_DIR)/port_$$test.log) || status=1; \
+	 done; \
+	 exit $$status
+
+port-defects-broken: $(PORT_RTL) tb/unit/port_defects_tb.sv
+	@mkdir -p $(PORT_DIR)
+	sed -e 's/^\( *\.d *(\)fifo_rd_rst_n\()\)/\1isp_rst_n\2/' $(PORT_TOP) > $(PORT_DIR)/mirandela_broken.sv
+	sed -e 's/^\( *end else if (\)wrap_found\() begin\)/\11'"'"'b0\2/' $(filter %/tol_parser.sv,$(PORT_RTL)) \
+	    > $(PORT_DIR)/tol_parser_broken.sv
+	@if cmp -s $(PORT_TOP) $(PORT_DIR)/mirandela_broken.sv; then echo "the broken copy's synchronizer was not changed"; exit 1; fi
+	@if cmp -s $(filter %/tol_parser.sv,$(PORT_RTL)) $(PORT_DIR)/tol_parser_broken.sv; then \
+	    echo "the broken copy's code 5 was not removed"; exit 1; fi
+	@$(call port_run,$(patsubst $(PORT_TOP),$(PORT_DIR)/mirandela_broken.sv,$(PORT_RTL)),short_isp_reset,$(PORT_DIR)/port_broken_reset.log); \
+	 echo "short_isp_reset on the copy whose synchronizer samples the pin:"; $(call port_lines,$(PORT_DIR)/port_broken_reset.log)
+	@if $(call port_pass,$(PORT_DIR)/port_broken_reset.log); then \
+	    echo "the ISP reset test passed a copy that takes the abort from the pin"; exit 1; fi
+	@for test in wrap_x wrap_y_row wrap_y_rows; do \
+	    $(call port_run,$(patsubst %/tol_parser.sv,$(PORT_DIR)/tol_parser_broken.sv,$(PORT_RTL)),$$test,$(PORT_DIR)/port_broken_$$test.log); \
+	    echo "$$test on the copy without code 5:"; $(call port_lines,$(PORT_DIR)/port_broken_$$test.log); \
+	    if $(call port_pass,$(PORT_DIR)/port_broken_$$test.log); then \
+	        echo "$$test passed a copy without code 5"; exit 1; fi; \
+	 done
+	@echo "the port tests failed on both broken copies, as they must"
+
+live-ready-check: $(PORT_RTL) tb/unit/port_defects_tb.sv
+	@mkdir -p $(PORT_DIR)
+	@$(call port_run,$(PORT_RTL),core_reset_ready,$(PORT_DIR)/port_core_reset_ready.log); \
+	 $(call port_lines,$(PORT_DIR)/port_core_reset_ready.log); \
+	 $(call port_pass,$(PORT_DIR)/port_core_reset_ready.log)
+
 utilization: $(UTIL_NETLIST) $(UTIL_DEF)
 	@mkdir -p $(LOG_DIR)
 	NETLIST=$(UTIL_NETLIST) UTIL_DEF=$(UTIL_DEF) $(call view,scripts/utilization.tcl,$(LOG_DIR)/utilization.log)
@@ -552,8 +649,9 @@ ci:
 
 ci-rtl:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_rtl
-	$(MAKE) region-flush region-flush-broken
-	$(foreach grade,$(GRADES) $(DERIVATIVES),$(MAKE) GRADE=$(grade) region-flush region-flush-broken &&) true
+	$(MAKE) region-flush region-flush-broken config-check config-check-broken port-defects port-defects-broken
+	$(foreach grade,$(GRADES) $(DERIVATIVES),$(MAKE) GRADE=$(grade) region-flush region-flush-broken \
+	    config-check config-check-broken port-defects port-defects-broken &&) true
 
 ci-base:
 	$(MAKE) detail_place
@@ -792,15 +890,18 @@ signoff-runs:
 	 exit $$status
 
 # Scan shift through every chain, the four-state reset check on the RTL and
-# the synthesized netlist, the starting utilization, and the floorplan and
-# scan check of each level; the ECO and grade netlists' proofs against their
-# patched RTL; and each check's broken copy once, on the base.
+# the synthesized netlist, the unit tests and the port tests on the RTL, the
+# starting utilization, and the floorplan and scan check of each level; the
+# ECO and grade netlists' proofs against their patched RTL; and each check's
+# broken copy once, on the base.
 own-checks:
 	@status=0; \
 	 $(MAKE) scan-sim SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	 $(MAKE) scan-sim-broken SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	 $(MAKE) xcheck xcheck-broken || status=1; \
 	 $(MAKE) region-flush region-flush-broken || status=1; \
+	 $(MAKE) config-check config-check-broken || status=1; \
+	 $(MAKE) port-defects port-defects-broken || status=1; \
 	 $(MAKE) utilization || status=1; \
 	 $(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/final.def || status=1; \
 	 $(foreach level,$(ECO_LEVELS),\
@@ -808,6 +909,8 @@ own-checks:
 	    $(MAKE) xcheck XCHECK_RTL="$($(level)_rtl)" XCHECK_NETLIST=$($(level)_netlist) \
 	        XCHECK_DIR=$(BUILD)/$(level)/xcheck || status=1; \
 	    $(MAKE) region-flush REGION_RTL="$($(level)_rtl)" REGION_DIR=$(BUILD)/$(level)/unit || status=1; \
+	    $(MAKE) config-check CONFIG_RTL="$($(level)_rtl)" CONFIG_DIR=$(BUILD)/$(level)/unit || status=1; \
+	    $(MAKE) port-defects PORT_RTL="$($(level)_rtl)" PORT_DIR=$(BUILD)/$(level)/unit || status=1; \
 	    $(MAKE) utilization UTIL_NETLIST=$($(level)_netlist) || status=1; \
 	    $(MAKE) check-floorplan CHECK_DEF=$($(level)_flow)/final.def || status=1; \
 	    $(MAKE) $(level)-equiv || status=1;) \

@@ -32,8 +32,9 @@ $(GRADE_SOURCES) $(filter-out $(GRADE_SOURCES),$(RTL_LIST)) &: $(call stamps,$(w
 # The project's own checks of the grade: scan shift through every chain of the
 # layout netlist and its failure with one clock gate's test enable tied low,
 # the four-state reset check on the patched RTL and the
-# synthesized netlist, the region flush test and its broken copy on the
-# patched RTL, the starting utilization, the floorplan and scan check
+# synthesized netlist, the region flush test, the configuration check test
+# and the port tests with their broken copies on the patched RTL, the
+# starting utilization, the floorplan and scan check
 # of the final DEF with its broken copy off the fixed outline, the proof of the layout netlist against the patched
 # RTL, the spare check, and the clock gates' activity on the workload with
 # its broken copies. Each runs even when one before it fails.
@@ -49,6 +50,8 @@ grade-checks:
 	 $(MAKE) scan-sim-gate-broken SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	 $(MAKE) xcheck || status=1; \
 	 $(MAKE) region-flush region-flush-broken || status=1; \
+	 $(MAKE) config-check config-check-broken || status=1; \
+	 $(MAKE) port-defects port-defects-broken || status=1; \
 	 $(MAKE) utilization || status=1; \
 	 $(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/final.def || status=1; \
 	 $(MAKE) check-floorplan-outline-broken || status=1; \
@@ -225,7 +228,8 @@ eco3-cone-broken: $(FLOW_DIR)/final.odb
 	 echo "eco3-cone-broken: refused as it must"
 
 # The project's own checks of ECO 3: scan shift through every chain, the
-# four-state reset check on the patched RTL and its netlist, the starting
+# four-state reset check on the patched RTL and its netlist, the
+# configuration check test and the port tests on the patched RTL, the starting
 # utilization, the floorplan and scan check, the wiring of the spares left
 # with their reach, held to the plan's 250 um (the packer's and the compare's
 # groups carry three AOI22 gates, of which ECO 3 takes four in all), and the
@@ -234,6 +238,8 @@ eco3-checks:
 	@status=0; \
 	 $(MAKE) eco3-scan-sim || status=1; \
 	 $(MAKE) xcheck XCHECK_RTL="$(ECO3_RTL)" XCHECK_NETLIST=$(ECO3_NETLIST) XCHECK_DIR=$(ECO3_DIR)/xcheck || status=1; \
+	 $(MAKE) config-check CONFIG_RTL="$(ECO3_RTL)" CONFIG_DIR=$(ECO3_DIR)/unit || status=1; \
+	 $(MAKE) port-defects PORT_RTL="$(ECO3_RTL)" PORT_DIR=$(ECO3_DIR)/unit || status=1; \
 	 $(MAKE) utilization UTIL_NETLIST=$(ECO3_NETLIST) || status=1; \
 	 $(MAKE) check-floorplan CHECK_DEF=$(ECO3_FLOW)/final.def || status=1; \
 	 $(MAKE) spare-check SPARE_DEF=$(ECO3_FLOW)/final.def SPARE_REPORT=$(ECO3_FLOW)/reports/spares_check.rpt \
