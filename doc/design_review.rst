@@ -35,7 +35,8 @@ grade's own outline (specification, section 10.7), and rows H1 to H4 from
 the reading of release 1.3. Row T1 comes from the reading of release 1.4,
 and rows M1 to M4 from a review of the six-macro derivative
 mirandela_150_pp512 (specification, section 11) against the requirements
-and the landed design.
+and the landed design. Rows D1 to D4 come from a check of release 1.5's
+ports against the interface specification, and hold at every level.
 
 .. list-table::
    :header-rows: 1
@@ -457,3 +458,23 @@ and the landed design.
      - low
      - Six in every document and file. The floorplan expects four ring banks and pingpong_srams ping-pong SRAMs (2 in flow/settings_150_pp512.tcl), and its check expects 4 + pingpong_srams macros, with the keys pp0 and pp1 alone
      - floorplan check of the derivative's placed layout (macros.count with 6 SRAM macros, macros.pp0 and macros.pp1 in the south half with pins south, scan.twins with 7,628 scan flops, every check passing). The query of constraints/func_150_pp512.sdc, which stops unless it finds the two ping-pong SRAMs and their 128 capture registers
+   * - D1
+     - An ISP reset shorter than about one core clock period, with no rising clk edge inside it, cleared both sides of the live FIFO but gave no abort: the core took the abort from its own two-flop synchronizer of the isp_rst_n pin, which never saw the pulse. The core kept the aborted stripe, took the restart configuration as an ordinary one and ended the old stripe on the restarted ISP's start of stripe without any record
+     - high
+     - The core's synchronizer samples the FIFO read side's clear (u_fifo_read_reset), which is asserted with the pin and held until the second clk edge after its release, so every ISP reset that clears the FIFO aborts. The abort's latency from the pin is unchanged (interface specification, section 7.3)
+     - make port-defects, test=short_isp_reset (pulses of one isp_clk period and of 1, 2.5 and 5 ns at random phases, one abort record each and the restart stripe's results against the model), on every level's RTL; port-defects-broken (the copy whose synchronizer samples the pin fails, as the block did before the fix)
+   * - D2
+     - rst_n alone clears the FIFO's write side at once, so live_tready falls asynchronously to isp_clk and may fall inside the setup window of an ISP that is not reset with the core
+     - medium
+     - Open. The locked testbench requires live_tready low at the first rising isp_clk edge after rst_n falls (test=reset_core), which no fall at an isp_clk edge can meet when rst_n falls just before that edge. Both trials of the fix, rst_n through a two-flop and through a one-flop isp_clk synchronizer into the write side's clear, failed test=reset_core there, so the design keeps the asynchronous fall and the integration notes (section 6) ask for the ISP to be reset with the core or for rst_n to be asserted in step with isp_clk
+     - make live-ready-check, test=core_reset_ready (fails on the design as it stands, listed open in signoff/pending as live-ready-sync)
+   * - D3
+     - A map under which x wraps modulo 2^32 within a golden row (a11 above about 256 pixels a column in magnitude) passed the configuration check, while the in-field interval of each golden row assumes x does not wrap, so oof, the defect flags and oof_count were wrong
+     - high
+     - Code 5 of the configuration check (interface specification, section 4.3) rejects every map whose x or y leaves the signed 32-bit range anywhere in the golden stripe, decided at its four corners by a serial check of about 30 cycles in tol_parser. A map that does not wrap keeps its results. The reference model's check follows the same rule
+     - make config-check (8,070 maps against the model's check, every corner on and one raw unit past each limit) and config-check-broken (the copy without code 5 fails); make port-defects, test=wrap_x (error record with code 5, then an ordinary stripe's results against the model)
+   * - D4
+     - A map under which y wraps within a golden row hung the block (the ring writer and the arbiter waited on each other through the release row), and one under which y wraps between golden rows returned stale ring rows without an error record
+     - high
+     - The same code 5 as D3, so no accepted map needs a live row below its release row or a lower row than the golden row before it
+     - make port-defects, test=wrap_y_row and test=wrap_y_rows (error record with code 5, no hang, then an ordinary stripe's results against the model); make config-check

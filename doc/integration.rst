@@ -367,12 +367,17 @@ rst_n       clk       clears the engine and the live FIFO. tol_tready is low
                       while it is asserted and for two clk cycles after,
                       res_tvalid is low while it is asserted. The tolerance
                       source and the results consumer must be reset with it.
-isp_rst_n   isp_clk   clears the live FIFO. live_tready is low while either
-                      pin is asserted and for two isp_clk cycles after.
+isp_rst_n   isp_clk   clears the live FIFO and, once the core is out of
+                      reset, aborts, whatever the width of the pulse.
+                      live_tready is low while either pin is asserted and
+                      for two isp_clk cycles after.
 =========== ========= ======================================================
 
 The AND of both pins is also synchronized into each domain, so the live FIFO
-is empty on both sides while either reset is asserted. At power-up both pins
+is empty on both sides while either reset is asserted. The core takes the
+abort from the FIFO read side's synchronized clear, which lasts until the
+second clk edge after the release, so an ISP reset pulse of any width
+aborts. At power-up both pins
 are held asserted until both clocks run, and may then be released in either
 order.
 An ISP reset that starts while rst_n is asserted, or before the third rising
@@ -381,11 +386,19 @@ abort record. After the release the block waits for a configuration on
 tol\_ and a start of stripe on live\_.
 
 An ISP reset alone, once the core is out of reset, aborts the stripe in
-progress: the block sends one abort record, drops the aborted stripe's
-results, and then drops tolerance beats until a configuration with
-restart = 1 and live beats until the first start of stripe after it. The
-controlling software must therefore send the restart configuration before
-it restarts the ISP (interface specification, section 7.3).
+progress. The block sends one abort record, also when no stripe is
+running, at the third or fourth rising clk edge after isp_rst_n falls or
+once a beat then held on res\_ has been taken. It drops the aborted
+stripe's results, and then drops tolerance beats until a configuration with
+restart = 1 and live beats until a start of stripe taken after that
+configuration's last beat. The controlling software must therefore send the
+restart configuration before it restarts the ISP, and may send it as soon
+as isp_rst_n is asserted (interface specification, section 7.3).
+
+live_tready falls as soon as rst_n is asserted, not at an isp_clk edge.
+The chip must therefore reset the ISP with the core, or assert rst_n
+synchronously to isp_clk, so that live_tready never changes inside the
+setup window of the ISP's flops.
 
 In test mode (test_mode = 1) the synchronizers are bypassed and both pins
 act directly on every flop.

@@ -137,10 +137,20 @@ Code Rule that fails
 2    live_rows < 2
 3    region_rows = 0
 4    a22 < 0
+5    x or y lies outside -2^31 to 2^31 - 1 at a golden pixel of the stripe
 ==== ==================================================================
 
 Rule 1 keeps one golden row within the 16 rows of the ring. At a width of
 256 it admits rotations up to about 3.15 degrees.
+
+Rule 5 takes x and y of section 4.2 as exact integers over the whole golden
+stripe, u = 0 to 255 and v = 0 to 16N - 1, so it rejects every map that
+wraps modulo 2^32 within the stripe. The map is affine, so its four corners
+decide. An accepted map therefore gives every golden row one interval of
+in-field columns, and with rule 4 no golden row needs a lower live row than
+the row before it. Rule 5 is checked in about 30 clk cycles after the
+configuration's last beat has been taken. At most one further beat is taken
+meanwhile, and the stream then waits (tol_tready low).
 
 4.4 Region header
 -----------------
@@ -317,9 +327,11 @@ zero elsewhere. An abort record is all zero.
 A stripe starts when its configuration has been accepted, its live start of
 stripe is at the ring writer and the previous stripe's last golden row has
 left the fetch stage. The previous stripe's readout may still be running. A
-configuration that arrives while a stripe is running waits in a shadow
-register. A further configuration waits on the stream (tol_tready low) until
-the shadow register is free.
+live start of stripe that arrives before its configuration waits at the ring
+writer. A configuration that arrives while a stripe is running waits in a
+shadow register. The first beats of a further configuration may be taken,
+and its last beat waits on the stream (tol_tready low) until the shadow
+register is free.
 
 A rejected configuration consumes one live stripe, from its start of stripe
 to the next one, and the tolerance beats that belong to it (header groups up
@@ -344,10 +356,11 @@ Ring writer and a new stripe     the first word of a new stripe waits until
 Ping-pong halves                 the warp writes one half while the readout
                                  reads the other; a half is written again
                                  only after its readout has ended
-Tolerance beats and header file  a header group waits (tol_tready low) while
-                                 both header slots are in use; a slot is
-                                 freed when the readout of its region row
-                                 starts
+Tolerance beats and header file  the first beats of a header group may be
+                                 taken, and its last beat waits on the
+                                 stream (tol_tready low) while both header
+                                 slots are in use; a slot is freed when the
+                                 readout of its region row starts
 Warp and header file             no pixel of region row m is fetched until
                                  all eight headers of row m are stored
 Configuration and running stripe the configuration waits in the shadow
@@ -368,6 +381,9 @@ synchronizers. No port accepts a transfer while the logic behind it is in
 reset: live_tready is low while either reset is active and for the
 synchronizer's two cycles after it, and tol_tready is low while rst_n is
 active and for two clk cycles after. res_tvalid is low during a core reset.
+live_tready falls as soon as rst_n is asserted, not at an isp_clk edge, so
+an ISP that is not reset with the core must see rst_n asserted synchronously
+to isp_clk, to keep live_tready out of its setup window.
 
 ================ ==========================================================
 Reset            Effect
@@ -375,27 +391,41 @@ Reset            Effect
 rst_n alone      clears the whole engine and the live FIFO. The tolerance
                  source and the results consumer must be reset with it.
                  After release the block waits for a configuration and a
-                 live start of stripe, and drops live beats until then.
-isp_rst_n alone  clears the live FIFO and aborts the stripe in progress.
-                 The core emits one abort record, which closes the open
-                 results packet, and drops all results of the aborted
-                 stripes. It then drops tolerance beats until a
-                 configuration with restart = 1, and live beats until the
-                 first start of stripe after that configuration.
+                 live start of stripe, and drops the live beats that come
+                 before the first start of stripe.
+isp_rst_n alone  clears the live FIFO and aborts the stripe in progress,
+                 whatever the width of the reset pulse. The core emits one
+                 abort record, also when no stripe is running, which
+                 closes the open results packet, and drops all results of
+                 the aborted stripes. It then drops tolerance beats until
+                 a configuration with restart = 1, and live beats until
+                 the first start of stripe after that configuration.
 both             as rst_n
 ================ ==========================================================
 
+The abort takes effect at the third or fourth rising clk edge after
+isp_rst_n falls. Its record is offered on res\_ at that edge or, when a beat
+is then held on res\_, at the edge at which that beat is taken. A second ISP
+reset adds no second record when its abort comes while the first one's
+record is not yet offered on res\_ (res_tvalid high), and may add one
+otherwise.
+
 After an abort the controlling software must send the configuration with
 restart = 1 before it restarts the ISP, because live data that arrives
-earlier is dropped. A restart configuration that fails its check also ends
-the dropping, and gets its error record like any other. A configuration with
-restart = 1 in normal operation is an ordinary configuration. A second ISP
-reset that comes before the first one's abort record has been sent adds no
-second record.
+earlier is dropped. The restart configuration may be sent as soon as
+isp_rst_n is asserted. A start of stripe taken on live\_ after the last beat
+of the restart configuration has been taken on tol\_ starts the restart
+stripe; one taken earlier may be dropped. A restart configuration that
+fails its check also ends the dropping, and gets its error record like any
+other. A configuration with restart = 1 in normal operation is an ordinary
+configuration. The count of configuration beats survives an abort, so the
+rest of a packet that the abort interrupts completes it, and that packet is
+dropped unless its restart bit is set.
 
 An ISP reset that starts while rst_n is active, or before the third rising
-clk edge after rst_n is released, is taken as part of the core reset. It clears the live FIFO, and
-no abort record is sent, because no stripe has started.
+clk edge after rst_n is released, is taken as part of the core reset. It
+clears the live FIFO, and no abort record is sent, because the core is
+still in reset.
 
 In test_mode the synchronizers are bypassed and the reset pins act directly.
 

@@ -54,8 +54,10 @@ Each reset pin is asserted asynchronously and released through a two-flop
 synchronizer in its own domain (reset_sync). The AND of both reset pins is
 also synchronized into each domain and clears the live FIFO, so the FIFO is
 empty on both sides whenever either reset is active. The core sees an ISP
-reset through a two-flop synchronizer of isp_rst_n. Its falling edge, while
-the core is out of reset, is the abort: a one-cycle flush of every engine
+reset through a two-flop synchronizer of the FIFO read side's clear, which
+holds a reset pulse of any width until the second clk edge after its
+release. Its falling edge, while the core is out of reset, is the abort: a
+one-cycle flush of every engine
 unit, the abort record and the resynchronization of section 7.3 of the
 interface specification. In test_mode the synchronizers are bypassed.
 
@@ -98,8 +100,9 @@ Gain solver      gain_solver       shared square root and divider, one
 Ping-pong        pingpong_ctrl     four single-port SRAMs in two halves,
                                    in-field intervals, readout sequencing
 Normalize        norm_compare      gain and offset, clamp, compare, residual
-Tolerance input  tol_parser        configuration check and shadow register,
-                                   header file, tolerance FIFO
+Tolerance input  tol_parser        configuration check with its serial
+                                   wrap check, shadow register, header
+                                   file, tolerance FIFO
 Results          result_packer     beat assembly, records, output register
 Infrastructure   reset_sync,       synchronizers, clock gate and SRAM
                  sync_2ff,         wrappers
@@ -133,6 +136,9 @@ The arbiter reads a row only once it is completely written, and the writer
 writes row r only when r < release + 16, where the release row is
 clamp(floor(min(y(0, v), y(255, v))), 0, live_rows - 1) of the golden row v
 in fetch. The release row therefore stays within the live stripe's own rows.
+It never falls from one golden row to the next, because the configuration
+check rejects a22 < 0 and every map that wraps within the golden stripe
+(interface specification, section 4.3).
 Reads cover rows release to written - 1 and the write row is below
 release + 16, so a read and a write never meet on one address in one cycle,
 which matters because the kit's two-port SRAM has no conflict handling.
@@ -171,9 +177,10 @@ Each half holds one region row of warped pixels in two 256 x 64 SRAMs
 being written, full, or being read. The warp writes one half while the
 readout reads the other, and a half is written again only after its readout
 has ended. Beside each half the first in-field column and the last in-field
-column plus one of every golden row are stored (16 x 2 x 9 bits), because the
-affine map makes the in-field pixels of a row one interval. The readout
-rebuilds each pixel's out-of-field flag from them.
+column plus one of every golden row are stored (16 x 2 x 9 bits). The
+affine map makes the in-field pixels of a row one interval, because the
+configuration check rejects every map that wraps within the golden stripe.
+The readout rebuilds each pixel's out-of-field flag from them.
 
 The readout of a region row starts when its half is full. It copies the
 header fields that the region records echo into the result packer and frees
