@@ -18,9 +18,11 @@ set cell_budget        250
 
 # The router's extraction gives 3.2% more capacitance than sign-off's on the
 # same routes. The repair aims past zero by the spread that remains between
-# its scaled extraction of the touched nets and sign-off's.
+# its scaled extraction of the touched nets and sign-off's, which reached
+# 0.17 ns on ECO 2's path into group_valid, where drive-1 gates of the patch
+# drive new nets of 150 fF at 1.8 ns slews.
 set router_excess      1.032
-set eco_setup_margin   0.08
+set eco_setup_margin   0.20
 
 # ------------------------------------------------------------------------------
 # Routed database and sign-off parasitics

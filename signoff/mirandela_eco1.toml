@@ -19,13 +19,14 @@ gds   = "build/eco1/flow/final.gds"
 start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopVia1", "TopMetal1"]
-# Start cells that the change removed or moved, as the frozen check names them
-# on the result of make eco1 (build/eco1/flow/reports/eco.cells.rpt lists
-# them too): one gate left without loads and swept, and four old gates on
-# the rounded pixel's late path that the setup repair upsized and
-# legalization moved by up to one row.
-except = ["u_region_stats._4138_", "rebuffer2751", "rebuffer2873", "u_region_stats._4233_", "u_region_stats._4277_"]
-reason = "the patch sweeps the gate that it leaves without loads, and the repair of the rounded pixel's path upsizes four old gates, which legalization moves beside their place"
+# Start cells that the change moved, as the frozen check names them on the
+# result of make eco1 (build/eco1/flow/reports/eco.cells.rpt lists them
+# too): ten old gates that the setup repair after the patch upsized and
+# legalization moved beside their place. The patch removes no cell.
+except = ["_5029_", "u_region_stats._3764_", "u_region_stats._3766_", "u_region_stats._3869_",
+          "u_region_stats._3892_", "u_region_stats._4107_", "rebuffer2854", "rebuffer2860",
+          "rebuffer2939", "rebuffer3069"]
+reason = "the setup repair after the patch upsizes ten old gates, which legalization moves beside their place"
 
 # ------------------------------------------------------------------------------
 # Size of the change

@@ -24,25 +24,19 @@ layers = ["TopVia1", "TopMetal1"]
 # the old gates of the 29 end points patched through their own inputs, left
 # without loads and swept.
 except = [
-    "u_region_stats._4957_", "u_result_packer._3696_", "u_result_packer._3697_",
-    "u_result_packer._3791_", "u_result_packer._3792_", "u_result_packer._3841_",
-    "u_result_packer._3842_", "u_result_packer._4041_", "u_result_packer._4077_",
-    "u_result_packer._4078_", "u_result_packer._3982_", "u_result_packer._3983_",
-    "u_result_packer._4110_", "u_result_packer._4111_", "u_result_packer._4142_",
-    "u_result_packer._4143_", "u_result_packer._4182_", "u_result_packer._4183_",
-    "u_result_packer._4224_", "u_result_packer._4225_", "u_result_packer._4256_",
-    "u_result_packer._4257_", "u_result_packer._4289_", "u_result_packer._4290_",
-    "u_result_packer._4329_", "u_result_packer._4330_", "u_result_packer._4400_",
-    "u_result_packer._4399_", "u_result_packer._4431_", "u_result_packer._4432_",
-    "u_result_packer._4470_", "u_result_packer._4471_", "u_result_packer._4508_",
-    "u_result_packer._4509_", "u_result_packer._4540_", "u_result_packer._4541_",
-    "u_result_packer._4571_", "u_result_packer._4572_", "u_result_packer._4606_",
-    "u_result_packer._4607_", "u_result_packer._4643_", "u_result_packer._4644_",
-    "u_result_packer._4676_", "u_result_packer._4677_", "u_result_packer._4787_",
-    "u_result_packer._4788_", "u_result_packer._4851_", "u_result_packer._4852_",
-    "u_result_packer._4886_", "u_result_packer._4887_", "u_result_packer._4928_",
-    "u_result_packer._4929_", "u_result_packer._4960_", "u_result_packer._4961_",
-    "u_result_packer._4992_", "u_result_packer._4993_"
+    "u_region_stats._4767_", "u_result_packer.rebuffer10407", "u_result_packer._3603_",
+    "u_result_packer._3604_", "u_result_packer._3706_", "u_result_packer._3762_",
+    "u_result_packer._3886_", "u_result_packer._3887_", "u_result_packer._4012_",
+    "u_result_packer._3943_", "u_result_packer._4043_", "u_result_packer._4077_",
+    "u_result_packer._3979_", "u_result_packer._4109_", "u_result_packer._4142_",
+    "u_result_packer._4176_", "u_result_packer._4177_", "u_result_packer._4210_",
+    "u_result_packer._4211_", "u_result_packer._4251_", "u_result_packer._4252_",
+    "u_result_packer._4291_", "u_result_packer._4326_", "u_result_packer._4360_",
+    "u_result_packer._4361_", "u_result_packer._4401_", "u_result_packer._4434_",
+    "u_result_packer._4468_", "u_result_packer._4469_", "u_result_packer._4502_",
+    "u_result_packer._4541_", "u_result_packer._4574_", "u_result_packer._4605_",
+    "u_result_packer._4678_", "u_result_packer._4740_", "u_result_packer._4770_",
+    "u_result_packer._4771_", "u_result_packer._4845_", "u_result_packer.fanout12938"
 ]
 reason = "the patch replaces the cones of the defect flags in the result FIFO and of row_end, and sweeps the old gates that it leaves without loads"
 
