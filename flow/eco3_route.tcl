@@ -86,6 +86,30 @@ proc hold_shapes {holder shapes} {
     }
 }
 
+# The points of a net's paths, as {LAYER X Y}
+proc wire_vertices {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set list {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            lappend list [list [[$decoder getLayer] getName] {*}[lrange [$decoder getPoint] 0 1]]
+        }
+    }
+    return $list
+}
+
+proc vertices_inside {vertices layer x1 y1 x2 y2} {
+    set count 0
+    foreach vertex $vertices {
+        lassign $vertex name x y
+        if {$name eq $layer && $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { incr count }
+    }
+    return $count
+}
+
 proc hold_wire {net holder} {
     set shapes [wire_shapes $net]
     hold_shapes $holder $shapes
@@ -157,14 +181,20 @@ foreach name [lsort [array names kind]] {
             }
             # A net cut back from a lost pin may keep only short Metal2 and
             # Metal3 pieces under wiring above; the nearest piece of at
-            # least a tap length then becomes the tap whole.
+            # least a tap length then becomes the tap whole, and failing
+            # that the nearest path piece of any length. A patch (a DEF
+            # RECT beside a via) is never a tap, because the extraction
+            # does not join a wire that starts inside one.
             set whole 0
-            if {$best < 0 && $kind($name) eq "trim"} {
+            set vertices [wire_vertices $net]
+            foreach shortest [list $tap_length 0] {
+                if {$best >= 0 || $kind($name) ne "trim"} break
                 set index 0
                 foreach shape $shapes {
                     lassign $shape type layer x1 y1 x2 y2
                     if {$type eq "rect" && [$layer getName] in {Metal2 Metal3}
-                        && max($x2 - $x1, $y2 - $y1) >= $tap_length} {
+                        && max($x2 - $x1, $y2 - $y1) >= $shortest
+                        && [vertices_inside $vertices [$layer getName] $x1 $y1 $x2 $y2] >= 2} {
                         foreach new $new_pins {
                             lassign [iterm_centre $new] nx ny
                             set d [expr {hypot(($x1 + $x2) / 2 - $nx, ($y1 + $y2) / 2 - $ny)}]
