@@ -82,10 +82,9 @@ interface_budget isp_clk [expr {$tester_share * $isp_clk_period}] \
 
 set reset_bound [expr {0.5 * $clk_period}]
 
-# Both reset pins are asynchronous and reach the reset synchronizers, the ISP
-# reset also the core's two-flop synchronizer, so they get a delay bound of
-# half a core period in place of a budget on a clock. In test mode the same
-# bound covers the bypass to every flop.
+# Both reset pins are asynchronous and reach the reset synchronizers alone,
+# so they get a delay bound of half a core period in place of a budget on a
+# clock. In test mode the same bound covers the bypass to every flop.
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n isp_rst_n}]
 
 # The same asynchronous reset pins have no hold relation to either clock.

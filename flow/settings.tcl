@@ -13,6 +13,15 @@ file mkdir $report_dir
 
 set core_utilization 0.48
 set core_aspect      1.5
+
+# The base's outline, derived by the rule of the specification's section 5.3
+# from the synthesized netlist of releases 1.0 to 1.5 (45,396 cells) and
+# held fixed, so that the die stays within its 3,400,000 um2 goal and the
+# chip keeps the pins and supply straps of those releases. Derived again
+# from a later netlist with the parser's wrap check (45,841 cells), the rule
+# gave 3,409,600 um2.
+set fixed_core {2226.72 1485.54}
+set fixed_die  {2246.88 1508.22}
 set core_margin_x    10.08
 set core_margin_y    11.34
 set site_name        CoreSite

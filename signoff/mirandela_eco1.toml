@@ -21,12 +21,10 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopVia1", "TopMetal1"]
 # Start cells that the change moved, as the frozen check names them on the
 # result of make eco1 (build/eco1/flow/reports/eco.cells.rpt lists them
-# too): ten old gates that the setup repair after the patch upsized and
+# too): four old gates that the setup repair after the patch upsized and
 # legalization moved beside their place. The patch removes no cell.
-except = ["_5029_", "u_region_stats._3764_", "u_region_stats._3766_", "u_region_stats._3869_",
-          "u_region_stats._3892_", "u_region_stats._4107_", "rebuffer2854", "rebuffer2860",
-          "rebuffer2939", "rebuffer3069"]
-reason = "the setup repair after the patch upsizes ten old gates, which legalization moves beside their place"
+except = ["u_region_stats._3869_", "u_region_stats._3931_", "rebuffer3001", "rebuffer3002"]
+reason = "the setup repair after the patch upsizes four old gates, which legalization moves beside their place"
 
 # ------------------------------------------------------------------------------
 # Size of the change
