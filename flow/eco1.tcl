@@ -107,8 +107,10 @@ proc touch {net} {
     if {$net ne "NULL"} { lappend touched $net }
 }
 
+set gained {}
 foreach name $eco_nets {
     set net_of($name) [odb::dbNet_create $block [db_name $name]]
+    set is_eco_net([$net_of($name) getName]) 1
     touch $net_of($name)
 }
 
@@ -130,6 +132,7 @@ foreach cell $eco_cells {
 foreach pin $eco_pins {
     lassign $pin name term net
     [$inst_of($name) findITerm $term] connect $net_of($net)
+    lappend gained $net_of($net)
 }
 
 foreach move $eco_moves {
@@ -144,6 +147,44 @@ foreach move $eco_moves {
 foreach name $eco_removals {
     foreach iterm [$inst_of($name) getITerms] { touch [$iterm getNet] }
     odb::dbInst_destroy $inst_of($name)
+}
+
+# An old net that the patch takes past the fanout limit hands its new loads
+# to a buffer of their own, since the old driver and its net stay frozen.
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+set split_buffer sg13g2_buf_2
+set splits 0
+foreach net [lsort -unique $gained] {
+    if {[info exists is_eco_net([$net getName])]} continue
+    set loads [net_loads $net]
+    if {[llength $loads] + [llength [$net getBTerms]] <= $fanout_limit} continue
+    set moved {}
+    foreach iterm $loads {
+        if {[info exists is_new([$iterm getInst])]} { lappend moved $iterm }
+    }
+    if {![llength $moved]} continue
+    incr splits
+    set name ${eco_tag}_split$splits
+    set buffer [odb::dbInst_create $block [$db findMaster $split_buffer] $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    set is_new($buffer) 1
+    lappend new_insts $buffer
+    touch $net
+    touch $branch
+    puts "eco: [plain [$net getName]] had [llength $loads] loads; $name takes its [llength $moved] new ones"
 }
 
 global_connect

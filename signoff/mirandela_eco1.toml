@@ -23,7 +23,7 @@ layers = ["TopVia1", "TopMetal1"]
 # result of make eco1 (build/eco1/flow/reports/eco.cells.rpt lists them
 # too): four old gates that the setup repair after the patch upsized and
 # legalization moved beside their place. The patch removes no cell.
-except = ["u_region_stats._3869_", "u_region_stats._3931_", "rebuffer3001", "rebuffer3002"]
+except = ["u_region_stats._3869_", "rebuffer3001", "rebuffer3002", "rebuffer3009"]
 reason = "the setup repair after the patch upsizes four old gates, which legalization moves beside their place"
 
 # ------------------------------------------------------------------------------
