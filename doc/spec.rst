@@ -27,8 +27,10 @@ architecture, clocking, floorplan and budgets.
 The block is one flat level, so sign-off times it whole, and no timing
 across a hierarchy of hardened levels arises.
 
-The RTL is frozen at commit b856d25. Every later change to it needs a reason
-from a report, a review or a failing test.
+The RTL was frozen at commit b856d25. Every later change to it needs a reason
+from a report, a review or a failing test. The fixes of review rows D1, D3
+and D4, the abort's synchronizer and the wrap check of the configuration,
+changed it for release 1.6.
 
 2 Clocks, resets and modes
 ==========================
@@ -291,6 +293,12 @@ Core area at 48%                  3.306 mm2
 Core                              2,225.76 x 1,485.54 um
 Die                               2,245.92 x 1,508.22 um (3.387 mm2)
 ================================= ==================
+
+From release 1.6 on the base keeps the outline of releases 1.0 to 1.5,
+2,246.88 x 1,508.22 um (core 2,226.72 x 1,485.54 um), held fixed in the
+layout settings as the grade and the derivative keep theirs. The configuration's wrap check brings the synthesis to 45,841
+cells, for which the rule gives a die of 3,409,600 um2, over the
+3,400,000 um2 goal. On the fixed core its starting utilization is 48.31%.
 
 The count is well above the 31,000 cells that the plan estimated, mostly in
 registers that the function fixes: the header file for two region rows, the
