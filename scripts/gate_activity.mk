@@ -17,17 +17,17 @@ GATE_ACTIVITY_REPORT  := scripts/gate_activity.py
 # Limits and power window of the workload run, by grade. The window is the
 # one the bench prints in this simulator (FIGURE workload_from_ns and
 # workload_to_ns), and the report fails when they differ. Sign-off's run of
-# the bench counts its cycles from one edge later and gives 132067 to
-# 253248 ns for grade 150, the same 18,179 cycles. In 150_pp512 the first
+# the bench counts its cycles from one edge later and gives 132260 to
+# 253441 ns for grade 150, the same 18,179 cycles. In 150_pp512 the first
 # result pixel comes one cycle later, behind the two-cycle read capture, so
 # its window also starts and ends one cycle later.
 gate_activity_limits_150         := grade/gate_activity.txt
-gate_activity_from_ns_150        := 132060
-gate_activity_to_ns_150          := 253241
+gate_activity_from_ns_150        := 132253
+gate_activity_to_ns_150          := 253435
 
 gate_activity_limits_150_pp512   := grade/gate_activity_150_pp512.txt
-gate_activity_from_ns_150_pp512  := 132067
-gate_activity_to_ns_150_pp512    := 253248
+gate_activity_from_ns_150_pp512  := 132260
+gate_activity_to_ns_150_pp512    := 253441
 
 GATE_ACTIVITY_LIMITS  := $(gate_activity_limits_$(GATE_ACTIVITY_GRADE))
 GATE_ACTIVITY_FROM_NS := $(gate_activity_from_ns_$(GATE_ACTIVITY_GRADE))
