@@ -348,3 +348,23 @@ them. The record of each run is the file named in the last column.
      - 0
      - 0.902 / 0.904 / 0.905 / 0.877 / 0.877 / 0.867
      - signoff_report.txt
+   * - relayout of release 1.6
+     - c390d07
+     - all six levels from synthesis to GDS on the working build after the port fixes, each level's sign-off run passing every check but the record, which the next commit wrote
+     - +0.956 / +0.205 / +0.204 / +0.343 / +0.343 / +0.396
+     - 0
+     - +0.064 / +0.064 / +0.064 / +0.059 / +0.059 / +0.068
+     - 0
+     - 0
+     - 0.919 / 0.921 / 0.921 / 0.880 / 0.880 / 0.872
+     - port_defects.rst
+   * - clean release 1.6
+     - 297d85a
+     - make signoff --release from a clean checkout, six levels, SIGNOFF PASS at each, every own check passed, 50 min 10 s
+     - +0.956 / +0.205 / +0.204 / +0.343 / +0.343 / +0.396
+     - 0
+     - +0.064 / +0.064 / +0.064 / +0.059 / +0.059 / +0.068
+     - 0
+     - 0
+     - 0.919 / 0.921 / 0.921 / 0.880 / 0.880 / 0.872
+     - signoff_report.txt

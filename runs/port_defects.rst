@@ -174,3 +174,31 @@ end of a reset, and the abort needs its fall. No test can tell the mutant
 from the design. The counts are 27 of 30 at the base and both ECO levels
 (19 of 20 in control logic), 26 of 30 at the grade and ECO 3, and 27 of 30
 at the derivative, against the bar of 26 and 14.
+
+5 Release run and pictures
+==========================
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout at commit
+297d85a rebuilt the six layouts, each DEF equal to the working build's,
+and ended with status 0 after 50 min 10 s: SIGNOFF PASS at every level and
+every own check passing (signoff_report.txt). An earlier start at commit
+c390d07 was stopped, since CI had found that the gate activity check's
+power window no longer matched the workload's. The pictures are the
+release run's routed base, grade and derivative, and ECO 3's change.
+
+.. image:: routed_1p6.png
+   :width: 480
+
+.. image:: grade_150_1p6.png
+   :width: 480
+
+.. image:: derivative_150_pp512_1p6.png
+   :width: 480
+
+.. image:: eco3_1p6.png
+   :width: 480
+
+Not checked: the ring reads of the SRAM enable check at release 1.6's
+layouts, release 1.6's hold cell counts at the 133 MHz levels, metal
+density, and the kit's extra DRC rules in the release run itself (they
+passed in the working runs on the same layouts).
