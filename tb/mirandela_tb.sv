@@ -359,8 +359,26 @@ module mirandela_tb;
     if (armed && !rst_n && res_tvalid) fail("res_tvalid high during rst_n");
   end
 
+  // rst_n alone leaves the ISP running, so live_tready may follow it through
+  // an isp_clk synchronizer and stay high at the first two rising isp_clk
+  // edges after rst_n falls.
+  bit isp_up_at_core_fall = 1'b0;
+  int isp_since_core_fall = 0;
+
+  always @(negedge rst_n) begin
+    isp_up_at_core_fall = isp_rst_n;
+    isp_since_core_fall = 0;
+  end
+
+  always @(negedge isp_rst_n) isp_up_at_core_fall = 1'b0;
+
   always @(posedge isp_clk) begin
-    if (armed && live_tready && isp_since_reset < 2)
+    if (!rst_n && isp_since_core_fall < 1000000) isp_since_core_fall <= isp_since_core_fall + 1;
+  end
+
+  always @(posedge isp_clk) begin
+    if (armed && live_tready && isp_since_reset < 2
+        && !(isp_rst_n && !rst_n && isp_up_at_core_fall && isp_since_core_fall < 2))
       fail($sformatf("live_tready high %0d isp_clk cycles after a reset", isp_since_reset));
   end
 
