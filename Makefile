@@ -569,23 +569,33 @@ config-check-broken: $(CONFIG_RTL) tb/gtd_model_pkg.sv tb/unit/config_check_tb.s
 
 # A testbench of the whole block on a level's RTL and its own model and
 # stimulus packages (tb/unit/port_defects_tb.sv): ISP reset pulses of any
-# width give one abort record each and a clean restart, and maps that wrap
-# give error code 5 and leave the next stripe intact. The broken copies are
-# the block before those fixes: the core's synchronizer of the ISP reset on
-# the pin, and the parser without code 5. live-ready-check asks for
-# live_tready to change only at isp_clk edges while the ISP runs, which the
-# block does not meet (listed open).
+# width give one abort record each and a clean restart, maps that wrap give
+# error code 5 and leave the next stripe intact, a start of stripe taken any
+# number of cycles after the restart configuration's last beat starts the
+# restart stripe, and live_tready follows a core reset alone at isp_clk
+# edges, with pulses of rst_n of any width clearing the live FIFO on both
+# sides. The broken copies are the block before those fixes: the core's
+# synchronizer of the ISP reset on the pin, the parser without code 5, the
+# parser that ends the dropping only once the wrap check is done, the write
+# side cleared at once by rst_n, and the write side's synchronizer without
+# the hold of a short pulse.
 PORT_RTL   ?= $(RTL_LIST)
 PORT_DIR   ?= $(BUILD)/unit
 PORT_CLK   ?= $(if $(GRADE),6.666,7.518)
-PORT_TESTS := short_isp_reset wrap_x wrap_y_row wrap_y_rows
+PORT_TESTS := short_isp_reset wrap_x wrap_y_row wrap_y_rows restart_sos core_reset_ready
 PORT_TOP    = $(filter %/mirandela.sv,$(PORT_RTL))
+PORT_PARSER = $(filter %/tol_parser.sv,$(PORT_RTL))
 PORT_TB     = $(dir $(PORT_TOP))../tb
 # $(call port_run,RTL FILES,TEST,LOG)
 port_run   = $(call simulate,port_defects_tb,$(CELL_MODELS) $(PORT_TB)/gtd_model_pkg.sv $(PORT_TB)/gtd_stim_pkg.sv \
                  $(1) tb/unit/port_defects_tb.sv,$(3),+test=$(2) +clk_ns=$(PORT_CLK) +isp_ns=6.666)
-port_lines = grep -E '^(FAIL|abort records|PORT TEST)' $(1) | head -8 || tail -20 $(1)
+port_lines = grep -E '^(FAIL|abort records|restart stripes|PORT TEST)' $(1) | head -8 || tail -20 $(1)
 port_pass  = [ "$$(tail -1 $(1))" = 'PORT TEST PASS' ]
+# $(call port_broken,SOURCE,COPY,SED SCRIPT,WHAT): makes COPY and fails unless it differs
+port_broken = sed -e $(3) $(1) > $(2) && if cmp -s $(1) $(2); then echo "the broken copy $(4) was not made"; exit 1; fi
+# $(call port_must_fail,RTL FILES,TEST,LOG,WHAT)
+port_must_fail = $(call port_run,$(1),$(2),$(3)); echo "$(2) on $(4):"; $(call port_lines,$(3)); \
+                 if $(call port_pass,$(3)); then echo "$(2) passed $(4)"; exit 1; fi
 
 .PHONY: port-defects port-defects-broken live-ready-check
 port-defects: $(PORT_RTL) tb/unit/port_defects_tb.sv
@@ -600,24 +610,21 @@ port-defects: $(PORT_RTL) tb/unit/port_defects_tb.sv
 
 port-defects-broken: $(PORT_RTL) tb/unit/port_defects_tb.sv
 	@mkdir -p $(PORT_DIR)
-	sed -e 's/^\( *\.d *(\)fifo_rd_rst_n\()\)/\1isp_rst_n\2/' $(PORT_TOP) > $(PORT_DIR)/mirandela_broken.sv
-	sed -e 's/^\( *end else if (\)wrap_found\() begin\)/\11'"'"'b0\2/' $(filter %/tol_parser.sv,$(PORT_RTL)) \
-	    > $(PORT_DIR)/tol_parser_broken.sv
-	@if cmp -s $(PORT_TOP) $(PORT_DIR)/mirandela_broken.sv; then echo "the broken copy's synchronizer was not changed"; exit 1; fi
-	@if cmp -s $(filter %/tol_parser.sv,$(PORT_RTL)) $(PORT_DIR)/tol_parser_broken.sv; then \
-	    echo "the broken copy's code 5 was not removed"; exit 1; fi
-	@$(call port_run,$(patsubst $(PORT_TOP),$(PORT_DIR)/mirandela_broken.sv,$(PORT_RTL)),short_isp_reset,$(PORT_DIR)/port_broken_reset.log); \
-	 echo "short_isp_reset on the copy whose synchronizer samples the pin:"; $(call port_lines,$(PORT_DIR)/port_broken_reset.log)
-	@if $(call port_pass,$(PORT_DIR)/port_broken_reset.log); then \
-	    echo "the ISP reset test passed a copy that takes the abort from the pin"; exit 1; fi
+	@$(call port_broken,$(PORT_TOP),$(PORT_DIR)/mirandela_broken.sv,'s/^\( *\.d *(\)fifo_rd_rst_n\()\)/\1isp_rst_n\2/',with the abort on the pin)
+	@$(call port_broken,$(PORT_PARSER),$(PORT_DIR)/tol_parser_broken.sv,'s/^\( *end else if (\)wrap_found\() begin\)/\11'"'"'b0\2/',without code 5)
+	@$(call port_broken,$(PORT_PARSER),$(PORT_DIR)/tol_parser_late.sv,'s/^\( *assign restart_wait *= \).*;/\11'"'"'b0;/; s/^\( *end else if (\)restart_head\() begin\)/\1config_accept\2/',that ends the dropping after the check)
+	@$(call port_broken,$(PORT_TOP),$(PORT_DIR)/mirandela_async.sv,'s/^\( *assign isp_side_rst_n = test_mode ? either_rst_n : \)isp_clear_n;/\1either_rst_n;/',with the write side cleared at once)
+	@$(call port_broken,$(PORT_TOP),$(PORT_DIR)/mirandela_nohold.sv,'s/^\( *\.d *(\)rst_n & core_taken\()\)/\1rst_n\2/; s/^\( *\.rst_in_n *(\)either_rst_n & (core_taken | test_mode)\()\)/\1either_rst_n\2/',without the hold of a short pulse)
+	@$(call port_must_fail,$(patsubst $(PORT_TOP),$(PORT_DIR)/mirandela_broken.sv,$(PORT_RTL)),short_isp_reset,$(PORT_DIR)/port_broken_reset.log,the copy whose synchronizer samples the pin)
 	@for test in wrap_x wrap_y_row wrap_y_rows; do \
-	    $(call port_run,$(patsubst %/tol_parser.sv,$(PORT_DIR)/tol_parser_broken.sv,$(PORT_RTL)),$$test,$(PORT_DIR)/port_broken_$$test.log); \
-	    echo "$$test on the copy without code 5:"; $(call port_lines,$(PORT_DIR)/port_broken_$$test.log); \
-	    if $(call port_pass,$(PORT_DIR)/port_broken_$$test.log); then \
-	        echo "$$test passed a copy without code 5"; exit 1; fi; \
+	    $(call port_must_fail,$(patsubst $(PORT_PARSER),$(PORT_DIR)/tol_parser_broken.sv,$(PORT_RTL)),$$test,$(PORT_DIR)/port_broken_$$test.log,the copy without code 5); \
 	 done
-	@echo "the port tests failed on both broken copies, as they must"
+	@$(call port_must_fail,$(patsubst $(PORT_PARSER),$(PORT_DIR)/tol_parser_late.sv,$(PORT_RTL)),restart_sos,$(PORT_DIR)/port_broken_restart_sos.log,the copy that ends the dropping after the check)
+	@$(call port_must_fail,$(patsubst $(PORT_TOP),$(PORT_DIR)/mirandela_async.sv,$(PORT_RTL)),core_reset_ready,$(PORT_DIR)/port_broken_ready_async.log,the copy whose write side rst_n clears at once)
+	@$(call port_must_fail,$(patsubst $(PORT_TOP),$(PORT_DIR)/mirandela_nohold.sv,$(PORT_RTL)),core_reset_ready,$(PORT_DIR)/port_broken_ready_nohold.log,the copy without the hold of a short pulse)
+	@echo "the port tests failed on every broken copy, as they must"
 
+# The core reset test alone
 live-ready-check: $(PORT_RTL) tb/unit/port_defects_tb.sv
 	@mkdir -p $(PORT_DIR)
 	@$(call port_run,$(PORT_RTL),core_reset_ready,$(PORT_DIR)/port_core_reset_ready.log); \

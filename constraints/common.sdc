@@ -82,8 +82,9 @@ interface_budget isp_clk [expr {$tester_share * $isp_clk_period}] \
 
 set reset_bound [expr {0.5 * $clk_period}]
 
-# Both reset pins are asynchronous and reach the reset synchronizers alone,
-# so they get a delay bound of half a core period in place of a budget on a
+# Both reset pins are asynchronous and reach the reset synchronizers alone
+# (rst_n also the live FIFO write side's synchronizer and its hold flop), so
+# they get a delay bound of half a core period in place of a budget on a
 # clock. In test mode the same bound covers the bypass to every flop.
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n isp_rst_n}]
 
@@ -120,3 +121,13 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_live_fifo
 
 # The same FIFO words have no hold relation between the clocks.
 set_false_path -hold -from [get_cells u_live_fifo/mem_q*] -to [get_clocks clk]
+
+# The write side's hold of a core reset, on isp_clk, reaches the asynchronous
+# clear of the read side's reset synchronizer on clk, which releases the
+# clear two clk edges after it ends.
+set_max_delay $crossing_bound -ignore_clock_latency \
+    -from [get_cells {core_catch_n* isp_clear_q* u_isp_core_sync/stage2_q*}] -to [get_cells u_fifo_read_reset/stage*_q*]
+
+# The same hold has no hold relation between the clocks.
+set_false_path -hold \
+    -from [get_cells {core_catch_n* isp_clear_q* u_isp_core_sync/stage2_q*}] -to [get_cells u_fifo_read_reset/stage*_q*]

@@ -60,8 +60,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # A chain must not end on a synchronizer's first stage, whose output may be
 # metastable and would reach the scan output unsynchronized; such a flop
-# changes places with the last flop before it that is no first stage.
-proc first_stage {inst} { string match */stage1_q* [$inst getName] }
+# changes places with the last flop before it that is no first stage. The
+# live FIFO write side's hold of a core reset (core_catch_n) counts as one,
+# since rst_n releases it at any time.
+proc first_stage {inst} {
+    set name [$inst getName]
+    expr {[string match */stage1_q* $name] || [string match core_catch_n* $name]}
+}
 
 proc q_net {inst} {
     set iterm [$inst findITerm Q]

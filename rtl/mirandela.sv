@@ -43,7 +43,6 @@ module mirandela
   logic isp_side_rst_n;
   logic fifo_rd_rst_n;
 
-  // The live FIFO is cleared on both sides when either reset is asserted.
   assign either_rst_n = rst_n & isp_rst_n;
 
   reset_sync u_core_reset (
@@ -53,16 +52,52 @@ module mirandela
     .rst_out_n (core_rst_n)
   );
 
-  reset_sync u_isp_reset (
-    .clk       (isp_clk),
-    .rst_in_n  (either_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (isp_side_rst_n)
+  // The write side of the live FIFO is cleared at once by isp_rst_n, since
+  // the ISP is then in reset too, and by rst_n through a two-flop isp_clk
+  // synchronizer, since the ISP may run on through a core reset: live_tready
+  // falls just after the second rising isp_clk edge after rst_n falls (the
+  // third when the fall lies in the first flop's setup window), and rises
+  // again at the third edge after the later release. core_catch_n falls with
+  // rst_n and rises only once the write side is in its clear, so that a
+  // pulse of any width reaches the write side, and the read side is held in
+  // its clear until then. core_taken holds while core_catch_n rises and the
+  // write side's clear ends, which can meet at one edge.
+  logic core_catch_n;
+  logic core_taken;
+  logic isp_clear_n;
+  logic isp_clear_q;
+
+  assign core_taken = core_catch_n | ~isp_clear_n | ~isp_clear_q;
+
+  always_ff @(posedge isp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_catch_n <= 1'b0;
+    end else begin
+      core_catch_n <= core_taken;
+    end
+  end
+
+  sync_2ff #(.WIDTH(1)) u_isp_core_sync (
+    .clk   (isp_clk),
+    .rst_n (isp_rst_n),
+    .d     (rst_n & core_taken),
+    .q     (isp_clear_n)
   );
+
+  always_ff @(posedge isp_clk or negedge isp_rst_n) begin
+    if (!isp_rst_n) begin
+      isp_clear_q <= 1'b0;
+    end else begin
+      isp_clear_q <= isp_clear_n;
+    end
+  end
+
+  // test mode bypass keeps the reset pins in control for scan
+  assign isp_side_rst_n = test_mode ? either_rst_n : isp_clear_n;
 
   reset_sync u_fifo_read_reset (
     .clk       (clk),
-    .rst_in_n  (either_rst_n),
+    .rst_in_n  (either_rst_n & (core_taken | test_mode)),
     .test_mode (test_mode),
     .rst_out_n (fifo_rd_rst_n)
   );

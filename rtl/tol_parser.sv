@@ -311,18 +311,38 @@ module tol_parser (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_valid   <= 1'b0;
-      resync      <= 1'b0;
       header_drop <= 1'b0;
     end else if (restart_all) begin
       cfg_valid   <= 1'b0;
-      resync      <= resync_enter;
       header_drop <= 1'b0;
     end else if (config_accept) begin
       cfg_valid   <= 1'b1;
-      resync      <= 1'b0;
       header_drop <= config_error != '0;
     end else if (cfg_take) begin
       cfg_valid   <= 1'b0;
+    end
+  end
+
+  // A configuration with restart = 1 ends the dropping whatever its check
+  // gives, so the dropping ends as soon as its last beat stands at the head,
+  // while the wrap check runs on. A start of stripe taken on the stream after
+  // that beat reaches the ring writer a few cycles after the dropping has
+  // ended. An abort that comes while the beat waits at the head starts no
+  // dropping, since the beat is taken after the abort; one taken in the
+  // abort's cycle is cleared with the shadow.
+  logic restart_head;
+  logic restart_wait;
+
+  assign restart_head = head_valid && is_config && config_beat == 2'd3 && config_restart;
+  assign restart_wait = restart_head && !consume;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resync <= 1'b0;
+    end else if (restart_all) begin
+      resync <= resync_enter && !restart_wait;
+    end else if (restart_head) begin
+      resync <= 1'b0;
     end
   end
 

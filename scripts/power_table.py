@@ -43,7 +43,7 @@ UNITS = [
     ("u_norm_compare", r"u_norm_compare"),
     ("u_tol_parser", r"u_tol_parser"),
     ("u_result_packer", r"u_result_packer"),
-    ("reset syncs", r"u_core_reset|u_isp_reset|u_fifo_read_reset"),
+    ("reset syncs", r"u_core_reset|u_isp_core_sync|u_fifo_read_reset"),
     ("top-level/other", r"u_isp_alive_sync"),
 ]
 UNIT_ORDER = [label for label, _ in UNITS[:-1]] + ["spares", "clock tree", "top-level/other"]

@@ -87,7 +87,20 @@ modes  = ["func"]
 reason = "FIFO words are read only after the synchronized write pointer has passed them"
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["core_catch_n"]
+modes  = ["func"]
+reason = "hold of a core reset for the live FIFO's write side: rst_n clears it and it sets again only once the write side's two-flop synchronizer (u_isp_core_sync) has taken the reset, so a pulse of any width reaches the write side; it feeds that synchronizer's first stage, its own next state and the read side's reset synchronizer, and is tested by the port test core_reset_ready with rst_n pulses of 0.3 to 5 ns"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "isp_rst_n"]
 modes  = ["func"]
-reason = "reset pins reach only the reset synchronizers and the core's synchronizer of the ISP reset"
+reason = "reset pins reach only the reset synchronizers, the write side's synchronizer of rst_n and the core's synchronizer of the ISP reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_catch_n", "isp_clear_q", "u_isp_core_sync.stage2_q"]
+modes  = ["func"]
+reason = "the hold of a core reset keeps the read side's reset synchronizer (u_fifo_read_reset) in its clear until the write side's clear has come"

@@ -18,7 +18,7 @@ module port_defects_tb;
   localparam int  READY_PCT    = 90;
   localparam int  FAIL_LINES   = 30;
   localparam int  WRAP_CODE    = 5;
-  localparam real RUN_LIMIT_NS = 3.0e6;
+  localparam real RUN_LIMIT_NS = 6.0e6;
   localparam real EDGE_MARGIN  = 0.05;
 
   // ---------------------------------------------------------------------------
@@ -162,7 +162,10 @@ module port_defects_tb;
   // Tolerance source, reset with the core
   // ---------------------------------------------------------------------------
 
-  int tol_mark = 0;
+  int      tol_mark  = 0;
+  int      hold_mark = 0;      // the item with this mark waits while tol_hold is set
+  bit      tol_hold  = 1'b0;
+  realtime mark_time = 0.0;    // when the last marked item was taken
 
   always @(posedge clk or negedge rst_n) begin
     gtd_tol_item_t item;
@@ -172,12 +175,15 @@ module port_defects_tb;
     end else begin
       if (tol_tvalid && tol_tready) begin
         last_move = cycle;
-        if (tol_mark != 0) marks_done = tol_mark;
+        if (tol_mark != 0) begin
+          marks_done = tol_mark;
+          mark_time  = $realtime;
+        end
       end
       if (!tol_tvalid || tol_tready) begin
         tol_tvalid <= 1'b0;
         tol_mark   = 0;
-        if (tol_queue.size() > 0) begin
+        if (tol_queue.size() > 0 && !(tol_hold && tol_queue[0].mark == hold_mark)) begin
           item = tol_queue.pop_front();
           tol_tdata  <= item.data;
           tol_tuser  <= item.user;
@@ -193,15 +199,23 @@ module port_defects_tb;
   // Live source, reset with the ISP
   // ---------------------------------------------------------------------------
 
+  bit      live_hold  = 1'b0;  // no new beat is offered while set
+  realtime sos_time   = 0.0;   // when the last start of stripe was taken
+  int      live_taken = 0;
+
   always @(posedge isp_clk or negedge isp_rst_n) begin
     gtd_live_item_t item;
     if (!isp_rst_n) begin
       live_tvalid <= 1'b0;
     end else begin
-      if (live_tvalid && live_tready) last_move = cycle;
+      if (live_tvalid && live_tready) begin
+        last_move = cycle;
+        live_taken++;
+        if (live_tuser) sos_time = $realtime;
+      end
       if (!live_tvalid || live_tready) begin
         live_tvalid <= 1'b0;
-        if (live_queue.size() > 0) begin
+        if (live_queue.size() > 0 && !live_hold) begin
           item = live_queue.pop_front();
           live_tdata  <= item.data;
           live_tuser  <= item.user;
@@ -595,6 +609,151 @@ module port_defects_tb;
                      GROUP_BEATS * ordinary.region_rows, kinds[RES_PIXEL]));
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Start of the restart stripe
+  // ---------------------------------------------------------------------------
+
+  // Interface specification, section 7.3: a start of stripe taken on live_
+  // after the last beat of the restart configuration has been taken on tol_
+  // starts the restart stripe, for any delay between the two. The start of
+  // stripe is taken d clk cycles after that beat, d = 0 to 40, with the
+  // restart configuration sent once the abort record has been taken, or as
+  // soon as isp_rst_n is asserted, its first beat taken at the first rising
+  // clk edge after the fall.
+  localparam int DELAYS = 20;
+  localparam int RESTART_DELAY [DELAYS] = '{0, 1, 2, 3, 4, 5, 6, 8, 10, 12, 14, 16, 18, 20,
+                                            22, 24, 26, 28, 32, 40};
+
+  // Releases the live source so that its next beat, the start of stripe, is
+  // taken at the first rising isp_clk edge after target
+  task automatic offer_live_at(realtime target);
+    if (target - isp_ns > $realtime) #(target - isp_ns - $realtime);
+    live_hold = 1'b0;
+  endtask
+
+  task automatic restart_case(bit at_reset, int delay, output bit matched);
+    gtd_job  aborted;
+    gtd_job  restarted;
+    int      failures_before;
+    int      owed_aborts;
+    int      total;
+    longint  start;
+    realtime edge0;
+    realtime planned;
+    real     measured;
+    bit      done;
+    string   place;
+
+    failures_before = failures;
+    aborted = map_job(rng.uniform(-1.5, 1.5), rng.uniform(2.0, 6.0), rng.uniform(0.0, 3.0),
+                      1 + (delay % 2));
+    assign_id(aborted);
+    expect_model(aborted);
+    send_tolerance(aborted);
+    send_live(aborted);
+    restarted = restart_of(aborted);
+    assign_id(restarted);
+    hold_mark = restarted.id + 1;
+    total     = (GROUP_BEATS + REGIONS) * aborted.region_rows;
+
+    // A running stripe: results on their way, and for a restart sent at the
+    // reset, every tolerance beat of the aborted stripe already taken
+    last_move = cycle;
+    done      = 1'b1;
+    while (done && (taken[aborted.id] < (at_reset ? total - 40 : 20) || (at_reset && (tol_queue.size() > 0 || tol_tvalid)))) begin
+      @(posedge clk);
+      done = !stalled($sformatf("d = %0d, stripe before the ISP reset", delay));
+    end
+    if (!done) begin
+      matched = 1'b0;
+      reset_both();
+      return;
+    end
+
+    owed_aborts = aborts_seen + 1;
+    live_hold   = 1'b1;
+    if (at_reset) begin
+      // The first configuration beat is offered at edge 0 and taken at the
+      // first edge after the fall of isp_rst_n; the fourth at edge 4.
+      @(posedge clk);
+      #0.1;
+      send_tolerance(restarted);
+      @(posedge clk);
+      edge0 = $realtime;
+      #(rng.uniform(0.1, 1.0));
+      isp_rst_n = 1'b0;
+      aborts_owed++;
+      live_queue.delete();
+      #5.0;
+      isp_rst_n = 1'b1;
+      planned = edge0 + 4.0 * clk_ns;
+      send_live(restarted);
+      offer_live_at(planned + delay * clk_ns + 0.01);
+      start = cycle;
+      while (aborts_seen < owed_aborts && cycle - start < ABORT_LIMIT) @(posedge clk);
+    end else begin
+      @(posedge clk);
+      #(rng.uniform(0.3, clk_ns - 0.3));
+      isp_rst_n = 1'b0;
+      aborts_owed++;
+      live_queue.delete();
+      wait_clk(4);
+      #(rng.uniform(0.3, 3.0));
+      isp_rst_n = 1'b1;
+      start = cycle;
+      while (aborts_seen < owed_aborts && cycle - start < ABORT_LIMIT) @(posedge clk);
+      // The fourth configuration beat waits at the source, and is offered
+      // after a clk edge and taken at the next
+      tol_hold = 1'b1;
+      send_tolerance(restarted);
+      while (!(tol_queue.size() > 0 && tol_queue[0].mark == hold_mark && !tol_tvalid)
+             && cycle - start < ABORT_LIMIT + 200) @(posedge clk);
+      @(posedge clk);
+      planned = $realtime + 2.0 * clk_ns;
+      #0.1;
+      tol_hold = 1'b0;
+      send_live(restarted);
+      offer_live_at(planned + delay * clk_ns + 0.01);
+    end
+    if (aborts_seen < owed_aborts) begin
+      fail($sformatf("d = %0d: expected one abort record within %0d clk cycles, saw none", delay, ABORT_LIMIT));
+      aborts_owed = 0;
+    end
+    expect_model(restarted);
+
+    wait_done($sformatf("d = %0d, restart stripe", delay), done);
+    measured = (sos_time - mark_time) / clk_ns;
+    place = $sformatf("%s, d = %0d: configuration's last beat taken at %0.3f ns (planned %0.3f), start of stripe at %0.3f ns, %0.2f clk cycles later",
+                      at_reset ? "restart sent at the reset" : "restart sent after the abort record",
+                      delay, mark_time, planned, sos_time, measured);
+    if (marks_done != restarted.id + 1)
+      fail($sformatf("%s: the configuration's last beat was not taken", place));
+    else if (sos_time <= mark_time)
+      fail($sformatf("%s: the start of stripe came before the configuration's last beat", place));
+    else if (measured < real'(delay) - 0.5 || measured > real'(delay) + 1.5)
+      fail($sformatf("%s: start of stripe placed off its delay", place));
+    if (done && taken[restarted.id] != (GROUP_BEATS + REGIONS) * restarted.region_rows)
+      fail($sformatf("%s: expected %0d beats of the restart stripe, saw %0d", place,
+                     (GROUP_BEATS + REGIONS) * restarted.region_rows, taken[restarted.id]));
+    matched = done && failures == failures_before;
+    $display("%s: restart stripe %s", place, matched ? "matched the model" : "failed");
+    tol_hold  = 1'b0;
+    live_hold = 1'b0;
+    if (!matched) reset_both();
+  endtask
+
+  task automatic test_restart_sos();
+    int matched_count;
+    bit matched;
+    matched_count = 0;
+    for (int variant = 0; variant < 2; variant++)
+      for (int i = 0; i < DELAYS; i++) begin
+        restart_case(variant == 1, RESTART_DELAY[i], matched);
+        if (matched) matched_count++;
+      end
+    $display("restart stripes matched for %0d of %0d cases", matched_count, 2 * DELAYS);
+  endtask
+
   // live_tready changes at isp_clk edges only
   bit      ready_watch = 1'b0;
   int      ready_moves = 0;
@@ -611,49 +770,135 @@ module port_defects_tb;
     end
   end
 
-  task automatic test_core_reset_ready();
-    real     lead [4] = '{0.1, 1.0, 3.0, 0.5};
+  // Interface specification, section 7.3: while isp_rst_n is high,
+  // live_tready falls just after the second rising isp_clk edge after rst_n
+  // falls, and is low at the first two rising edges after rst_n is released.
+  // A pulse of rst_n of any width clears the live FIFO on both sides: the
+  // write side's clear shows as live_tready low after the second edge, and a
+  // start of stripe still held on the write side would show as a wrong stripe
+  // after the pulse.
+  task automatic core_reset_long(int p, real lead);
     realtime fall;
     realtime edge_before;
     int      waited;
 
+    wait_isp(12);
+    @(posedge isp_clk);
+    #(isp_ns - lead);
+    if (live_tvalid !== 1'b1 || live_tready !== 1'b1)
+      fail($sformatf("placement %0d: expected a pending live beat with live_tready high, saw live_tvalid %b live_tready %b",
+                     p, live_tvalid, live_tready));
+    ready_fall  = 0.0;
+    rst_n       = 1'b0;
+    fall        = $realtime;
+    edge_before = isp_edge;
+
+    @(posedge isp_clk);
+    #(EDGE_MARGIN);
+    if (live_tready !== 1'b1)
+      fail($sformatf("placement %0d: expected live_tready still high after the first isp_clk edge since rst_n fell, saw %b",
+                     p, live_tready));
+    @(posedge isp_clk);
+    #(EDGE_MARGIN);
+    if (live_tready !== 1'b0)
+      fail($sformatf("placement %0d: expected live_tready low after the second isp_clk edge since rst_n fell, saw %b",
+                     p, live_tready));
+    $display("placement %0d: rst_n fell at %0.3f ns, %0.3f ns after the isp_clk edge at %0.3f ns and %0.3f ns before the next; %s",
+             p, fall, fall - edge_before, edge_before, edge_before + isp_ns - fall,
+             (ready_fall >= fall) ? $sformatf("live_tready fell at %0.3f ns, %0.3f ns after rst_n",
+                                              ready_fall, ready_fall - fall)
+                                  : "live_tready did not fall");
+
+    wait_clk(6);
+    #(rng.uniform(0.3, clk_ns - 0.3));
+    rst_n = 1'b1;
+    for (int e = 1; e <= 2; e++) begin
+      @(posedge isp_clk);
+      if (live_tready !== 1'b0)
+        fail($sformatf("placement %0d: expected live_tready low at rising isp_clk edge %0d after rst_n was released, saw %b",
+                       p, e, live_tready));
+    end
+    waited = 0;
+    while (live_tready !== 1'b1 && waited < 40) begin
+      @(posedge isp_clk);
+      waited++;
+    end
+    if (live_tready !== 1'b1)
+      fail($sformatf("placement %0d: expected live_tready high again within 40 isp_clk cycles of rst_n release", p));
+  endtask
+
+  // Mode 0: clear of both clocks' edges, the FIFO draining, so that
+  // live_tready is high before the pulse; mode 1: the same with a start of
+  // stripe held in the FIFO; mode 2: at a random phase, the FIFO draining.
+  task automatic core_reset_short(int p, real width, int mode);
+    gtd_job  job;
+    realtime fall;
+    int      edges;
+    int      taken_before;
+    realtime first_fall;
+    int      stripe_failures;
+    bit      found;
+    bit      done;
+    int      failures_before;
+
+    failures_before = failures;
+    live_queue.delete();
+    wait_isp(4);
+    taken_before = live_taken;
+    sequencer.junk_live(400, mode == 1, live_queue);
+    while (live_taken < taken_before + ((mode == 1) ? 10 : 24)) @(posedge isp_clk);
+    found = 1'b1;
+    if (mode < 2) find_gap(width, 1'b1, found);
+    else #(rng.uniform(0.0, isp_ns));
+    if (!found) fail($sformatf("pulse %0d: no window of %0.1f ns clear of both clocks' edges", p, width));
+    if (mode != 1 && live_tready !== 1'b1)
+      fail($sformatf("pulse %0d: expected live_tready high before the pulse, saw %b", p, live_tready));
+
+    ready_fall   = 0.0;
+    fall         = $realtime;
+    rst_n        = 1'b0;
+    tol_queue.delete();
+    expected.delete();
+    #(width);
+    rst_n = 1'b1;
+    edges = 0;
+    while (edges < 2) begin
+      @(posedge isp_clk);
+      edges++;
+    end
+    #(EDGE_MARGIN);
+    if (live_tready !== 1'b0)
+      fail($sformatf("pulse %0d: rst_n pulse of %0.1f ns at %0.3f ns: expected live_tready low after the second isp_clk edge since its fall, saw %b",
+                     p, width, fall, live_tready));
+    first_fall = ready_fall;
+
+    // The rest of the interrupted stripe is dropped; a whole stripe follows
+    while (live_queue.size() > 0) @(posedge isp_clk);
+    wait_clk(20);
+    stripe_failures = failures;
+    job = map_job(rng.uniform(-1.5, 1.5), rng.uniform(2.0, 6.0), rng.uniform(0.0, 3.0), 1);
+    assign_id(job);
+    expect_model(job);
+    send_tolerance(job);
+    send_live(job);
+    wait_done($sformatf("pulse %0d, stripe after the core reset", p), done);
+    $display("pulse %0d: rst_n pulse of %0.1f ns at %0.3f ns, %s; live_tready %s; stripe after it %s",
+             p, width, fall, (mode == 0) ? "clear of both clocks' edges" :
+                             (mode == 1) ? "clear of both clocks' edges, a start of stripe held" : "at a random phase",
+             (first_fall >= fall) ? $sformatf("fell at %0.3f ns", first_fall) : "did not fall",
+             (done && failures == stripe_failures) ? "matched the model" : "failed");
+    if (!done || failures != failures_before) reset_both();
+  endtask
+
+  task automatic test_core_reset_ready();
+    real lead  [4] = '{0.1, 1.0, 3.0, 0.5};
+    real width [4] = '{0.3, 1.0, 2.5, 5.0};
+
     sequencer.junk_live(2000, 1'b0, live_queue);
     wait_isp(20);
     ready_watch = 1'b1;
-    foreach (lead[p]) begin
-      wait_isp(12);
-      @(posedge isp_clk);
-      #(isp_ns - lead[p]);
-      if (live_tvalid !== 1'b1 || live_tready !== 1'b1)
-        fail($sformatf("placement %0d: expected a pending live beat with live_tready high, saw live_tvalid %b live_tready %b",
-                       p, live_tvalid, live_tready));
-      ready_fall  = 0.0;
-      rst_n       = 1'b0;
-      fall        = $realtime;
-      edge_before = isp_edge;
-
-      @(posedge isp_clk);
-      #(EDGE_MARGIN);
-      if (live_tready !== 1'b0)
-        fail($sformatf("placement %0d: expected live_tready low after the first isp_clk edge since rst_n fell, saw %b",
-                       p, live_tready));
-      $display("placement %0d: rst_n fell at %0.3f ns, %0.3f ns after the isp_clk edge at %0.3f ns and %0.3f ns before the next; %s",
-               p, fall, fall - edge_before, edge_before, edge_before + isp_ns - fall,
-               (ready_fall >= fall) ? $sformatf("live_tready fell at %0.3f ns, %0.3f ns after rst_n",
-                                                ready_fall, ready_fall - fall)
-                                    : "live_tready did not fall");
-
-      wait_clk(6);
-      #(rng.uniform(0.3, clk_ns - 0.3));
-      rst_n  = 1'b1;
-      waited = 0;
-      while (live_tready !== 1'b1 && waited < 40) begin
-        @(posedge isp_clk);
-        waited++;
-      end
-      if (live_tready !== 1'b1)
-        fail($sformatf("placement %0d: expected live_tready high again within 40 isp_clk cycles of rst_n release", p));
-    end
+    foreach (lead[p]) core_reset_long(p, lead[p]);
+    for (int p = 0; p < 12; p++) core_reset_short(p, width[p % 4], p / 4);
     wait_isp(10);
     ready_watch = 1'b0;
     $display("live_tready changed %0d times while watched", ready_moves);
@@ -685,6 +930,7 @@ module port_defects_tb;
       "wrap_y_rows":     test_wrap(raw_job(0, 32'h7FF00000, 65536, 0, 0, 65536, 40, 2),
                                    map_job(1.0, 2.0, 1.0, 2));
       "core_reset_ready": test_core_reset_ready();
+      "restart_sos":      test_restart_sos();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
