@@ -22,6 +22,13 @@ proc eco_sizing_options {} {
     list -sequence size
 }
 
+# laypnr's hold repair also pads ends that meet the hold margin narrowly. An
+# ECO repairs only the ends that miss it, since the rest of the layout below
+# it was signed off as it stands.
+proc eco_hold_options {} {
+    list -hold_missed_only
+}
+
 # laypnr's detailed router cures the antennas that it sees with diodes, new
 # cells, unless told to leave them. A metal-only change adds no cell.
 proc route_no_new_cells_options {} {
