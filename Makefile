@@ -211,7 +211,8 @@ gds:          $(FLOW_DIR)/final.gds
 route:        gds final_picture final_timing
 
 $(FLOW_DIR)/7_clock_tree.odb: $(call stamps,$(FLOW_DIR)/6_scan_stitch.odb $(SDC) $(SETTINGS) $(LAYOUT_HOOKS) \
-                                flow/clock_tree.tcl flow/hold_branches.tcl scripts/clock_report.tcl) $(FAST_STAMP)
+                                flow/clock_tree.tcl flow/hold_branches.tcl scripts/clock_report.tcl \
+                                $(if $(GRADE),,flow/eco_headroom.tcl)) $(FAST_STAMP)
 	$(call stage,7_clock_tree,flow/clock_tree.tcl)
 
 $(FLOW_DIR)/8_global_route.odb: $(call stamps,$(FLOW_DIR)/7_clock_tree.odb $(SDC) $(SETTINGS) flow/global_route.tcl \

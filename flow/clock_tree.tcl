@@ -64,7 +64,13 @@ read_sdc $::env(SDC_FUNC)
 # ------------------------------------------------------------------------------
 
 repair_design
+set eco1_headroom_used [expr {![info exists ::env(GRADE_SETTINGS)] || $::env(GRADE_SETTINGS) eq ""}]
+if {$eco1_headroom_used} {
+    source [file join [file dirname [info script]] eco_headroom.tcl]
+    eco1_headroom_on
+}
 repair_timing -setup
+if {$eco1_headroom_used} { eco1_headroom_off }
 
 # Hold is repaired at both corners at once. The SRAMs' data and address pins
 # need about 1 ns of hold at the slow corner, and a margin of 0.1 ns.

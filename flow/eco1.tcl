@@ -380,7 +380,7 @@ proc repair_new_logic {} {
     if {[sta::worst_slack_cmd max] < $eco_setup_margin * 1e-9} {
         repair_timing -setup -setup_margin $eco_setup_margin {*}[eco_setup_options]
     }
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}[eco_hold_options]
     thaw_base
     legalize
     expr {[llength [$block getInsts]] - $before}

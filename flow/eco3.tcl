@@ -858,22 +858,38 @@ set changed([$clear_net getName]) trim
 
 # The route taps a net that only gained pins on a Metal2 or Metal3 segment
 # at least three tap lengths long (eco3_route.tcl). A net without one is
-# routed anew, as a net that lost pins.
+# routed anew, as a net that lost pins, unless its wiring reaches above
+# Metal3, which a metal-only change of Metal1 to Metal3 must keep: such a
+# net keeps its wiring and takes the nearest shorter Metal2 or Metal3 piece
+# as its tap.
 set tap_segment 6000
 foreach name [lsort [array names changed]] {
     if {$changed($name) ni {gain trim}} continue
     set longest 0
+    set high 0
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         $walker begin $wire
         while {[$walker next $shape]} {
-            if {[$shape isVia] || [[$shape getTechLayer] getName] ni {Metal2 Metal3}} continue
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                if {[[$via getTopLayer] getName] ni {Metal1 Metal2 Metal3}} { set high 1 }
+                continue
+            }
+            set layer [[$shape getTechLayer] getName]
+            if {$layer ni {Metal1 Metal2 Metal3}} { set high 1 }
+            if {$layer ni {Metal2 Metal3}} continue
             set longest [expr {max($longest, [$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
         }
     }
     if {$longest < $tap_segment && $changed($name) eq "gain"} {
-        set changed($name) lose
-        puts "eco3: $name has no Metal2 or Metal3 segment for a tap, routed anew"
+        if {$high} {
+            puts "eco3: $name has no Metal2 or Metal3 segment for a tap and wiring above Metal3, tapped on a shorter piece"
+        } else {
+            set changed($name) lose
+            puts "eco3: $name has no Metal2 or Metal3 segment for a tap, routed anew"
+        }
     }
 }
 

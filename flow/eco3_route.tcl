@@ -179,16 +179,17 @@ foreach name [lsort [array names kind]] {
                 }
                 incr index
             }
-            # A net cut back from a lost pin may keep only short Metal2 and
-            # Metal3 pieces under wiring above; the nearest piece of at
-            # least a tap length then becomes the tap whole, and failing
-            # that the nearest path piece of any length. A patch (a DEF
-            # RECT beside a via) is never a tap, because the extraction
-            # does not join a wire that starts inside one.
+            # A net cut back from a lost pin, or one whose wiring reaches
+            # above Metal3 (eco3.tcl), may keep only short Metal2 and Metal3
+            # pieces under wiring above; the nearest piece of at least a
+            # tap length then becomes the tap whole, and failing that the
+            # nearest path piece of any length. A patch (a DEF RECT beside a
+            # via) is never a tap, because the extraction does not join a
+            # wire that starts inside one.
             set whole 0
             set vertices [wire_vertices $net]
             foreach shortest [list $tap_length 0] {
-                if {$best >= 0 || $kind($name) ne "trim"} break
+                if {$best >= 0} break
                 set index 0
                 foreach shape $shapes {
                     lassign $shape type layer x1 y1 x2 y2

@@ -19,12 +19,15 @@ gds   = "build/eco1/flow/final.gds"
 start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopVia1", "TopMetal1"]
-# Start cells that the change moved, as the frozen check names them on the
-# result of make eco1 (build/eco1/flow/reports/eco.cells.rpt lists them
-# too): four old gates that the setup repair after the patch upsized and
-# legalization moved beside their place. The patch removes no cell.
-except = ["u_region_stats._3869_", "rebuffer3001", "rebuffer3002", "rebuffer3009"]
-reason = "the setup repair after the patch upsizes four old gates, which legalization moves beside their place"
+# Start cells that the change moved or removed, as the frozen check names
+# them: the moved and removed lines of build/eco1/flow/reports/eco.cells.rpt,
+# printed by scripts/frozen_except.py. Legalization moves a fanout buffer
+# beside the patch's new cells, and the patch removes an old inverter of a
+# cone that it changes (eco_removals in build/eco1/flow/patch.tcl).
+except = [
+    "fanout12554", "rebuffer3043"
+]
+reason = "legalization moves one old buffer beside the new cells, and the patch replaces one old inverter of the cone that it changes"
 
 # ------------------------------------------------------------------------------
 # Size of the change

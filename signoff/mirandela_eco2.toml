@@ -19,25 +19,30 @@ gds   = "build/eco2/flow/final.gds"
 start  = "build/eco1/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopVia1", "TopMetal1"]
-# Start cells that the change removed, as the frozen check names them on the
-# result of make eco2 (the removed lines of build/eco2/flow/reports/eco.cells.rpt):
-# the old gates of the 29 end points patched through their own inputs, left
-# without loads and swept.
+# Start cells that the change removed, as the frozen check names them: the
+# removed lines of build/eco2/flow/reports/eco.cells.rpt, printed by
+# scripts/frozen_except.py. They are the old gates of the end points patched
+# through their own inputs, left without loads and swept.
 except = [
-    "u_result_packer.rebuffer4923", "u_region_stats._4767_", "u_result_packer.rebuffer10253",
-    "u_result_packer._3603_", "u_result_packer._3604_", "u_result_packer._3706_",
-    "u_result_packer._3762_", "u_result_packer._3886_", "u_result_packer._3887_",
-    "u_result_packer._4012_", "u_result_packer._3943_", "u_result_packer._4043_",
-    "u_result_packer._4077_", "u_result_packer._3979_", "u_result_packer._4109_",
-    "u_result_packer._4142_", "u_result_packer._4176_", "u_result_packer._4177_",
-    "u_result_packer._4210_", "u_result_packer._4211_", "u_result_packer._4251_",
-    "u_result_packer._4252_", "u_result_packer._4291_", "u_result_packer._4326_",
-    "u_result_packer._4360_", "u_result_packer._4361_", "u_result_packer._4401_",
-    "u_result_packer._4434_", "u_result_packer._4468_", "u_result_packer._4469_",
-    "u_result_packer._4502_", "u_result_packer._4541_", "u_result_packer._4574_",
-    "u_result_packer._4605_", "u_result_packer._4678_", "u_result_packer._4740_",
-    "u_result_packer._4770_", "u_result_packer._4771_", "u_result_packer._4845_",
-    "u_result_packer.fanout12797"
+    "u_region_stats._4829_", "u_result_packer.rebuffer10196", "u_result_packer._3679_",
+    "u_result_packer._3680_", "u_result_packer._3715_", "u_result_packer._3771_",
+    "u_result_packer._3772_", "u_result_packer._3832_", "u_result_packer._3833_",
+    "u_result_packer._4024_", "u_result_packer._4025_", "u_result_packer._4064_",
+    "u_result_packer._4065_", "u_result_packer._4097_", "u_result_packer._4136_",
+    "u_result_packer._4174_", "u_result_packer._4175_", "u_result_packer._4209_",
+    "u_result_packer._4210_", "u_result_packer._4242_", "u_result_packer._4243_",
+    "u_result_packer._4274_", "u_result_packer._4275_", "u_result_packer._4315_",
+    "u_result_packer._4316_", "u_result_packer._4385_", "u_result_packer._4386_",
+    "u_result_packer._4420_", "u_result_packer._4421_", "u_result_packer._4459_",
+    "u_result_packer._4460_", "u_result_packer._4500_", "u_result_packer._4501_",
+    "u_result_packer._4534_", "u_result_packer._4535_", "u_result_packer._4568_",
+    "u_result_packer._4600_", "u_result_packer._4601_", "u_result_packer._4634_",
+    "u_result_packer._4666_", "u_result_packer._4667_", "u_result_packer._4698_",
+    "u_result_packer._4768_", "u_result_packer._4769_", "u_result_packer._4829_",
+    "u_result_packer._4830_", "u_result_packer._4868_", "u_result_packer._4869_",
+    "u_result_packer._4904_", "u_result_packer._4905_", "u_result_packer._4937_",
+    "u_result_packer._4938_", "u_result_packer._4969_", "u_result_packer._4970_",
+    "u_result_packer.fanout12829"
 ]
 reason = "the patch replaces the cones of the defect flags in the result FIFO and of row_end, and sweeps the old gates that it leaves without loads"
 
