@@ -36,7 +36,8 @@ the reading of release 1.3. Row T1 comes from the reading of release 1.4,
 and rows M1 to M4 from a review of the six-macro derivative
 mirandela_150_pp512 (specification, section 11) against the requirements
 and the landed design. Rows D1 to D4 come from a check of release 1.5's
-ports against the interface specification, and hold at every level.
+ports against the interface specification, and row D5 from the same check
+of release 1.6's; all five hold at every level.
 
 .. list-table::
    :header-rows: 1
@@ -464,10 +465,10 @@ ports against the interface specification, and hold at every level.
      - The core's synchronizer samples the FIFO read side's clear (u_fifo_read_reset), which is asserted with the pin and held until the second clk edge after its release, so every ISP reset that clears the FIFO aborts. The abort's latency from the pin is unchanged (interface specification, section 7.3)
      - make port-defects, test=short_isp_reset (pulses of one isp_clk period and of 1, 2.5 and 5 ns at random phases, one abort record each and the restart stripe's results against the model), on every level's RTL; port-defects-broken (the copy whose synchronizer samples the pin fails, as the block did before the fix)
    * - D2
-     - rst_n alone clears the FIFO's write side at once, so live_tready falls asynchronously to isp_clk and may fall inside the setup window of an ISP that is not reset with the core
+     - rst_n alone cleared the FIFO's write side at once, so live_tready fell asynchronously to isp_clk and could fall inside the setup window of an ISP that is not reset with the core
      - medium
-     - Open. The locked testbench requires live_tready low at the first rising isp_clk edge after rst_n falls (test=reset_core), which no fall at an isp_clk edge can meet when rst_n falls just before that edge. Both trials of the fix, rst_n through a two-flop and through a one-flop isp_clk synchronizer into the write side's clear, failed test=reset_core there, so the design keeps the asynchronous fall and the integration notes (section 6) ask for the ISP to be reset with the core or for rst_n to be asserted in step with isp_clk
-     - make live-ready-check, test=core_reset_ready (fails on the design as it stands, listed open in signoff/pending as live-ready-sync)
+     - rst_n reaches the write side's clear through a two-flop isp_clk synchronizer (u_isp_core_sync), and isp_rst_n clears it at once, so while isp_rst_n is high live_tready falls at the second rising isp_clk edge after rst_n falls and is low from the third. A flop cleared by rst_n (core_catch_n) holds a pulse of any width until the write side has taken it and holds the read side in its clear until then, so both sides are cleared together; a second flop (isp_clear_q) keeps that hold steady where both end. Release after rst_n is unchanged (interface specification, section 7.3; specification, section 2)
+     - make port-defects, test=core_reset_ready (rst_n falling 0.1 to 3 ns before an isp_clk edge: live_tready high after the first edge, low after the second, changes at isp_clk edges only, low at the first two edges after release; twelve rst_n pulses of 0.3 to 5 ns clear of both clocks' edges or at a random phase, some with a start of stripe held in the FIFO, each clearing the write side and followed by a stripe against the model), on every level's RTL; port-defects-broken (the copy whose write side rst_n clears at once, and the copy without the hold of a short pulse, both fail); the locked testbench's test=reset_core
    * - D3
      - A map under which x wraps modulo 2^32 within a golden row (a11 above about 256 pixels a column in magnitude) passed the configuration check, while the in-field interval of each golden row assumes x does not wrap, so oof, the defect flags and oof_count were wrong
      - high
@@ -478,3 +479,8 @@ ports against the interface specification, and hold at every level.
      - high
      - The same code 5 as D3, so no accepted map needs a live row below its release row or a lower row than the golden row before it
      - make port-defects, test=wrap_y_row and test=wrap_y_rows (error record with code 5, no hang, then an ordinary stripe's results against the model); make config-check
+   * - D5
+     - With the wrap check of D3 and D4, the restart configuration's last beat waited at the head of the parser for the check, about 30 cycles, and the dropping after an abort ended only once the configuration was accepted, so a live start of stripe taken within about 27 clk cycles of that beat was dropped with its whole stripe, and the next live stripe was taken as the restart stripe
+     - high
+     - The dropping ends as soon as the last beat of a configuration with restart = 1 stands at the head of the parser, while the check runs on, since such a configuration ends the dropping whatever its check gives; an abort that comes while the beat waits there starts no dropping (interface specification, section 7.3)
+     - make port-defects, test=restart_sos (a start of stripe taken 0 to 40 clk cycles after the restart configuration's last beat, the configuration sent after the abort record or as soon as isp_rst_n is asserted: 40 restart stripes against the model), on every level's RTL; port-defects-broken (the copy that ends the dropping when the configuration is accepted fails for d = 0 to 26)

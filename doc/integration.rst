@@ -375,12 +375,20 @@ rst_n       clk       clears the engine and the live FIFO. tol_tready is low
                       source and the results consumer must be reset with it.
 isp_rst_n   isp_clk   clears the live FIFO and, once the core is out of
                       reset, aborts, whatever the width of the pulse.
-                      live_tready is low while either pin is asserted and
-                      for two isp_clk cycles after.
+                      live_tready is low while it is asserted and for two
+                      isp_clk cycles after.
 =========== ========= ======================================================
 
-The AND of both pins is also synchronized into each domain, so the live FIFO
-is empty on both sides while either reset is asserted. The core takes the
+A core reset alone leaves the ISP running, and reaches the FIFO's write side
+through a two-flop isp_clk synchronizer, so that live_tready changes only at
+rising isp_clk edges while isp_rst_n is high. The write side enters its
+clear at the second rising isp_clk edge after rst_n falls (the third when
+the fall lies within the synchronizer's setup window), live_tready is low
+from the next edge on, and the live beats taken at the edges before are
+dropped with the FIFO. After rst_n is released, live_tready is low at the
+first two rising isp_clk edges. A pulse of rst_n of any width clears both
+sides of the FIFO, since the read side stays in its clear until the write
+side has entered its own; isp_clk must run for that. The core takes the
 abort from the FIFO read side's synchronized clear, which lasts until the
 second clk edge after the release, so an ISP reset pulse of any width
 aborts. At power-up both pins
@@ -400,11 +408,6 @@ restart = 1 and live beats until a start of stripe taken after that
 configuration's last beat. The controlling software must therefore send the
 restart configuration before it restarts the ISP, and may send it as soon
 as isp_rst_n is asserted (interface specification, section 7.3).
-
-live_tready falls as soon as rst_n is asserted, not at an isp_clk edge.
-The chip must therefore reset the ISP with the core, or assert rst_n
-synchronously to isp_clk, so that live_tready never changes inside the
-setup window of the ISP's flops.
 
 In test mode (test_mode = 1) the synchronizers are bypassed and both pins
 act directly on every flop.
@@ -1012,5 +1015,3 @@ group with isp_clk lies 20.16 um (grade, ECO 3) and 7.56 um (derivative)
 further south. build/handoff/LEVEL/LEVEL_pins.rst holds each level's whole
 table. The supply stripes and the chip's straps are those of release 1.5.
 
-The chip must also keep live_tready out of the ISP's setup window when
-rst_n alone is asserted (section 6).

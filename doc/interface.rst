@@ -150,7 +150,9 @@ decide. An accepted map therefore gives every golden row one interval of
 in-field columns, and with rule 4 no golden row needs a lower live row than
 the row before it. Rule 5 is checked in about 30 clk cycles after the
 configuration's last beat has been taken. At most one further beat is taken
-meanwhile, and the stream then waits (tol_tready low).
+meanwhile, and the stream then waits (tol_tready low). The check does not
+delay the end of the dropping after an abort: a configuration with
+restart = 1 ends it once its last beat has been taken (section 7.3).
 
 4.4 Region header
 -----------------
@@ -377,13 +379,21 @@ Lanes of one group               served in one cycle when all taps lie in
 ----------
 
 Both resets are asserted asynchronously and released through two-flop
-synchronizers. No port accepts a transfer while the logic behind it is in
-reset: live_tready is low while either reset is active and for the
-synchronizer's two cycles after it, and tol_tready is low while rst_n is
-active and for two clk cycles after. res_tvalid is low during a core reset.
-live_tready falls as soon as rst_n is asserted, not at an isp_clk edge, so
-an ISP that is not reset with the core must see rst_n asserted synchronously
-to isp_clk, to keep live_tready out of its setup window.
+synchronizers, with one exception: a core reset reaches the write side of
+the live FIFO through a two-flop isp_clk synchronizer, since the ISP may run
+on through it. No port accepts a transfer while the logic behind it is in
+reset. tol_tready is low while rst_n is active and for two clk cycles
+after, and res_tvalid is low during a core reset. live_tready is low while
+isp_rst_n is active and for the synchronizer's two cycles after it.
+
+While isp_rst_n is high, live_tready changes only at rising isp_clk edges.
+After rst_n falls, the write side enters its clear at the second rising
+isp_clk edge (the third when the fall lies within the synchronizer's setup
+window), and live_tready is low from the next edge on. The live beats taken
+at the edges before are dropped with the FIFO. After rst_n is released,
+live_tready is low at the first two rising isp_clk edges. A pulse of rst_n
+of any width clears both sides of the FIFO: the read side stays in its
+clear until the write side has entered its own, for which isp_clk must run.
 
 ================ ==========================================================
 Reset            Effect

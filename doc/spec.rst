@@ -30,7 +30,9 @@ across a hierarchy of hardened levels arises.
 The RTL was frozen at commit b856d25. Every later change to it needs a reason
 from a report, a review or a failing test. The fixes of review rows D1, D3
 and D4, the abort's synchronizer and the wrap check of the configuration,
-changed it for release 1.6.
+changed it for release 1.6, and those of rows D2 and D5, the write side's
+synchronizer of the core reset and the end of the dropping at the restart
+configuration's last beat, for release 1.7.
 
 2 Clocks, resets and modes
 ==========================
@@ -53,9 +55,15 @@ Two modes are timed. In func, scan_en and test_mode are 0. In shift, both are
 OCV.
 
 Each reset pin is asserted asynchronously and released through a two-flop
-synchronizer in its own domain (reset_sync). The AND of both reset pins is
-also synchronized into each domain and clears the live FIFO, so the FIFO is
-empty on both sides whenever either reset is active. The core sees an ISP
+synchronizer in its own domain (reset_sync). The live FIFO's read side is
+cleared by the AND of both pins, synchronized into clk. Its write side is
+cleared at once by isp_rst_n, and by rst_n through a two-flop isp_clk
+synchronizer (u_isp_core_sync), so that live_tready changes only at isp_clk
+edges while the ISP runs through a core reset. A flop on isp_clk
+(core_catch_n), cleared by rst_n, holds a core reset of any width until the
+write side's clear has taken it, and holds the read side in its clear until
+then; a second flop (isp_clear_q) keeps that hold steady at the edge where
+both end. Either reset thus clears both sides of the FIFO. The core sees an ISP
 reset through a two-flop synchronizer of the FIFO read side's clear, which
 holds a reset pulse of any width until the second clk edge after its
 release. Its falling edge, while the core is out of reset, is the abort: a
@@ -489,7 +497,11 @@ otherwise drop as unread, keeps the compare's bounds in the netlist, stores ever
 header whole (the reserved field included) for both region rows in flight,
 echoes the reserved field in the region record, gives each region's
 accumulators a clock gate whose enable is one net, and leaves free area
-beside the interpolators, the statistics and the compare.
+beside the interpolators, the statistics and the compare. From release 1.7
+on, the base's setup repair after the clock tree also keeps 1.6 ns of slack
+in hand on the paths into the region statistics' group sums, which ECO 1's
+rounding lengthens by about 1.9 ns (flow/eco_headroom.tcl), so that ECO 1
+sizes few old cells.
 
 8.1 ECO 1, rounding and bounds
 ------------------------------
