@@ -234,12 +234,12 @@ scan_en          input  north   Metal4    x 1672.32
 test_mode        input  north   Metal4    x 1675.20
 scan_in[7:0]     input  north   Metal4    x 1678.08 to 1698.24
 scan_out[7:0]    output north   Metal4    x 1701.12 to 1721.28
-live_tdata[31:0] input  west    Metal3    y 976.92 to 1055.04
-live_tuser       input  west    Metal3    y 1057.56
-live_tlast       input  west    Metal3    y 1060.08
-live_tvalid      input  west    Metal3    y 1062.60
-live_tready      output west    Metal3    y 1065.12
-isp_clk          input  west    Metal3    y 1067.64
+live_tdata[31:0] input  west    Metal3    y 989.52 to 1067.64
+live_tuser       input  west    Metal3    y 1070.16
+live_tlast       input  west    Metal3    y 1072.68
+live_tvalid      input  west    Metal3    y 1075.20
+live_tready      output west    Metal3    y 1077.72
+isp_clk          input  west    Metal3    y 1080.24
 tol_tdata[63:0]  input  east    Metal3    y 263.76 to 422.52
 tol_tuser[1:0]   input  east    Metal3    y 425.04 to 427.56
 tol_tlast        input  east    Metal3    y 430.08
@@ -257,11 +257,10 @@ VSS              inout  stripes TopMetal1 30 x 2.20 wide, x 23.68 to 2216.08
 The south edge has no pin. The LEF blocks Metal1 to TopMetal1 over the whole
 die, and leaves TopMetal2 free for the chip.
 
-The table is that of release 1.6's base and ECO 2 (build/handoff/mirandela,
-working build at commit c390d07). Against release 1.5, the north group of
-clk, rst_n and isp_rst_n lies 11.52 um further west and the live\_ group
-with isp_clk 17.64 um further south. The east edge's pins, the die and the
-supply stripes are unchanged.
+The table is that of release 1.7's base and ECO 2 (build/handoff/mirandela,
+working build at commit 792d700). Against release 1.6, the live\_ group
+with isp_clk lies 12.60 um further north. The north and east edges' pins,
+the die and the supply stripes are unchanged.
 
 4 Supply
 ========
@@ -976,18 +975,19 @@ The derivative has no ECO level. A later metal-only change of it would
 start from its own routed layout, as ECO 3 starts from the grade's.
 
 
-14 Release 1.6
+14 Release 1.7
 ==============
 
-Release 1.6 changes the RTL that every level shares (interface
-specification, sections 4.3 and 7.3). An ISP reset of any width aborts,
-and a map whose coordinates wrap within the golden stripe gets error code
-5. No port, beat format or port budget changes. Every level was laid out
-again, on the outline of release 1.5, so every level takes a new mask set,
-with its own views (``make handoff`` on the working build at commit
-c390d07, whose layouts the release run rebuilt byte for byte). The figures
-of sections 2 to 13 that name earlier commits describe the layouts of
-those releases; the table below gives release 1.6's, from the sign-off
+Release 1.7 changes the RTL that every level shares (interface
+specification, sections 4.3 and 7.3). A live start of stripe taken at any
+time after the restart configuration's last beat starts the restart
+stripe, and live_tready follows a core reset alone at isp_clk edges
+(section 6). No port, beat format or port budget changes. Every level was
+laid out again, on the outline of release 1.6, so every level takes a new
+mask set, with its own views (``make handoff`` on the working build at
+commit 792d700, whose layouts the release run rebuilt byte for byte). The
+figures of sections 2 to 13 that name earlier commits describe the layouts
+of those releases; the table below gives release 1.7's, from the sign-off
 runs recorded in runs/signoff.csv.
 
 ============================ ============= ============= ============= =============
@@ -996,22 +996,23 @@ Item                         mirandela     mirandela     mirandela_150 mirandela
 ============================ ============= ============= ============= =============
 die, um                      2,246.88 x    the base's    2,208.96 x    2,154.24 x
                              1,508.22                    1,481.76      1,443.96
-setup slack, slow corner     +0.956 ns     +0.204 ns     +0.343 ns     +0.396 ns
-hold slack, fast corner      +0.064 ns     +0.064 ns     +0.059 ns     +0.068 ns
-power, workload, typical     102.5 mW      102.7 mW      84.7 mW       72.5 mW
-static IR drop, strap feed   0.114%        0.114%        0.081%        0.101%
-clk latency and skew, slow   1.477, 0.120  1.480, 0.119  2.003, 0.151  1.765, 0.149
+setup slack, slow corner     +0.778 ns     +0.217 ns     +0.379 ns     +0.398 ns
+hold slack, fast corner      +0.072 ns     +0.072 ns     +0.069 ns     +0.070 ns
+power, workload, typical     101.9 mW      102.1 mW      84.9 mW       72.4 mW
+static IR drop, strap feed   0.113%        0.113%        0.152%        0.112%
+clk latency and skew, slow   1.564, 0.107  1.567, 0.106  1.882, 0.133  2.009, 0.200
                              ns            ns            ns            ns
-largest arc gap of the views 7.8 ps        7.9 ps        38.6 (38.7)   7.7 ps
+largest arc gap of the views 38.0 ps       38.0 ps       6.8 ps        7.5 ps
 ============================ ============= ============= ============= =============
 
-The views of the grade and ECO 3 hold the hold constraints of tol_tvalid up
-to 38.7 ps above the layout's own timing (slow corner, 16.1 ps at the fast
-one), which is pessimistic for the chip; every other arc lies within
-10 ps or 2%. The pins keep their edges, layers and order. The base's and
-ECO 2's moved as section 3 gives. In the grade, ECO 3 and the derivative
-the north and east pins stay where section 13 gives them, and the live\_
-group with isp_clk lies 20.16 um (grade, ECO 3) and 7.56 um (derivative)
-further south. build/handoff/LEVEL/LEVEL_pins.rst holds each level's whole
-table. The supply stripes and the chip's straps are those of release 1.5.
-
+The views of the base and ECO 2 hold the hold constraint of tol_tvalid at
+the falling clk edge 38.0 ps above the layout's own timing (slow corner,
+16.0 and 15.2 ps at the fast one), which is pessimistic for the chip; every
+other arc lies within 10 ps or 2%. The pins keep their edges, layers and
+order. The base's and ECO 2's live\_ group moved as section 3 gives. In the
+grade, ECO 3 and the derivative the north and east pins stay where section
+13 gives them, and the live\_ group with isp_clk lies 5.04 um further
+south (grade, ECO 3, live_tdata from y 966.84 um) and 80.64 um further
+north (derivative, live_tdata from y 999.60 um).
+build/handoff/LEVEL/LEVEL_pins.rst holds each level's whole table. The
+supply stripes and the chip's straps are those of release 1.5.

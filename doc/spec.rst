@@ -304,9 +304,11 @@ Die                               2,245.92 x 1,508.22 um (3.387 mm2)
 
 From release 1.6 on the base keeps the outline of releases 1.0 to 1.5,
 2,246.88 x 1,508.22 um (core 2,226.72 x 1,485.54 um), held fixed in the
-layout settings as the grade and the derivative keep theirs. The configuration's wrap check brings the synthesis to 45,841
-cells, for which the rule gives a die of 3,409,600 um2, over the
-3,400,000 um2 goal. On the fixed core its starting utilization is 48.31%.
+layout settings as the grade and the derivative keep theirs. The
+configuration's wrap check brought the synthesis to 45,841 cells at
+release 1.6, for which the rule gives a die of 3,409,600 um2, over the
+3,400,000 um2 goal, and 48.31% starting utilization on the fixed core.
+Release 1.7's synthesis has 45,739 cells and starts at 48.29% on it.
 
 The count is well above the 31,000 cells that the plan estimated, mostly in
 registers that the function fixes: the header file for two region rows, the

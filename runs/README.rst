@@ -368,3 +368,13 @@ them. The record of each run is the file named in the last column.
      - 0
      - 0.919 / 0.921 / 0.921 / 0.880 / 0.880 / 0.872
      - signoff_report.txt
+   * - relayout of release 1.7
+     - 792d700
+     - all six levels from synthesis to GDS on the working build after the restart and live_tready fixes, with the base's setup slack in hand for ECO 1, each level's sign-off run passing every check but the record, which that commit wrote
+     - +0.778 / +0.219 / +0.217 / +0.379 / +0.379 / +0.398
+     - 0
+     - +0.072 / +0.072 / +0.072 / +0.069 / +0.069 / +0.070
+     - 0
+     - 0
+     - 0.915 / 0.917 / 0.918 / 0.889 / 0.889 / 0.878
+     - restart_ready.rst
