@@ -383,8 +383,8 @@ through a two-flop isp_clk synchronizer, so that live_tready changes only at
 rising isp_clk edges while isp_rst_n is high. The write side enters its
 clear at the second rising isp_clk edge after rst_n falls (the third when
 the fall lies within the synchronizer's setup window), live_tready is low
-from the next edge on, and the live beats taken at the edges before are
-dropped with the FIFO. After rst_n is released, live_tready is low at the
+from the third rising edge on (the fourth), and the live beats taken at the
+edges before are dropped with the FIFO. After rst_n is released, live_tready is low at the
 first two rising isp_clk edges. A pulse of rst_n of any width clears both
 sides of the FIFO, since the read side stays in its clear until the write
 side has entered its own; isp_clk must run for that. The core takes the

@@ -389,8 +389,8 @@ isp_rst_n is active and for the synchronizer's two cycles after it.
 While isp_rst_n is high, live_tready changes only at rising isp_clk edges.
 After rst_n falls, the write side enters its clear at the second rising
 isp_clk edge (the third when the fall lies within the synchronizer's setup
-window), and live_tready is low from the next edge on. The live beats taken
-at the edges before are dropped with the FIFO. After rst_n is released,
+window), so live_tready is low from the third rising edge on (the fourth).
+The live beats taken at the edges before are dropped with the FIFO. After rst_n is released,
 live_tready is low at the first two rising isp_clk edges. A pulse of rst_n
 of any width clears both sides of the FIFO: the read side stays in its
 clear until the write side has entered its own, for which isp_clk must run.

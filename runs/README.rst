@@ -378,3 +378,13 @@ them. The record of each run is the file named in the last column.
      - 0
      - 0.915 / 0.917 / 0.918 / 0.889 / 0.889 / 0.878
      - restart_ready.rst
+   * - clean release 1.7
+     - 792d700
+     - make signoff --release from a clean checkout, six levels, SIGNOFF PASS at each, every own check passed, 53 min 59 s
+     - +0.778 / +0.219 / +0.217 / +0.379 / +0.379 / +0.398
+     - 0
+     - +0.072 / +0.072 / +0.072 / +0.069 / +0.069 / +0.070
+     - 0
+     - 0
+     - 0.915 / 0.917 / 0.918 / 0.889 / 0.889 / 0.878
+     - signoff_report.txt, restart_ready.rst
