@@ -93,7 +93,9 @@ The block keeps the asynchronous fall, the documents tell the chip to
 reset the ISP with the core or to assert rst_n synchronously to isp_clk,
 and the item stays open (signoff/pending, live-ready-sync).
 live-ready-check fails on it. The same test passed on a stand-in block
-whose live_tready falls at the first isp_clk edge, so it can pass.
+whose live_tready falls at the first isp_clk edge, so it can pass. Release
+1.7 closed the item once the locked testbench's port rule allowed the
+synchronizer (restart_ready.rst).
 
 3 ECO 3 on the new grade
 ========================
