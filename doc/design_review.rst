@@ -467,7 +467,7 @@ of release 1.6's; all five hold at every level.
    * - D2
      - rst_n alone cleared the FIFO's write side at once, so live_tready fell asynchronously to isp_clk and could fall inside the setup window of an ISP that is not reset with the core
      - medium
-     - rst_n reaches the write side's clear through a two-flop isp_clk synchronizer (u_isp_core_sync), and isp_rst_n clears it at once, so while isp_rst_n is high live_tready falls at the second rising isp_clk edge after rst_n falls and is low from the third. A flop cleared by rst_n (core_catch_n) holds a pulse of any width until the write side has taken it and holds the read side in its clear until then, so both sides are cleared together; a second flop (isp_clear_q) keeps that hold steady where both end. Release after rst_n is unchanged (interface specification, section 7.3; specification, section 2)
+     - rst_n reaches the write side's clear through a two-flop isp_clk synchronizer (u_isp_core_sync), and isp_rst_n clears it at once, so while isp_rst_n is high live_tready falls just after the second rising isp_clk edge after rst_n falls and is low from the third through the edge after the write side's clear ends. A flop cleared by rst_n (core_catch_n) holds a pulse of any width until the write side has taken it and holds the read side in its clear until then, so both sides are cleared together, except a pulse with no isp_clk edge inside that falls in the cycle after the write side has left its clear, which finds that side with no beat taken since; a second flop (isp_clear_q) keeps that hold steady where both end. Release after rst_n is unchanged (interface specification, section 7.3; specification, section 2)
      - make port-defects, test=core_reset_ready (rst_n falling 0.1 to 3 ns before an isp_clk edge: live_tready high after the first edge, low after the second, changes at isp_clk edges only, low at the first two edges after release; twelve rst_n pulses of 0.3 to 5 ns clear of both clocks' edges or at a random phase, some with a start of stripe held in the FIFO, each clearing the write side and followed by a stripe against the model), on every level's RTL; port-defects-broken (the copy whose write side rst_n clears at once, and the copy without the hold of a short pulse, both fail); the locked testbench's test=reset_core
    * - D3
      - A map under which x wraps modulo 2^32 within a golden row (a11 above about 256 pixels a column in magnitude) passed the configuration check, while the in-field interval of each golden row assumes x does not wrap, so oof, the defect flags and oof_count were wrong

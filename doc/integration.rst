@@ -380,14 +380,11 @@ isp_rst_n   isp_clk   clears the live FIFO and, once the core is out of
 
 A core reset alone leaves the ISP running, and reaches the FIFO's write side
 through a two-flop isp_clk synchronizer, so that live_tready changes only at
-rising isp_clk edges while isp_rst_n is high. The write side enters its
-clear at the second rising isp_clk edge after rst_n falls (the third when
-the fall lies within the synchronizer's setup window), live_tready is low
-from the third rising edge on (the fourth), and the live beats taken at the
-edges before are dropped with the FIFO. After rst_n is released, live_tready is low at the
-first two rising isp_clk edges. A pulse of rst_n of any width clears both
-sides of the FIFO, since the read side stays in its clear until the write
-side has entered its own; isp_clk must run for that. The core takes the
+rising isp_clk edges while isp_rst_n is high. The edges at which the write
+side's clear begins and ends, the edges at which live_tready is low, and the
+falls of rst_n that count, for short and close pulses too, are given in the
+interface specification, section 7.3. A pulse of rst_n of any width leaves
+both sides of the FIFO cleared; isp_clk must run for that. The core takes the
 abort from the FIFO read side's synchronized clear, which lasts until the
 second clk edge after the release, so an ISP reset pulse of any width
 aborts. At power-up both pins

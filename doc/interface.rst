@@ -389,11 +389,18 @@ isp_rst_n is active and for the synchronizer's two cycles after it.
 While isp_rst_n is high, live_tready changes only at rising isp_clk edges.
 After rst_n falls, the write side enters its clear at the second rising
 isp_clk edge (the third when the fall lies within the synchronizer's setup
-window), so live_tready is low from the third rising edge on (the fourth).
-The live beats taken at the edges before are dropped with the FIFO. After rst_n is released,
-live_tready is low at the first two rising isp_clk edges. A pulse of rst_n
-of any width clears both sides of the FIFO: the read side stays in its
-clear until the write side has entered its own, for which isp_clk must run.
+window) and leaves it at the second edge after rst_n is released, but not
+before the second edge after it entered. live_tready is low from the edge
+after the clear begins through the edge after it ends, and the live beats
+taken at the edges before the clear are dropped with the FIFO. A fall of
+rst_n while a clear is due or lasts, or in the isp_clk cycle after one has
+ended, counts only if rst_n is still low at the next rising isp_clk edge.
+One that counts during a clear keeps that clear to the second edge after
+its release, and one after a clear begins a new one as above. A pulse of
+rst_n of any width thus clears both sides of the FIFO: the read side stays
+in its clear until the write side has entered its own, for which isp_clk
+must run, and a pulse that does not count finds the write side in its clear
+or about to enter it, or with no beat taken since it left it.
 
 ================ ==========================================================
 Reset            Effect

@@ -63,7 +63,10 @@ edges while the ISP runs through a core reset. A flop on isp_clk
 (core_catch_n), cleared by rst_n, holds a core reset of any width until the
 write side's clear has taken it, and holds the read side in its clear until
 then; a second flop (isp_clear_q) keeps that hold steady at the edge where
-both end. Either reset thus clears both sides of the FIFO. The core sees an ISP
+both end. A pulse that falls in the isp_clk cycle after the write side has
+left its clear, with no rising isp_clk edge inside, is not held and does not
+clear the write side, which has then taken no beat since its clear. Either
+reset thus leaves both sides of the FIFO cleared. The core sees an ISP
 reset through a two-flop synchronizer of the FIFO read side's clear, which
 holds a reset pulse of any width until the second clk edge after its
 release. Its falling edge, while the core is out of reset, is the abort: a
