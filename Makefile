@@ -573,24 +573,27 @@ config-check-broken: $(CONFIG_RTL) tb/gtd_model_pkg.sv tb/unit/config_check_tb.s
 # width give one abort record each and a clean restart, maps that wrap give
 # error code 5 and leave the next stripe intact, a start of stripe taken any
 # number of cycles after the restart configuration's last beat starts the
-# restart stripe, and live_tready follows a core reset alone at isp_clk
-# edges, with pulses of rst_n of any width clearing the live FIFO on both
-# sides. The broken copies are the block before those fixes: the core's
+# restart stripe, a configuration whose last beat was taken before a further
+# ISP reset fell is cleared by its abort while a restart configuration taken
+# after the fall is kept, and live_tready follows a core reset alone at
+# isp_clk edges, with pulses of rst_n of any width clearing the live FIFO on
+# both sides. The broken copies are the block before those fixes: the core's
 # synchronizer of the ISP reset on the pin, the parser without code 5, the
-# parser that ends the dropping only once the wrap check is done, the write
-# side cleared at once by rst_n, and the write side's synchronizer without
-# the hold of a short pulse.
+# parser that ends the dropping only once the wrap check is done, the parser
+# that keeps a configuration taken before the fall, the write side cleared at
+# once by rst_n, and the write side's synchronizer without the hold of a
+# short pulse; and one that clears a configuration taken after the fall.
 PORT_RTL   ?= $(RTL_LIST)
 PORT_DIR   ?= $(BUILD)/unit
 PORT_CLK   ?= $(if $(GRADE),6.666,7.518)
-PORT_TESTS := short_isp_reset wrap_x wrap_y_row wrap_y_rows restart_sos core_reset_ready
+PORT_TESTS := short_isp_reset wrap_x wrap_y_row wrap_y_rows restart_sos second_reset core_reset_ready
 PORT_TOP    = $(filter %/mirandela.sv,$(PORT_RTL))
 PORT_PARSER = $(filter %/tol_parser.sv,$(PORT_RTL))
 PORT_TB     = $(dir $(PORT_TOP))../tb
 # $(call port_run,RTL FILES,TEST,LOG)
 port_run   = $(call simulate,port_defects_tb,$(CELL_MODELS) $(PORT_TB)/gtd_model_pkg.sv $(PORT_TB)/gtd_stim_pkg.sv \
                  $(1) tb/unit/port_defects_tb.sv,$(3),+test=$(2) +clk_ns=$(PORT_CLK) +isp_ns=6.666)
-port_lines = grep -E '^(FAIL|abort records|restart stripes|PORT TEST)' $(1) | head -8 || tail -20 $(1)
+port_lines = grep -E '^(FAIL|abort records|restart stripes|stripes after|PORT TEST)' $(1) | head -8 || tail -20 $(1)
 port_pass  = [ "$$(tail -1 $(1))" = 'PORT TEST PASS' ]
 # $(call port_broken,SOURCE,COPY,SED SCRIPT,WHAT): makes COPY and fails unless it differs
 port_broken = sed -e $(3) $(1) > $(2) && if cmp -s $(1) $(2); then echo "the broken copy $(4) was not made"; exit 1; fi
@@ -614,6 +617,8 @@ port-defects-broken: $(PORT_RTL) tb/unit/port_defects_tb.sv
 	@$(call port_broken,$(PORT_TOP),$(PORT_DIR)/mirandela_broken.sv,'s/^\( *\.d *(\)fifo_rd_rst_n\()\)/\1isp_rst_n\2/',with the abort on the pin)
 	@$(call port_broken,$(PORT_PARSER),$(PORT_DIR)/tol_parser_broken.sv,'s/^\( *end else if (\)wrap_found\() begin\)/\11'"'"'b0\2/',without code 5)
 	@$(call port_broken,$(PORT_PARSER),$(PORT_DIR)/tol_parser_late.sv,'s/^\( *assign restart_wait *= \).*;/\11'"'"'b0;/; s/^\( *end else if (\)restart_head\() begin\)/\1config_accept\2/',that ends the dropping after the check)
+	@$(call port_broken,$(PORT_PARSER),$(PORT_DIR)/tol_parser_kept.sv,'s/^\( *assign \(head\|skid\)_before = \).*;/\11'"'"'b0;/',that keeps a configuration taken before the fall)
+	@$(call port_broken,$(PORT_PARSER),$(PORT_DIR)/tol_parser_cleared.sv,'s/(restart_all && \(head\|skid\)_age\[1\])/restart_all/',that clears one taken after the fall)
 	@$(call port_broken,$(PORT_TOP),$(PORT_DIR)/mirandela_async.sv,'s/^\( *assign isp_side_rst_n = test_mode ? either_rst_n : \)isp_clear_n;/\1either_rst_n;/',with the write side cleared at once)
 	@$(call port_broken,$(PORT_TOP),$(PORT_DIR)/mirandela_nohold.sv,'s/^\( *\.d *(\)rst_n & core_taken\()\)/\1rst_n\2/; s/^\( *\.rst_in_n *(\)either_rst_n & (core_taken | test_mode)\()\)/\1either_rst_n\2/',without the hold of a short pulse)
 	@$(call port_must_fail,$(patsubst $(PORT_TOP),$(PORT_DIR)/mirandela_broken.sv,$(PORT_RTL)),short_isp_reset,$(PORT_DIR)/port_broken_reset.log,the copy whose synchronizer samples the pin)
@@ -621,6 +626,8 @@ port-defects-broken: $(PORT_RTL) tb/unit/port_defects_tb.sv
 	    $(call port_must_fail,$(patsubst $(PORT_PARSER),$(PORT_DIR)/tol_parser_broken.sv,$(PORT_RTL)),$$test,$(PORT_DIR)/port_broken_$$test.log,the copy without code 5); \
 	 done
 	@$(call port_must_fail,$(patsubst $(PORT_PARSER),$(PORT_DIR)/tol_parser_late.sv,$(PORT_RTL)),restart_sos,$(PORT_DIR)/port_broken_restart_sos.log,the copy that ends the dropping after the check)
+	@$(call port_must_fail,$(patsubst $(PORT_PARSER),$(PORT_DIR)/tol_parser_kept.sv,$(PORT_RTL)),second_reset,$(PORT_DIR)/port_broken_second_kept.log,the copy that keeps a configuration taken before the fall)
+	@$(call port_must_fail,$(patsubst $(PORT_PARSER),$(PORT_DIR)/tol_parser_cleared.sv,$(PORT_RTL)),second_reset,$(PORT_DIR)/port_broken_second_cleared.log,the copy that clears one taken after the fall)
 	@$(call port_must_fail,$(patsubst $(PORT_TOP),$(PORT_DIR)/mirandela_async.sv,$(PORT_RTL)),core_reset_ready,$(PORT_DIR)/port_broken_ready_async.log,the copy whose write side rst_n clears at once)
 	@$(call port_must_fail,$(patsubst $(PORT_TOP),$(PORT_DIR)/mirandela_nohold.sv,$(PORT_RTL)),core_reset_ready,$(PORT_DIR)/port_broken_ready_nohold.log,the copy without the hold of a short pulse)
 	@echo "the port tests failed on every broken copy, as they must"

@@ -76,6 +76,53 @@ module tol_parser (
   assign accept    = tol_tvalid && tol_tready;
   assign skid_fill = accept && head_valid && !consume;
 
+  // An abort reaches the parser at the third rising clk edge after isp_rst_n
+  // falls, so a beat that is two edges old in the abort's cycle was taken
+  // before the fall, and one taken at the two edges before the abort's, or
+  // at that edge, was taken after it. When the fall lies in the setup window
+  // of the ISP reset's synchronizer the abort comes at the fourth edge, and
+  // a beat taken at the first edge after the fall counts as taken before it.
+  // Each entry counts its age up to two edges and keeps the mark of a beat
+  // taken before the fall of an ISP reset that an abort has ended. The ages
+  // are thermometer codes: bit 0 is set from the first edge after the beat
+  // was taken, bit 1 from the second.
+  logic [1:0] head_age;
+  logic [1:0] skid_age;
+  logic       head_old;
+  logic       skid_old;
+  logic       head_before;
+  logic       skid_before;
+
+  assign head_before = head_old || (restart_all && head_age[1]);
+  assign skid_before = skid_old || (restart_all && skid_age[1]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_age <= '0;
+      head_old <= 1'b0;
+      skid_age <= '0;
+      skid_old <= 1'b0;
+    end else begin
+      if (consume && skid_valid) begin
+        head_age <= {skid_age[0], 1'b1};
+        head_old <= skid_before;
+      end else if (accept && (consume || !head_valid)) begin
+        head_age <= '0;
+        head_old <= 1'b0;
+      end else begin
+        head_age <= {head_age[0], 1'b1};
+        head_old <= head_before;
+      end
+      if (skid_fill) begin
+        skid_age <= '0;
+        skid_old <= 1'b0;
+      end else begin
+        skid_age <= {skid_age[0], 1'b1};
+        skid_old <= skid_before;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
@@ -134,14 +181,16 @@ module tol_parser (
   assign is_header    = head_kind == KIND_HEADER;
   assign is_tolerance = head_kind == KIND_TOLERANCE;
 
-  // A configuration waits while the shadow or the owed queue is occupied
+  // A configuration waits while the shadow or the owed queue is occupied.
+  // The last beat of one that an abort has cleared is dropped at once.
   assign config_room    = !cfg_valid && !owed_next_valid;
   assign header_room    = !hdr_valid[header_slot];
   assign tolerance_keep = !resync && owed_valid && !owed_drop;
 
   always_comb begin
     unique case (head_kind)
-      KIND_CONFIG:    consume = head_valid && config_room && (config_beat != 2'd3 || wrap_done);
+      KIND_CONFIG:    consume = head_valid && ((head_old && config_beat == 2'd3)
+                                               || (config_room && (config_beat != 2'd3 || wrap_done)));
       KIND_HEADER:    consume = head_valid && (resync || header_drop || header_room);
       KIND_TOLERANCE: consume = head_valid && (!tolerance_keep || !fifo_full);
       default:        consume = head_valid;
@@ -165,7 +214,7 @@ module tol_parser (
 
   assign config_last    = consume && is_config && config_beat == 2'd3;
   assign config_restart = head_data[32];
-  assign config_accept  = config_last && (!resync || config_restart);
+  assign config_accept  = config_last && !head_old && (!resync || config_restart);
   assign config_rows    = head_data[23:16];
 
   // Lowest failing code first, the codes end at 5
@@ -327,13 +376,19 @@ module tol_parser (
   // gives, so the dropping ends as soon as its last beat stands at the head,
   // while the wrap check runs on. A start of stripe taken on the stream after
   // that beat reaches the ring writer a few cycles after the dropping has
-  // ended. An abort that comes while the beat waits at the head starts no
-  // dropping, since the beat is taken after the abort; one taken in the
-  // abort's cycle is cleared with the shadow.
+  // ended. A configuration whose last beat was taken on tol_ before
+  // isp_rst_n fell is cleared by the abort, as the shadow is, whatever its
+  // restart bit and whether its check has ended: the abort starts the
+  // dropping, and the beat is dropped. An abort that comes while the last
+  // beat of a restart configuration taken after the fall waits at the head
+  // starts no dropping, and that configuration is accepted once its check
+  // has ended. A last beat consumed in the abort's cycle was taken before
+  // the fall, since the check takes 30 cycles, and is cleared with the
+  // shadow.
   logic restart_head;
   logic restart_wait;
 
-  assign restart_head = head_valid && is_config && config_beat == 2'd3 && config_restart;
+  assign restart_head = head_valid && is_config && config_beat == 2'd3 && config_restart && !head_before;
   assign restart_wait = restart_head && !consume;
 
   always_ff @(posedge clk or negedge rst_n) begin

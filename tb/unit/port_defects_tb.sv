@@ -18,7 +18,7 @@ module port_defects_tb;
   localparam int  READY_PCT    = 90;
   localparam int  FAIL_LINES   = 30;
   localparam int  WRAP_CODE    = 5;
-  localparam real RUN_LIMIT_NS = 6.0e6;
+  localparam real RUN_LIMIT_NS = 1.2e7;
   localparam real EDGE_MARGIN  = 0.05;
 
   // ---------------------------------------------------------------------------
@@ -754,6 +754,188 @@ module port_defects_tb;
     $display("restart stripes matched for %0d of %0d cases", matched_count, 2 * DELAYS);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // A restart configuration and a further ISP reset
+  // ---------------------------------------------------------------------------
+
+  // Interface specification, section 7.3: a configuration whose last beat
+  // was taken on tol_ before isp_rst_n fell is cleared by the abort, whatever
+  // its restart bit, and a configuration with restart = 1 whose last beat is
+  // taken after the fall is the restart configuration. After a first ISP
+  // reset and its abort record, stripe A's restart configuration, header
+  // groups and tolerance beats are sent, its last configuration beat taken at
+  // clk edge k. isp_rst_n falls again between edges k + d and k + d + 1,
+  // before any of A's live data is sent. For d >= 0 the tolerance source
+  // sends nothing more of A, and after the second abort record it sends
+  // stripe B's restart configuration (another map), B's header groups and
+  // tolerance beats and then stripe C with restart = 0; the ISP is restarted
+  // with B's live stripe once B's last configuration beat has been taken, and
+  // then C's. For d < 0, A's last configuration beat is taken at the -d-th
+  // edge after the fall, before the abort takes effect at the third edge for
+  // d = -1 and -2, at that edge for d = -3 and after it for d = -4: A is the
+  // restart stripe, and B and C follow it as ordinary stripes.
+  localparam int SECOND_FIRST  = -4;
+  localparam int SECOND_LAST   = 40;
+  localparam int CONFIG_LIMIT  = 20000;
+
+  task automatic second_reset_case(int delay, output bit matched);
+    gtd_job  prior;
+    gtd_job  first;
+    gtd_job  second;
+    gtd_job  normal;
+    int      failures_before;
+    int      owed_aborts;
+    int      fall_edge;
+    longint  start;
+    realtime planned;
+    real     phase;
+    bit      done;
+    bit      fallen;
+    string   place;
+
+    failures_before = failures;
+    place = $sformatf("d = %0d", delay);
+
+    // A running stripe, ended by the first ISP reset
+    prior = map_job(rng.uniform(-1.5, 1.5), rng.uniform(2.0, 6.0), rng.uniform(0.0, 3.0), 1);
+    assign_id(prior);
+    expect_model(prior);
+    send_tolerance(prior);
+    send_live(prior);
+    last_move = cycle;
+    done      = 1'b1;
+    while (done && taken[prior.id] < 20) begin
+      @(posedge clk);
+      done = !stalled($sformatf("%s, stripe before the first ISP reset", place));
+    end
+    if (!done) begin
+      matched = 1'b0;
+      reset_both();
+      return;
+    end
+    owed_aborts = aborts_seen + 1;
+    @(posedge clk);
+    #(rng.uniform(0.3, clk_ns - 0.3));
+    isp_rst_n = 1'b0;
+    aborts_owed++;
+    live_queue.delete();
+    wait_clk(4);
+    #(rng.uniform(0.3, 3.0));
+    isp_rst_n = 1'b1;
+    start = cycle;
+    while (aborts_seen < owed_aborts && cycle - start < ABORT_LIMIT) @(posedge clk);
+    if (aborts_seen < owed_aborts) begin
+      fail($sformatf("%s: expected the first abort record within %0d clk cycles, saw none", place, ABORT_LIMIT));
+      aborts_owed = 0;
+    end
+
+    // Stripe A: its fourth configuration beat waits at the source until the
+    // rest of the stream before it has been taken
+    first  = restart_of(map_job(rng.uniform(-1.5, 1.5), rng.uniform(2.0, 6.0), rng.uniform(0.0, 3.0), 1));
+    second = restart_of(map_job(rng.uniform(-1.5, 1.5), rng.uniform(2.0, 6.0), rng.uniform(0.0, 3.0), 2));
+    normal = map_job(rng.uniform(-1.5, 1.5), rng.uniform(2.0, 6.0), rng.uniform(0.0, 3.0), 1);
+    assign_id(first);
+    assign_id(second);
+    assign_id(normal);
+    hold_mark = first.id + 1;
+    tol_hold  = 1'b1;
+    send_tolerance(first);
+    start = cycle;
+    while (!(tol_queue.size() > 0 && tol_queue[0].mark == hold_mark && !tol_tvalid)
+           && cycle - start < ABORT_LIMIT) @(posedge clk);
+
+    // Edges counted from 0: the hold is released after edge 2, so that the
+    // fourth beat is offered at edge 3 and taken at edge 4 (edge k), and
+    // isp_rst_n falls after edge 4 + d
+    owed_aborts = aborts_seen + 1;
+    fall_edge   = 4 + delay;
+    phase       = rng.uniform(0.1, 1.0);
+    fallen      = 1'b0;
+    for (int j = 0; j <= 4 || !fallen; j++) begin
+      @(posedge clk);
+      if (j == 0) planned = $realtime + 4.0 * clk_ns;
+      #0.05;
+      if (j == 2) tol_hold = 1'b0;
+      if (j == fall_edge) begin
+        #(phase - 0.05);
+        isp_rst_n = 1'b0;
+        aborts_owed++;
+        live_queue.delete();
+        if (delay >= 0) tol_queue.delete();
+        fallen = 1'b1;
+        fork
+          begin
+            wait_clk(4);
+            #(rng.uniform(0.3, 3.0));
+            isp_rst_n = 1'b1;
+          end
+        join_none
+      end
+    end
+    wait (isp_rst_n === 1'b1);
+    start = cycle;
+    while (aborts_seen < owed_aborts && cycle - start < ABORT_LIMIT) @(posedge clk);
+    if (aborts_seen < owed_aborts) begin
+      fail($sformatf("%s: expected the second abort record within %0d clk cycles, saw none", place, ABORT_LIMIT));
+      aborts_owed = 0;
+    end
+    place = $sformatf("%s: A's last configuration beat taken at %0.3f ns (planned %0.3f), isp_rst_n fell at %0.3f ns",
+                      place, mark_time, planned, planned + delay * clk_ns + phase);
+    if (marks_done < first.id + 1 || mark_time < planned - 0.01 || mark_time > planned + 0.01)
+      fail($sformatf("%s: A's last configuration beat was not taken at the planned edge", place));
+
+    // B, then C; for d < 0 A runs first, and the ISP is restarted with it at
+    // once, since its last configuration beat has been taken
+    if (delay < 0) expect_model(first);
+    expect_model(second);
+    expect_model(normal);
+    send_tolerance(second);
+    send_tolerance(normal);
+    if (delay < 0) send_live(first);
+    start = cycle;
+    while (marks_done < second.id + 1 && cycle - start < CONFIG_LIMIT) @(posedge clk);
+    if (marks_done < second.id + 1) begin
+      fail($sformatf("%s: B's last configuration beat was not taken within %0d clk cycles (tol_tready %b, res_tvalid %b)",
+                     place, CONFIG_LIMIT, tol_tready, res_tvalid));
+      matched = 1'b0;
+      $display("%s: B's configuration was not taken", place);
+      reset_both();
+      return;
+    end
+    wait_clk(rng.range(0, 40));
+    send_live(second);
+    send_live(normal);
+    wait_done($sformatf("%s, stripes after the second ISP reset", place), done);
+    if (delay < 0 && done && taken[first.id] != (GROUP_BEATS + REGIONS) * first.region_rows)
+      fail($sformatf("%s: expected %0d beats of A, saw %0d", place,
+                     (GROUP_BEATS + REGIONS) * first.region_rows, taken[first.id]));
+    if (delay >= 0 && taken[first.id] != 0)
+      fail($sformatf("%s: expected no beat of A, saw %0d", place, taken[first.id]));
+    if (done && taken[second.id] != (GROUP_BEATS + REGIONS) * second.region_rows)
+      fail($sformatf("%s: expected %0d beats of B, saw %0d", place,
+                     (GROUP_BEATS + REGIONS) * second.region_rows, taken[second.id]));
+    if (done && taken[normal.id] != (GROUP_BEATS + REGIONS) * normal.region_rows)
+      fail($sformatf("%s: expected %0d beats of C, saw %0d", place,
+                     (GROUP_BEATS + REGIONS) * normal.region_rows, taken[normal.id]));
+    matched = done && failures == failures_before;
+    $display("%s: %s %s", place, (delay < 0) ? "A, B and C" : "B and C",
+             matched ? "matched the model" : "failed");
+    tol_hold = 1'b0;
+    if (!matched) reset_both();
+  endtask
+
+  task automatic test_second_reset();
+    int matched_count;
+    bit matched;
+    matched_count = 0;
+    for (int d = SECOND_FIRST; d <= SECOND_LAST; d++) begin
+      second_reset_case(d, matched);
+      if (matched) matched_count++;
+    end
+    $display("stripes after a second ISP reset matched for %0d of %0d cases",
+             matched_count, SECOND_LAST - SECOND_FIRST + 1);
+  endtask
+
   // live_tready changes at isp_clk edges only
   bit      ready_watch = 1'b0;
   int      ready_moves = 0;
@@ -931,6 +1113,7 @@ module port_defects_tb;
                                    map_job(1.0, 2.0, 1.0, 2));
       "core_reset_ready": test_core_reset_ready();
       "restart_sos":      test_restart_sos();
+      "second_reset":     test_second_reset();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
