@@ -9,7 +9,10 @@ every wire and via that still serves a pin they keep. The via on a lost pin
 goes, and then every wire or via that touches nothing else of the net, and
 every via that the rest meets on one of its layers only, until none is
 left. Wiring above Metal3 must not change, nor may a kept pin lose
-its way to the others. Exits 1 on anything it cannot read or check."""
+its way to the others: where the cut reaches a piece above Metal3, that
+piece stays, with the Metal3 pieces that land its vias, and the rest of
+the branch is cut back to them, so the net keeps an open stub there. Exits
+1 on anything it cannot read or check."""
 
 import argparse
 import re
@@ -155,8 +158,14 @@ def main():
                     met |= parts[i][1] & parts[j][1]
             return len(met) < 2
 
+        # Pieces above Metal3 stay, and so do the Metal3 pieces on which their
+        # vias land, so that no via keeps only its landing
+        held = {i for i in alive if max(parts[i][1]) > HELD_ABOVE}
+        held |= {i for i in alive if parts[i][1] == {HELD_ABOVE}
+                 and any(touch(parts[i], parts[j]) for j in held)}
+
         while True:
-            leaves = [i for i in alive if i not in anchors
+            leaves = [i for i in alive if i not in anchors and i not in held
                       and (sum(touch(parts[i], parts[j]) for j in alive if j != i) <= 1 or dangling(i))]
             if not leaves:
                 break
@@ -174,9 +183,6 @@ def main():
         if not anchors <= reached:
             fail(f'net {name}: the wiring left does not join its {len(kept_pins)} pins')
         gone = [parts[i] for i in range(len(parts)) if i not in alive]
-        high = [p for p in gone if max(p[1]) > HELD_ABOVE]
-        if high:
-            fail(f'net {name}: trimming would remove wiring above Metal{HELD_ABOVE}')
 
         # The routing text again, without the statements that went
         statements = re.split(r'(\+ ROUTED |\n\s*NEW )', routing)
@@ -186,8 +192,11 @@ def main():
             fail(f'net {name}: nothing of its wiring is left')
         # The statement before the closing semicolon keeps its space
         nets[name] = (header, '\n      + ROUTED ' + '\n      NEW '.join(b.rstrip() for b in body) + ' ')
+        stub = [i for i in held if i not in anchors
+                and sum(touch(parts[i], parts[j]) for j in alive if j != i) <= 1]
         report.append(f'{name}: {len(gone)} of {len(parts)} pieces cut back from {" ".join(instances)}, '
-                      f'layers {" ".join(sorted({str(l) for p in gone for l in p[1]}))}')
+                      f'layers {" ".join(sorted({str(l) for p in gone for l in p[1]}))}'
+                      + (f', an open stub kept on Metal{HELD_ABOVE} and above ({len(stub)} end pieces)' if stub else ''))
 
     section = '\n'.join(nets[n][0] + nets[n][1] + ';' for n in order) + '\n'
     with open(args.out, 'w') as out:

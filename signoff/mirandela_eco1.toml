@@ -21,13 +21,14 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopVia1", "TopMetal1"]
 # Start cells that the change moved or removed, as the frozen check names
 # them: the moved and removed lines of build/eco1/flow/reports/eco.cells.rpt,
-# printed by scripts/frozen_except.py. Legalization moves a fanout buffer
-# beside the patch's new cells, and the patch removes an old inverter of a
-# cone that it changes (eco_removals in build/eco1/flow/patch.tcl).
+# printed by scripts/frozen_except.py. The patch removes four old inverters
+# of the cones that it changes (eco_removals in build/eco1/flow/patch.tcl),
+# and legalization moves no old cell.
 except = [
-    "fanout12554", "rebuffer3043"
+    "rebuffer13571", "rebuffer2768", "rebuffer2790",
+    "rebuffer2972"
 ]
-reason = "legalization moves one old buffer beside the new cells, and the patch replaces one old inverter of the cone that it changes"
+reason = "the patch replaces four old inverters of the cones that it changes"
 
 # ------------------------------------------------------------------------------
 # Size of the change

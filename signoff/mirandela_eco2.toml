@@ -24,25 +24,21 @@ layers = ["TopVia1", "TopMetal1"]
 # scripts/frozen_except.py. They are the old gates of the end points patched
 # through their own inputs, left without loads and swept.
 except = [
-    "u_region_stats._4829_", "u_result_packer.rebuffer10196", "u_result_packer._3679_",
-    "u_result_packer._3680_", "u_result_packer._3715_", "u_result_packer._3771_",
-    "u_result_packer._3772_", "u_result_packer._3832_", "u_result_packer._3833_",
-    "u_result_packer._4024_", "u_result_packer._4025_", "u_result_packer._4064_",
-    "u_result_packer._4065_", "u_result_packer._4097_", "u_result_packer._4136_",
-    "u_result_packer._4174_", "u_result_packer._4175_", "u_result_packer._4209_",
-    "u_result_packer._4210_", "u_result_packer._4242_", "u_result_packer._4243_",
-    "u_result_packer._4274_", "u_result_packer._4275_", "u_result_packer._4315_",
-    "u_result_packer._4316_", "u_result_packer._4385_", "u_result_packer._4386_",
-    "u_result_packer._4420_", "u_result_packer._4421_", "u_result_packer._4459_",
-    "u_result_packer._4460_", "u_result_packer._4500_", "u_result_packer._4501_",
-    "u_result_packer._4534_", "u_result_packer._4535_", "u_result_packer._4568_",
-    "u_result_packer._4600_", "u_result_packer._4601_", "u_result_packer._4634_",
-    "u_result_packer._4666_", "u_result_packer._4667_", "u_result_packer._4698_",
-    "u_result_packer._4768_", "u_result_packer._4769_", "u_result_packer._4829_",
-    "u_result_packer._4830_", "u_result_packer._4868_", "u_result_packer._4869_",
-    "u_result_packer._4904_", "u_result_packer._4905_", "u_result_packer._4937_",
-    "u_result_packer._4938_", "u_result_packer._4969_", "u_result_packer._4970_",
-    "u_result_packer.fanout12829"
+    "u_region_stats._4813_", "u_result_packer.rebuffer10322", "u_result_packer.remap14566",
+    "u_result_packer.remap14567", "u_result_packer._3764_", "u_result_packer._3907_",
+    "u_result_packer._3908_", "u_result_packer._4027_", "u_result_packer._4074_",
+    "u_result_packer._4075_", "u_result_packer._4109_", "u_result_packer._4110_",
+    "u_result_packer._4144_", "u_result_packer._4187_", "u_result_packer._4220_",
+    "u_result_packer._4221_", "u_result_packer._4252_", "u_result_packer._4253_",
+    "u_result_packer._4288_", "u_result_packer._4325_", "u_result_packer._4393_",
+    "u_result_packer._4394_", "u_result_packer._4426_", "u_result_packer._4459_",
+    "u_result_packer._4460_", "u_result_packer._4501_", "u_result_packer._4502_",
+    "u_result_packer._4533_", "u_result_packer._4534_", "u_result_packer._4570_",
+    "u_result_packer._4605_", "u_result_packer._4644_", "u_result_packer._4645_",
+    "u_result_packer._4678_", "u_result_packer._4679_", "u_result_packer._4710_",
+    "u_result_packer._4780_", "u_result_packer._4781_", "u_result_packer._4844_",
+    "u_result_packer._4878_", "u_result_packer._4919_", "u_result_packer._4920_",
+    "u_result_packer._4953_", "u_result_packer._4954_", "u_result_packer._4988_"
 ]
 reason = "the patch replaces the cones of the defect flags in the result FIFO and of row_end, and sweeps the old gates that it leaves without loads"
 
