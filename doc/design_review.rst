@@ -36,8 +36,9 @@ the reading of release 1.3. Row T1 comes from the reading of release 1.4,
 and rows M1 to M4 from a review of the six-macro derivative
 mirandela_150_pp512 (specification, section 11) against the requirements
 and the landed design. Rows D1 to D4 come from a check of release 1.5's
-ports against the interface specification, and row D5 from the same check
-of release 1.6's; all five hold at every level.
+ports against the interface specification, row D5 from the same check of
+release 1.6's and row D6 from the same check of release 1.7's; all six hold
+at every level.
 
 .. list-table::
    :header-rows: 1
@@ -482,5 +483,10 @@ of release 1.6's; all five hold at every level.
    * - D5
      - With the wrap check of D3 and D4, the restart configuration's last beat waited at the head of the parser for the check, about 30 cycles, and the dropping after an abort ended only once the configuration was accepted, so a live start of stripe taken within about 27 clk cycles of that beat was dropped with its whole stripe, and the next live stripe was taken as the restart stripe
      - high
-     - The dropping ends as soon as the last beat of a configuration with restart = 1 stands at the head of the parser, while the check runs on, since such a configuration ends the dropping whatever its check gives; an abort that comes while the beat waits there starts no dropping (interface specification, section 7.3)
+     - The dropping ends as soon as the last beat of a configuration with restart = 1 stands at the head of the parser, while the check runs on, since such a configuration ends the dropping whatever its check gives; an abort that comes while the beat waits there starts no dropping when the beat was taken after isp_rst_n fell (row D6; interface specification, section 7.3)
      - make port-defects, test=restart_sos (a start of stripe taken 0 to 40 clk cycles after the restart configuration's last beat, the configuration sent after the abort record or as soon as isp_rst_n is asserted: 40 restart stripes against the model), on every level's RTL; port-defects-broken (the copy that ends the dropping when the configuration is accepted fails for d = 0 to 26)
+   * - D6
+     - With the wrap check of D3, a configuration's last beat waits about 30 cycles at the head of the parser, and the abort cleared the shadow register but not a configuration still waiting there. A restart configuration whose last beat was taken just before a further ISP reset was accepted after that reset's abort, and the next restart configuration then waited behind it for ever with tol_tready low; a restart stripe started anyway ran with the old configuration
+     - high
+     - Each entry of the parser's input registers counts its age up to two clk edges. The abort reaches the parser at the third edge after isp_rst_n falls, so an entry two edges old in the abort's cycle was taken before the fall: a configuration whose last beat it is, is dropped at once, whatever its restart bit and whether its check has ended, and does not end the dropping. A restart configuration whose last beat is taken after the fall stays the restart configuration (interface specification, section 7.3)
+     - make port-defects, test=second_reset (after a first ISP reset and its abort record, a restart configuration whose last beat is taken at edge k and a second ISP reset d = -4 to 40 clk cycles later; then the next restart configuration, which must be taken, its stripe and a normal stripe against the model, and for d < 0 the first configuration's stripe as well), on every level's RTL; port-defects-broken (the copy that keeps a configuration taken before the fall fails for d = 0 to 27, and the copy that clears one taken after the fall for d = -2 and -1); test=restart_sos

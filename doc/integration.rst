@@ -234,12 +234,12 @@ scan_en          input  north   Metal4    x 1672.32
 test_mode        input  north   Metal4    x 1675.20
 scan_in[7:0]     input  north   Metal4    x 1678.08 to 1698.24
 scan_out[7:0]    output north   Metal4    x 1701.12 to 1721.28
-live_tdata[31:0] input  west    Metal3    y 989.52 to 1067.64
-live_tuser       input  west    Metal3    y 1070.16
-live_tlast       input  west    Metal3    y 1072.68
-live_tvalid      input  west    Metal3    y 1075.20
-live_tready      output west    Metal3    y 1077.72
-isp_clk          input  west    Metal3    y 1080.24
+live_tdata[31:0] input  west    Metal3    y 1032.36 to 1110.48
+live_tuser       input  west    Metal3    y 1113.00
+live_tlast       input  west    Metal3    y 1115.52
+live_tvalid      input  west    Metal3    y 1118.04
+live_tready      output west    Metal3    y 1120.56
+isp_clk          input  west    Metal3    y 1123.08
 tol_tdata[63:0]  input  east    Metal3    y 263.76 to 422.52
 tol_tuser[1:0]   input  east    Metal3    y 425.04 to 427.56
 tol_tlast        input  east    Metal3    y 430.08
@@ -257,9 +257,9 @@ VSS              inout  stripes TopMetal1 30 x 2.20 wide, x 23.68 to 2216.08
 The south edge has no pin. The LEF blocks Metal1 to TopMetal1 over the whole
 die, and leaves TopMetal2 free for the chip.
 
-The table is that of release 1.7's base and ECO 2 (build/handoff/mirandela,
-working build at commit 792d700). Against release 1.6, the live\_ group
-with isp_clk lies 12.60 um further north. The north and east edges' pins,
+The table is that of release 1.8's base and ECO 2 (build/handoff/mirandela,
+working build at commit f6f80d7). Against release 1.7, the live\_ group
+with isp_clk lies 42.84 um further north. The north and east edges' pins,
 the die and the supply stripes are unchanged.
 
 4 Supply
@@ -403,7 +403,10 @@ stripe's results, and then drops tolerance beats until a configuration with
 restart = 1 and live beats until a start of stripe taken after that
 configuration's last beat. The controlling software must therefore send the
 restart configuration before it restarts the ISP, and may send it as soon
-as isp_rst_n is asserted (interface specification, section 7.3).
+as isp_rst_n is asserted. A configuration whose last beat was taken before
+isp_rst_n fell belongs to the aborted work and is cleared, whatever its
+restart bit, so the restart configuration is the one sent after the fall
+(interface specification, section 7.3).
 
 In test mode (test_mode = 1) the synchronizers are bypassed and both pins
 act directly on every flop.

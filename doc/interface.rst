@@ -430,7 +430,11 @@ otherwise.
 After an abort the controlling software must send the configuration with
 restart = 1 before it restarts the ISP, because live data that arrives
 earlier is dropped. The restart configuration may be sent as soon as
-isp_rst_n is asserted. A start of stripe taken on live\_ after the last beat
+isp_rst_n is asserted. A configuration whose last beat was taken before
+isp_rst_n fell is cleared by the abort, whatever its restart bit and whether
+its check has ended; when the abort takes effect at the fourth edge, a last
+beat taken at the first rising clk edge after the fall counts as taken
+before it. A start of stripe taken on live\_ after the last beat
 of the restart configuration has been taken on tol\_ starts the restart
 stripe; one taken earlier may be dropped. A restart configuration that
 fails its check also ends the dropping, and gets its error record like any

@@ -30,9 +30,10 @@ across a hierarchy of hardened levels arises.
 The RTL was frozen at commit b856d25. Every later change to it needs a reason
 from a report, a review or a failing test. The fixes of review rows D1, D3
 and D4, the abort's synchronizer and the wrap check of the configuration,
-changed it for release 1.6, and those of rows D2 and D5, the write side's
+changed it for release 1.6, those of rows D2 and D5, the write side's
 synchronizer of the core reset and the end of the dropping at the restart
-configuration's last beat, for release 1.7.
+configuration's last beat, for release 1.7, and that of row D6, the abort's
+clear of a configuration taken before the ISP reset fell, for release 1.8.
 
 2 Clocks, resets and modes
 ==========================
@@ -311,7 +312,8 @@ layout settings as the grade and the derivative keep theirs. The
 configuration's wrap check brought the synthesis to 45,841 cells at
 release 1.6, for which the rule gives a die of 3,409,600 um2, over the
 3,400,000 um2 goal, and 48.31% starting utilization on the fixed core.
-Release 1.7's synthesis has 45,739 cells and starts at 48.29% on it.
+Release 1.7's synthesis had 45,739 cells and release 1.8's has 45,878; both
+start at 48.29% on it.
 
 The count is well above the 31,000 cells that the plan estimated, mostly in
 registers that the function fixes: the header file for two region rows, the
