@@ -975,20 +975,20 @@ The derivative has no ECO level. A later metal-only change of it would
 start from its own routed layout, as ECO 3 starts from the grade's.
 
 
-14 Release 1.7
+14 Release 1.8
 ==============
 
-Release 1.7 changes the RTL that every level shares (interface
-specification, sections 4.3 and 7.3). A live start of stripe taken at any
-time after the restart configuration's last beat starts the restart
-stripe, and live_tready follows a core reset alone at isp_clk edges
-(section 6). No port, beat format or port budget changes. Every level was
-laid out again, on the outline of release 1.6, so every level takes a new
-mask set, with its own views (``make handoff`` on the working build at
-commit 792d700, whose layouts the release run rebuilt byte for byte). The
+Release 1.8 changes the RTL that every level shares (interface
+specification, section 7.3): the abort of an ISP reset clears a
+configuration whose last beat was taken before isp_rst_n fell, whatever
+its restart bit, so the restart configuration is the one sent after the
+fall (section 6). No port, beat format or port budget changes. Every level
+was laid out again, on the outline of release 1.6, so every level takes a
+new mask set, with its own views (``make handoff`` on the working build at
+commit f6f80d7, whose layouts the release run rebuilt byte for byte). The
 figures of sections 2 to 13 that name earlier commits describe the layouts
-of those releases; the table below gives release 1.7's, from the sign-off
-runs recorded in runs/signoff.csv.
+of those releases; the table below gives release 1.8's, from the sign-off
+runs recorded in runs/signoff.csv and ``make check-views`` on those views.
 
 ============================ ============= ============= ============= =============
 Item                         mirandela     mirandela     mirandela_150 mirandela
@@ -996,23 +996,24 @@ Item                         mirandela     mirandela     mirandela_150 mirandela
 ============================ ============= ============= ============= =============
 die, um                      2,246.88 x    the base's    2,208.96 x    2,154.24 x
                              1,508.22                    1,481.76      1,443.96
-setup slack, slow corner     +0.778 ns     +0.217 ns     +0.379 ns     +0.398 ns
-hold slack, fast corner      +0.072 ns     +0.072 ns     +0.069 ns     +0.070 ns
-power, workload, typical     101.9 mW      102.1 mW      84.9 mW       72.4 mW
-static IR drop, strap feed   0.113%        0.113%        0.152%        0.112%
-clk latency and skew, slow   1.564, 0.107  1.567, 0.106  1.882, 0.133  2.009, 0.200
+setup slack, slow corner     +0.769 ns     +0.266 ns     +0.407 ns     +0.375 ns
+hold slack, fast corner      +0.074 ns     +0.074 ns     +0.071 ns     +0.068 ns
+power, workload, typical     101.6 mW      101.7 mW      84.5 mW       72.0 mW
+static IR drop, strap feed   0.086%        0.087%        0.110%        0.100%
+clk latency and skew, slow   1.555, 0.101  1.557, 0.098  1.753, 0.205  2.091, 0.147
                              ns            ns            ns            ns
-largest arc gap of the views 38.0 ps       38.0 ps       6.8 ps        7.5 ps
+largest arc gap of the views 8.3 ps        8.3 ps        7.7 ps        39.4 ps
 ============================ ============= ============= ============= =============
 
-The views of the base and ECO 2 hold the hold constraint of tol_tvalid at
-the falling clk edge 38.0 ps above the layout's own timing (slow corner,
-16.0 and 15.2 ps at the fast one), which is pessimistic for the chip; every
-other arc lies within 10 ps or 2%. The pins keep their edges, layers and
-order. The base's and ECO 2's live\_ group moved as section 3 gives. In the
-grade, ECO 3 and the derivative the north and east pins stay where section
-13 gives them, and the live\_ group with isp_clk lies 5.04 um further
-south (grade, ECO 3, live_tdata from y 966.84 um) and 80.64 um further
-north (derivative, live_tdata from y 999.60 um).
+The views of the derivative hold the hold constraints of tol_tvalid at the
+rising and falling clk edges up to 39.4 ps above the layout's own timing
+(slow corner, 20.8 ps typical and 16.0 ps fast), which is pessimistic for
+the chip; every other arc lies within 10 ps or 2%, and every arc of the
+base's, ECO 2's, the grade's and ECO 3's views does. The pins keep their
+edges, layers and order. The base's and ECO 2's live\_ group moved as
+section 3 gives. In the grade, ECO 3 and the derivative the north and east
+pins stay where section 13 gives them, and the live\_ group with isp_clk
+lies 7.56 um further south (grade, ECO 3, live_tdata from y 964.32 um) and
+15.12 um further north (derivative, live_tdata from y 934.08 um).
 build/handoff/LEVEL/LEVEL_pins.rst holds each level's whole table. The
 supply stripes and the chip's straps are those of release 1.5.

@@ -388,3 +388,23 @@ them. The record of each run is the file named in the last column.
      - 0
      - 0.915 / 0.917 / 0.918 / 0.889 / 0.889 / 0.878
      - signoff_report.txt, restart_ready.rst
+   * - relayout of release 1.8
+     - f6f80d7
+     - all six levels from synthesis to GDS on the working build after the abort's clear of a configuration taken before the fall, with ECO 3's trim keeping wiring above Metal3, each level's sign-off run passing every check but the record, which commit 8abb2a8 wrote
+     - +0.769 / +0.302 / +0.266 / +0.407 / +0.407 / +0.375
+     - 0
+     - +0.074 / +0.074 / +0.074 / +0.071 / +0.071 / +0.068
+     - 0
+     - 0
+     - 0.913 / 0.915 / 0.916 / 0.888 / 0.888 / 0.872
+     - second_reset.rst
+   * - clean release 1.8
+     - 8abb2a8
+     - make signoff --release from a clean checkout, six levels, SIGNOFF PASS at each, every own check passed, 2 h 39 min 02 s
+     - +0.769 / +0.302 / +0.266 / +0.407 / +0.407 / +0.375
+     - 0
+     - +0.074 / +0.074 / +0.074 / +0.071 / +0.071 / +0.068
+     - 0
+     - 0
+     - 0.913 / 0.915 / 0.916 / 0.888 / 0.888 / 0.872
+     - signoff_report.txt, second_reset.rst

@@ -108,3 +108,107 @@ The copy that clears every waiting entry passes d = -3, where A's last beat
 enters the parser at the abort's edge itself, and d = -4. The test's
 seed is fixed (seed 1), and the random parts of each case are the maps,
 the reset's phase within its clk cycle and its width.
+
+3 Relayout of every level
+=========================
+
+Every level was laid out again from the fixed RTL, on the outlines of
+release 1.6, and judged by the sign-off command on the working build at
+commit f6f80d7. Two runs stopped or failed before every level passed:
+
+- ECO 3 stopped in its trim of the net that fed the defect clear's gate
+  pin (u_result_packer/_0583_): on the new grade that net reached the pin
+  through a Via3 on its Metal4 trunk, and cutting the branch back from the
+  lost pin would have taken the via away, which the trim refuses. The trim
+  now keeps every piece above Metal3 and the Metal3 pieces that land its
+  vias, and cuts the rest back to them (scripts/def_trim.py): 3 of the
+  net's 29 pieces were cut back, on Metal1 to Metal3, and the net keeps an
+  open Metal3 stub under its trunk.
+- ECO 3's first sign-off run failed its equivalence check, on a patched
+  netlist that its synthesis stage had written before the RTL fix; that
+  stage was run again and the next run passed.
+
+The ECO levels' frozen except lists were printed again from their cells
+reports (scripts/frozen_except.py): ECO 1 removes four old inverters of
+the cones that it changes and moves no old cell, and ECO 2 sweeps 45 old
+gates.
+
+The table gives the sign-off figures of each level on its release 1.7
+layout (runs/signoff.csv at commit 792d700) and on its new one (the
+working runs recorded in runs/signoff.csv at commit 8abb2a8). Setup is at
+the slow corner and hold at the fast one.
+
+==================== =============== =============== =============== ===============
+Level                Cells, 1.7/1.8  Setup, ns       Hold, ns        Power, mW
+==================== =============== =============== =============== ===============
+mirandela            45,739 / 45,878 +0.778 / +0.769 +0.072 / +0.074 101.86 / 101.56
+mirandela_eco1       46,073 / 46,412 +0.219 / +0.302 +0.072 / +0.074 101.97 / 101.68
+mirandela_eco2       46,213 / 46,191 +0.217 / +0.266 +0.072 / +0.074 102.06 / 101.74
+mirandela_150        39,217 / 39,526 +0.379 / +0.407 +0.069 / +0.071 84.87 / 84.52
+mirandela_150_eco3   39,665 / 39,252 +0.379 / +0.407 +0.069 / +0.071 84.87 / 84.52
+mirandela_150_pp512  38,848 / 39,046 +0.398 / +0.375 +0.070 / +0.068 72.37 / 72.03
+==================== =============== =============== =============== ===============
+
+Cells are the synthesized netlist's. ECO 1 changes 196 cells (213 at
+release 1.7), 4 of them removed, and ECO 2 98 (130), with 45 swept (55).
+ECO 3 takes the same eight spares and changes no cell. Through the changed
+pin, its worst setup path at the slow corner has +2.154 ns against the
+grade's +2.592 ns, and its worst hold path at the fast corner +0.503 ns
+against +0.407 ns (``make GRADE=150 eco3-paths`` on the release run's
+build; +1.533 and +0.610 ns at release 1.7), and the masks that differ from
+the grade's are Via1, Metal2, Via2 and Metal3 (``eco3-layers``).
+The base's worst setup path now ends at the crossbar's read data from ring
+SRAM 3 (u_bank_crossbar/rdata_q[3][29], +0.769 ns at the slow corner in
+the release run's sign-off timing).
+
+Sign-off's mutant check leaves the same survivors as at release 1.7: byte
+mask bit 32 of a ping-pong SRAM stuck at 1, the solver half taken while
+snap_valid is low and the crossbar index loaded every cycle at the base and
+the ECO levels (28 of 30, 19 of 20 in control logic); byte mask bit 32, the
+solver's offset write stuck at 1 and region 6's flush term stuck at 0 at
+the grade and ECO 3 (27 of 30, 20 of 20); and the last two at the
+derivative (28 of 30, 20 of 20), each explained in the specification's
+section 9 and review rows W12 and W13.
+
+4 Release run and pictures
+==========================
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout at commit
+8abb2a8 rebuilt the six layouts, each DEF equal to the working build's,
+and ended with status 0 after 2 h 39 min 02 s: SIGNOFF PASS at every level
+and every own check passing (signoff_report.txt). The layout steps took
+about 20 minutes of it, the six sign-off runs, three at a time, about 60,
+and the own checks, whose proofs of the final netlists run one after
+another, 77. Among its own checks, the port tests passed on every level's
+RTL, with 40 of 40 restart stripes and 45 of 45 second-reset cases
+matched, and all seven broken copies of the port tests failed. The
+derivative's hold report counted 401 hold cells, all on branches, the
+worst setup through any +1.206 ns. The pictures are the release run's
+routed base, grade and derivative, and ECO 3's change.
+
+.. image:: routed_1p8.png
+   :width: 480
+
+.. image:: grade_150_1p8.png
+   :width: 480
+
+.. image:: derivative_150_pp512_1p8.png
+   :width: 480
+
+.. image:: eco3_1p8.png
+   :width: 480
+
+``make handoff check-views`` on the working build at commit f6f80d7
+passes every item of the base, ECO 2, the grade and ECO 3. The
+derivative's Liberty views fail on the hold constraints of tol_tvalid at
+the rising and falling clk edges, up to 39.4 ps above the block's own
+timing at the slow corner (signoff/pending, check-views); at release 1.7
+the base's and ECO 2's failed on the falling edge's, by 38.0 ps, and the
+derivative's passed.
+
+Not checked: release 1.8's hold cell counts at the 133 MHz levels, metal
+density, and the kit's extra DRC rules in the release run itself (they
+passed in the working runs on the same layouts). The ring reads of the
+SRAM enable check were measured again at the derivative alone (2.63% of
+the workload's port cycles, 5.18% of random seed 1, as at release 1.5),
+not at the grade.
