@@ -198,8 +198,8 @@ routed base, grade and derivative, and ECO 3's change.
 .. image:: eco3_1p8.png
    :width: 480
 
-``make handoff check-views`` on the working build at commit f6f80d7
-passes every item of the base, ECO 2, the grade and ECO 3. The
+``make handoff check-views`` on the working build at commit f6f80d7, and
+again on the release run's build (67 minutes), passes every item of the base, ECO 2, the grade and ECO 3. The
 derivative's Liberty views fail on the hold constraints of tol_tvalid at
 the rising and falling clk edges, up to 39.4 ps above the block's own
 timing at the slow corner (signoff/pending, check-views); at release 1.7
